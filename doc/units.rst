@@ -90,3 +90,56 @@ done               out   1      the list has been sent
 
 Candidates may arrive in consecutive cycles. ``drain`` comes after the
 last candidate.
+
+Reduction
+---------
+
+Tile ``t`` stands in column ``t mod 4`` (west to east), tiles 0 to 3 in
+the south row and 4 to 7 in the north row, so tiles ``t`` and ``t + 4``
+share a column. ``kpm_reduce`` registers after the first level (the two
+tiles of each column) and at the root, so its results come two cycles
+after its inputs:
+
+=================  ====  =========  ====================================
+Port               Dir   Width      Meaning
+=================  ====  =========  ====================================
+tile_max           in    8 x 16     ``red_max`` of each tile
+tile_idx           in    8 x 5      ``red_idx`` of each tile
+tile_sum           in    8 x 22     ``red_sum`` of each tile
+tile_valid         in    8          tile has a valid lane this pass
+max_value          out   16         maximum over valid tiles
+max_index          out   8          ``32 t + red_idx``, lowest wins
+sum_value          out   25         sum over all tiles, signed
+=================  ====  =========  ====================================
+
+With LANES = 16 the index is ``16 t + red_idx``.
+
+Post-processing
+---------------
+
+``kpm_post`` holds four requantization lanes, the two GELU tables, the
+residual add and one reciprocal unit. Its requantization pipeline has a
+fixed latency ``POST_LAT`` (``kpm_pkg``), and every input is registered
+inside it:
+
+=================  ====  =========  ====================================
+Port               Dir   Width      Meaning
+=================  ====  =========  ====================================
+req_valid          in    1          four values this cycle
+req_acc            in    4 x 32     accumulators, signed
+req_bias           in    32         bias of the row, signed
+req_mult           in    16         multiplier, unsigned
+req_shift          in    6          shift, 0..47
+req_gelu           in    1          apply G to each result
+req_resid          in    1          add ``req_x`` with INT8 saturation
+req_x              in    4 x 8      old state bytes for the residual
+res_valid          out   1
+res_byte           out   4 x 8      results, value k in bits [8k+7:8k]
+recip_start        in    1          start a reciprocal
+recip_x            in    24         32,768 .. 2**24 - 1
+recip_done         out   1          one cycle, ``RECIP_LAT`` after start
+recip_q            out   16         ``floor((2**31 - 1) / x)``, held
+=================  ====  =========  ====================================
+
+A value of the message pass goes through lane 0 with bias 0, the row's
+reciprocal as multiplier and shift 23.

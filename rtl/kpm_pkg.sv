@@ -32,6 +32,11 @@ package kpm_pkg;
   localparam int TILE_TREE_LAT  = 5;
   localparam int TILE_DRAIN_LAT = 3;
 
+  // post-processing latencies
+  localparam int POST_LAT  = 4;
+  localparam int RECIP_LAT = 18;
+  localparam int REDUCE_LAT = 2;
+
   // packet types
   localparam logic [7:0] PKT_CONFIG  = 8'd1;
   localparam logic [7:0] PKT_DESC_A  = 8'd2;
