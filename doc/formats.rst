@@ -196,19 +196,22 @@ A record for a matrix of R output rows and C inputs is::
 
 A word is 32 bytes, so a record is ``32 + 4R + R*C`` bytes.
 
-==========  ========  ====  =====  ===============
-Matrix      R         C     Bytes  Used for
-==========  ========  ====  =====  ===============
-Wq, Wk, Wv  64        64    4,384  projections
-W1          128       128   16,928 feed-forward in
-W2          64        128   8,480  feed-forward out
-Wf          64        64    4,384  final projection
-==========  ========  ====  =====  ===============
+==========  ====  ====  ======  ================
+Matrix      R     C     Bytes   Used for
+==========  ====  ====  ======  ================
+Wq, Wk, Wv  64    64    4,384   projections
+W1          128   128   16,928  feed-forward in
+W2          64    128   8,480   feed-forward out
+Wf          64    64    4,384   final projection
+==========  ====  ====  ======  ================
 
 Order of use. In a self layer, for image A and then image B: Wq, Wk, Wv,
 W1, W2. In a cross layer: Wk, Wv, Wq (image B), Wq (image A), Wk, Wv
 (image A), W1, W2 (image A), W1, W2 (image B). After layer 3: Wf (image A),
-Wf (image B). That is 42 records and 317,248 bytes. The model reads the
+Wf (image B). Each record is named by the image whose state its pass reads,
+so the first Wk and Wv of a cross layer project X_B into the keys and
+values that image A's queries attend to. That is 42 records and 317,248
+bytes. The model reads the
 records in this order, so a host that sends different values for the two
 uses of a layer's matrix gets what it sent.
 
