@@ -1,0 +1,158 @@
+=============
+Design review
+=============
+
+Before design work began, the plan was reviewed by working concrete cases
+through it and recomputing its budgets. Every fault below comes with a
+case that fails, and each fix is now part of the specification. The last
+column names the testbench run or flow run that covers the fault. No run
+in this table has yet been seen to pass, so each is marked planned or not
+yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Normalisation in a single read of the score matrix keeps a running
+       sum that cannot be rescaled. A column with 0 in row 0, 127 in row 1
+       and 0 elsewhere adds T[0] for both rows, so its sum is about 32,768
+       too large, its confidences halve and the 64 best can change. Row
+       maxima also come back several rows late, after the lanes have moved
+       on.
+     - high
+     - Three reads of the stored matrix: maxima with their indices, then
+       column exponent sums, then row exponent sums with the row maximum
+       returned in step (about 800 cycles). Settled in the specification
+       (Lane engine).
+     - ``column_max`` testbench run, bit-exact against the model (planned)
+   * - R2
+     - A reset of one domain alone breaks stream framing. After a compute
+       reset at payload beat 40 of 128, the NoC goes on sending beats 41 to
+       128 and beat 41 is parsed as a header. An output reset after 10 of 65
+       beats leaves the NoC packet open, and the next frame closes it as one
+       packet of 75 beats.
+     - high
+     - Input and output packet-open bits kept in the fabric domain and
+       cleared only by ``fabric_rst_n``. After a compute reset alone the
+       input drops beats up to ``s_axis_tlast`` and the output closes its
+       packet with an aborted status beat. Settled in *Frames, errors and
+       resets* (Resets).
+     - ``resets`` testbench run, at the first, a middle and the last
+       payload beat of both streams (planned)
+   * - R3
+     - The next frame overtakes the frame in flight. The input runs 16 KB
+       ahead of use, so when frame N's last weight enters the ring about
+       33,000 cycles of frame N remain. Frame N+1's configuration and
+       descriptors would then change the counts and overwrite X^T in the
+       state memories under the W2 residual and Wf passes.
+     - high
+     - The next configuration waits at the head of the input FIFO until the
+       current frame's status beat has gone. Settled in *Frames, errors and
+       resets* (Frame sequence).
+     - ``back_to_back`` testbench run, 256 and 256 then 33 and 31
+       keypoints (planned)
+   * - R4
+     - A weight packet of the wrong length misaligns or hangs later frames.
+       One beat too many leaves 16 bytes in the ring and every later frame
+       reads its weights 16 bytes off. One beat too few hangs the last pass
+       on an empty ring. Weights sent before descriptors fill the ring and
+       block the descriptors.
+     - medium
+     - The configuration gives the frame's weight byte count. Header lengths
+       are checked against ``s_axis_tlast``, excess beats are dropped,
+       weights are taken only while owed, errors are reported in the status
+       beat and the frame ends without a hang. Settled in *Frames, errors
+       and resets* (Errors).
+     - ``weights`` testbench run: one beat short, one beat long, weights
+       first, each followed by a good frame (planned)
+   * - R5
+     - ``red_sum`` needs a different extension for exponent sums and message
+       sums. With 32 equal scores in one tile the sum is 32 x 32,768 = 2^20,
+       which read as a signed 21-bit value becomes -2^20, so the row sum is
+       0xF00000 and the messages come out about 15 times too small. A test
+       with 256 equal scores wraps back to the right sum and hides the
+       fault.
+     - medium
+     - ``red_sum`` is 22 bits, two's complement in every pass. Settled in
+       *Tile* (Ports).
+     - ``equal_scores`` and ``counts`` testbench runs at 32 and 33
+       keypoints (planned)
+   * - R6
+     - The tile outline rests on too small an average cell. About 150
+       flip-flops a lane make scan flip-flops half of 26,000 x 0.13 um2, and
+       the other cells would have to average 0.076 um2, below the smallest
+       two-input cell. At about 0.15 um2 the tile is about 112 x 56 um and
+       four tiles no longer fit a 460 um top. The lanes may also synthesize
+       to 35,000 to 45,000 cells.
+     - high
+     - The tile outline is set from the first synthesis at 62%, and the
+       top's width and height follow from it. LANES is 16 or 32, whichever
+       gives a count nearer 26,000, and the frame budget scales with it.
+       Settled in the specification (Floorplan, Cycle budget).
+     - first synthesis of ``kpm_tile`` at both LANES values, recorded in
+       the run records, and the floorplan check in CI (not yet run)
+   * - R7
+     - The 8-way maximum over the tiles does not fit one cycle at the slow
+       corner. Tile 0's ``red_max`` travels about 212 um to the middle of
+       the spine. Three compare-select levels of 210 to 260 ps with wire,
+       clock-to-output, setup and a 5% derate take 870 to 1,050 ps against
+       960 ps.
+     - medium
+     - The reduction is registered after its first level and at the root.
+       The row softmax then takes about 15 cycles, still hidden behind the
+       next row's 64. Settled in *Top-level units* (Reduction).
+     - placed and routed timing of ``kpm_top`` at the slow corner, with the
+       reduction paths listed in the run record (not yet run)
+   * - R8
+     - A weight packet that never arrives, or a configuration that declares
+       fewer weight bytes than the frame uses, leaves the last pass waiting
+       on an empty ring until a reset.
+     - high
+     - A configuration whose weight count is not 317,248 is rejected. A
+       configuration that arrives while descriptors or weights are still
+       owed ends the old frame with an error and then opens the next.
+       Settled in *Frames, errors and resets* (Errors).
+     - ``weights`` testbench run, missing last packet and low weight count
+       (planned)
+   * - R9
+     - A compute reset alone withdraws an output beat that is already
+       offered, which breaks the stream protocol, and lets the input accept
+       beats into a FIFO whose reader is in reset.
+     - high
+     - The output register is on the fabric reset only, so an offered beat
+       stays offered until accepted. The internal compute reset starts only
+       after ``s_axis_tready`` is low in the fabric domain. Settled in
+       *Frames, errors and resets* (Resets).
+     - ``resets`` and ``backpressure`` testbench runs (planned)
+   * - R10
+     - The top's IR budget counts the memories and top cells but not the
+       current that the tiles draw through the top's grid, so the top can
+       meet its 2% in analysis and miss it with the tiles running.
+     - medium
+     - An implementation rule rather than a design change: in the top's IR
+       analysis each tile's supply pins carry the power measured in that
+       tile's own workload run, and the grid is sized for tiles, memories
+       and top cells together. Settled in the specification (Power).
+     - static IR run of ``kpm_top`` (not yet run)
+   * - R11
+     - Packets of an abandoned frame, after an error or a compute reset,
+       have no defined outcome.
+     - medium
+     - With no frame open, every packet is dropped up to the next
+       configuration, with no status beat and no flag kept. Settled in
+       *Frames, errors and resets* (Errors).
+     - ``abandoned`` testbench run (planned)
+   * - R12
+     - An image with no keypoints is legal but its result is undefined.
+     - low
+     - Counts are 9 bits, 0 to 256. A zero count computes nothing, consumes
+       the frame's descriptors and weights, and sends only a status beat
+       with zero matches. Settled in *Arithmetic and formats* (Dual softmax
+       and matches) and *Frames, errors and resets* (Errors).
+     - ``counts`` testbench run (planned)

@@ -1,0 +1,498 @@
+=====================================
+Ebinor-KPM keypoint matcher
+=====================================
+
+Ebinor-KPM pairs keypoints between two camera frames, or between a frame
+and the map, for the tracking pipeline of an AR headset vision SoC. Each
+image brings up to 256 keypoints as 64-byte INT8 descriptors, with position
+already encoded upstream. The descriptors pass four attention layers (self,
+cross, self, cross), each followed by a feed-forward stage, and a final
+projection. A dual softmax over the 256 x 256 score matrix and a
+mutual-maximum check then give up to 64 matches, which leave for the pose
+solver in confidence order.
+
+The block is implemented on ASAP7. Compute runs at 1 GHz on ``core_clk``
+and both streams run at 400 MHz on ``fabric_clk``. The top level
+``kpm_top`` contains eight copies of one hardened tile (``kpm_tile``), 18
+single-port memories (``fakeram7_256x256``, 256 words of 256 bits), the
+feeders between memories and tiles, the reduction across tiles,
+post-processing, the sequencer, the match selector and both stream
+interfaces. The Python model in ``model/`` gives every output bit, and the
+RTL must match it exactly.
+
+This document is the specification of the block, with its floorplan and
+clocking. What is seen at the ports is specified in the Interface document,
+and the chip-level view is in the Integration notes.
+
+Targets
+=======
+
+=====================================  =====================================
+Target                                 Value
+=====================================  =====================================
+Compute clock (``core_clk``)           1 GHz at SS, 0.63 V, 100 C
+Fabric clock (``fabric_clk``)          400 MHz, asynchronous to ``core_clk``
+Clock uncertainty, setup               40 ps ``core_clk``, 75 ps
+                                       ``fabric_clk``
+Clock uncertainty, hold                8 ps, met at SS and FF
+Modes                                  functional (``func``), scan shift at
+                                       100 MHz (``shift``)
+Frame pair                             at most 720,000 ``core_clk`` cycles
+                                       at LANES = 32, 1,440,000 at 16
+Score-buffer read to column-sum        at most 7 cycles
+register
+Tile outline                           2:1 rectangle, 62% starting
+                                       utilization, pins on one long edge,
+                                       routing on M1 to M6
+Top outline                            1.3:1 rectangle, both streams on the
+                                       west edge, signals on M1 to M7, power
+                                       on M8 and M9, channels between tiles
+                                       at most 10 um
+Threshold voltage mix                  SLVT at most 35% of cells, LVT
+                                       unrestricted
+Static IR drop                         3% per rail in total, 1% in the tile
+                                       and 2% at the top
+=====================================  =====================================
+
+The accumulate loop must meet setup in every lane without a timing
+exception. Every run of the flow reports the worst slack of that loop over
+all lanes and the SLVT share.
+
+Data flow
+=========
+
+N is 256 keypoints per image and D is 64 features. The layer state X of
+an image is N x D bytes, and the descriptors are its first value.
+
+==============  ===============================================  ============
+Step            Operation                                        Weights
+==============  ===============================================  ============
+Projections     Q = X Wq, K = X' Wk, V = X' Wv, where X' is the  64 x 64
+                same image in a self layer and the other image
+                in a cross layer
+Scores          S = Q K^T, scaled by the layer's right shift
+Softmax         row maximum, exponent table, row sum in 24
+                bits, probability bytes P
+Message         M = requant(P V) with the reciprocal of the row
+                sum as multiplier
+Feed-forward    H = GELU(requant(W1 [X; M])), then               128 x 128,
+                X = sat(X + requant(W2 H))                       64 x 128
+Final           F = Wf X for both images, score matrix           64 x 64
+                requant(F_A F_B^T)
+Dual softmax    row and column maxima and exponent sums,
+                mutual maximum, confidence
+Selection       64 best matches by confidence, ties in arrival
+                order
+==============  ===============================================  ============
+
+The value projection carries the attention output projection folded into
+Wv. Every table, scale and rounding point is given in the chapter
+*Arithmetic and formats* below.
+
+Lane engine
+-----------
+
+Every pass has the same form. Lane ``j`` holds one keypoint, one key or
+one score column. In each cycle it multiplies its own byte of a 2,048-bit
+lane row by a second operand, which is either a broadcast byte shared by
+all 256 lanes or a byte held in the lane, and adds the product into its
+32-bit saturating accumulator. A matrix pass thus gives one output row
+over all 256 lanes every K cycles (K is the contraction length). Results
+come out feature-major, which is the layout that the next pass reads as
+lane rows, so no transpose is needed.
+
+======================  ========================  ================  ========================
+Pass                    Lane row                  Second operand    Result
+======================  ========================  ================  ========================
+Projection,             one feature of all 256    weight byte,      one output feature of
+feed-forward            keypoints (X^T,           broadcast         all keypoints every K
+                        [X; M]^T, H^T)                              cycles
+Scores                  one feature of all 256    query byte        score row i every 64
+                        keys (K^T)                q_i[d],           cycles
+                                                  broadcast
+Softmax of row i        held score of each key    none              tile and top maximum,
+                                                                    then exponents and
+                                                                    their sum
+Message                 P row i of a block of 32  v_j[d], held in   m_i[d], one value a
+                        queries                   lane j            cycle, summed over lanes
+Normalisation, read 1   score row i               none              column maximum and its
+                                                                    row in each lane, row
+                                                                    maximum and its column
+                                                                    by reduction
+Normalisation, read 2   score row i               none              column exponent sums,
+                                                                    one score per column
+                                                                    per cycle
+Normalisation, read 3   score row i               ``rmax_data`` of  row exponent sums by
+                                                  row i             reduction
+======================  ========================  ================  ========================
+
+A running sum cannot be rescaled when its maximum rises, because the
+accumulate loop has no multiplier. Every softmax therefore finds its
+maximum before it takes any exponent, and the final normalisation reads
+the stored score matrix three times. The mutual-maximum check and the
+confidence use the maxima and sums that these three reads leave.
+
+Attention runs in blocks of 32 queries. For a block, the scores and the
+softmax of 32 rows are computed (32 x 64 cycles) and their P rows are
+written into the lane memories. Then, for each feature ``d``, the lanes load
+``v_j[d]`` once and take the 32 P rows in turn, so ``m_i[d]`` comes out for
+every ``i`` of the block, one value a cycle (64 x 33 cycles). Every 32
+values form one 256-bit word of M^T.
+
+.. include:: formats.rst
+
+.. include:: tile.rst
+
+.. include:: units.rst
+
+Lanes and match selector
+========================
+
+Besides the units above, ``kpm_tile`` contains one ``kpm_lane`` per lane
+(multiply, accumulate, score register, exponent table, running maximum).
+
+The match selector (``kpm_match``) is a sorted insertion list of 64 cells,
+as described in *Sort Faster With FPGAs* (sections "Signals for Parallel
+Sorting" and "Behold–a Sorting Cell"). Each cell compares the candidate
+with its own entry in the same cycle, and the list drains from its head.
+A cell takes the candidate only when the candidate is strictly greater,
+which keeps equal confidences in arrival order. *A Fast Tagged Sorter Used
+in 100/10 Mbps Routers* (section 2.1, "Ensured FIFO ordering") obtains the
+same order with a tag bit, and the strict comparison gives it here without
+one.
+
+Pipeline and latencies
+======================
+
+Score-buffer read to column sum
+-------------------------------
+
+The second normalisation read must bring each stored score to the column
+sum register within 7 cycles. The path is counted in clock edges, from the
+edge at which the lane memory samples the read address to the edge that
+loads ``acc``:
+
+====  ==========================================================
+Edge  Register loaded
+====  ==========================================================
+0     ``u_kv`` macro samples the address
+1     lane-row register in ``kpm_feeder`` (spine)
+2     tile input register
+3     lane group register (lane bytes delayed with the broadcast)
+4     product register, which holds the table value in COLSUM
+5     ``acc``
+====  ==========================================================
+
+The path is 5 cycles, 2 under the limit. If the lane memory bus over the
+tile and the spine do not close in one cycle, you can add one spine
+register, which gives 6. An assertion in the testbench holds the latency
+that the RTL implements.
+
+Row softmax
+-----------
+
+For an attention row, SCOREMAX stands at the tile pins in cycle t and
+``red_max`` reaches the pins at t + 5 (*Tile*, Latency). ``kpm_reduce``
+adds 2 cycles, and one spine register returns the maximum on
+``rmax_data`` with SOFTMAX at about t + 8. The tile sum then reaches
+``kpm_reduce`` at t + 13 and the row sum is ready at about t + 15. The
+reciprocal adds ``RECIP_LAT`` cycles (``kpm_pkg``, under 20), so the row's
+scale is ready within 35 cycles, hidden behind the 64 cycles of the next
+row's scores.
+
+The reduction trees span about 400 um of spine, so ``kpm_reduce`` is
+registered after its first level (the two tiles of a column) and at the
+root. Three compare-select levels with wire, clock-to-output, setup and
+derate do not fit one cycle at the slow corner.
+
+Memories
+========
+
+All 18 memories are ``fakeram7_256x256``, single-port, 256 words of 256
+bits, behind ``kpm_sram``.
+
+================  =====================================  ======================
+Instances         Contents                               Word layout
+================  =====================================  ======================
+u_kv0 to u_kv7    K^T and V^T of both images during      the 32 bytes of that
+(lane memories,   attention, lane-row copies for         tile's lanes for one
+one per tile)     projections and feed-forward (X^T,     row (lane k in byte k)
+                  M^T, H^T), P blocks, then the score
+                  matrix (one 32-column slice a tile)
+u_ds0 to u_ds3    descriptors, then the layer state      feature-major, 64 rows
+(state)           X^T of both images                     x 8 words per image
+u_qm0 to u_qm3    Q^T of both images, overwritten in     feature-major, 64 rows
+(query)           place by M^T as each block completes,  x 8 words per image
+                  then the final descriptors of image A
+u_wm0, u_wm1      16 KB weight ring, weights, biases     32 weight bytes a word
+(weights)         and requantization words in order of
+                  use
+================  =====================================  ======================
+
+A feature row of one image is 256 bytes, or 8 words. The state and query
+memories hold 2 images x 64 rows x 8 words = 1,024 words each group, and a
+row is spread over the four memories of its group, so a row copy moves
+1,024 bits a cycle and takes two cycles. Only the lane memories can
+deliver a 2,048-bit row in one cycle, so every lane row is copied into
+them before its pass.
+
+Note the following rules when you schedule memory traffic:
+
+* The macro's read data is undefined after any cycle without a read.
+  ``kpm_feeder`` registers every word that it uses for more than one cycle
+  (a weight word serves 32 broadcast bytes).
+* A write into a memory that a pass is reading takes one cycle out of that
+  pass. A pass writes at most one word in 32 cycles into the memory it
+  reads.
+* The macro has no write mask, so every write is a whole word, assembled
+  in ``kpm_feeder``.
+
+In a cross layer the order is: X_B^T into the lane memories, then K_B, V_B
+and Q_B. X_A^T then overwrites X_B^T, Q_A is computed, and attention of A
+runs. K_A and V_A overwrite K_B and V_B, attention of B runs, then the
+feed-forward of A and of B. Image B needs X_B^T copied into the lane
+memories a second time for its feed-forward stage. In this order the lane
+memories never hold more than their 256 words per tile. The score matrix
+needs all 256 words, so rows 192 to 255 are staged in the query memories
+while F_B^T still occupies those words, and are copied afterwards.
+
+Cycle budget
+============
+
+The budget below counts ``core_clk`` cycles of one frame pair at 256 and
+256 keypoints. Pass counts scale by 32 / LANES. LANES may be 16 or 32,
+because the keypoint-to-lane mapping needs a power of two, and at 16 a
+tile takes each lane-memory word in two halves.
+
+=============================================  ===============  ===============
+Work                                           LANES = 32       LANES = 16
+=============================================  ===============  ===============
+Projections Q, K, V, per image and layer       3 x 64 x 64 =    24,576
+                                               12,288
+Attention, 8 blocks, per image and layer       8 x (2,048 +     66,560
+                                               2,112) = 33,280
+Feed-forward, per image and layer              128 x 128 + 64   49,152
+                                               x 128 = 24,576
+Copies into lane memories, per image and       256 (320 for     512 (640)
+layer                                          image B of a
+                                               cross layer)
+Four layers, two images                        8 x 70,400 + 2   1,126,656
+                                               x 64 = 563,328
+Final projection (2 x 4,096), score matrix     26,600           53,200
+(256 x 64), three normalisation reads (about
+800), copies and list drain (about 1,200)
+Descriptor load, 2,064 beats at 2.5 ns         5,160            5,160
+Write stalls, pipeline fill and drain          7,000            14,000
+(allowance)
+Frame pair                                     602,100          1,199,000
+Limit                                          720,000          1,440,000
+=============================================  ===============  ===============
+
+The margin is about 16% at either LANES value. Even if every pass lost
+one cycle in 32 to writes (18,400 cycles), the frame would stay under
+614,000 cycles. The measured figure replaces this table as soon as it
+exists. It is ``frame_cycles`` of the workload run, the ``core_clk``
+cycles from the first descriptor beat accepted on the input stream to the
+status beat accepted on the output stream, with ``m_axis_tready`` held
+high.
+
+LANES is chosen after the first synthesis of ``kpm_tile`` at both values,
+as whichever gives a cell count nearer 26,000.
+
+Weight stream
+=============
+
+The weights arrive in the input stream, in order of use, once for each
+image. The record sizes follow from *Arithmetic and formats* (Weight
+records):
+
+=============================================  ========  ============
+Use                                            Records   Bytes
+=============================================  ========  ============
+One image, one layer: 3 x 4,384 + 16,928 +     5         38,560
+8,480
+Four layers, two images                        40        308,480
+Final projection, two images: 2 x 4,384        2         8,768
+Frame pair                                     42        317,248
+=============================================  ========  ============
+
+That is 19,828 beats of 16 bytes. The input stream carries 16 bytes at
+400 MHz, which is 6.4 GB/s or 6.4 bytes per ``core_clk`` cycle. The
+weights therefore take 49,570 ``core_clk`` cycles of stream time, 8% of
+the frame. The fastest consumer is a 64 x 64 projection, which uses a
+4,384-byte record in 4,096 cycles (1.07 bytes a cycle, 17% of the
+stream). The 16 KB ring (``u_wm0`` and ``u_wm1``, 2 x 256 x 32 bytes)
+refills six times faster than any pass drains it, so the sequencer stalls
+only when the source falls behind.
+
+.. include:: frames.rst
+
+Clocks and reset sequencing
+===========================
+
+==============  ========  ==================  ===============================
+Clock           Period    Uncertainty,        Domain
+                          setup / hold
+==============  ========  ==================  ===============================
+``core_clk``    1.0 ns    40 / 8 ps           tiles, memories, all compute
+``fabric_clk``  2.5 ns    75 / 8 ps           stream interfaces, FIFO ends
+==============  ========  ==================  ===============================
+
+The clocks are asynchronous. Only the input and output FIFOs cross between
+them, with Gray-coded pointers through two-stage synchronizers
+(``kpm_sync``) and data held in the FIFO. Clock gates are ICG cells behind
+``kpm_icg``. The top's clock tree is balanced against the tile's insertion delay,
+which it takes from the tile's timing view.
+
+Each reset is asserted asynchronously into its own synchronizer and is
+released through it. The synchronized ``core_rst_n`` is a request to the
+fabric side, not yet the compute reset. Every other flip-flop has a
+synchronous reset or none, because the ASAP7 scan flip-flops have no
+asynchronous reset.
+
+Both resets together act as ``fabric_rst_n`` alone. They may be released
+in either order, and the block leaves reset after the later release.
+
+Minimum reset length
+--------------------
+
+The minimum length of either reset is 16 ``fabric_clk`` cycles (40 ns)
+with both clocks running. The longest sequence that the reset must cover
+is a compute reset alone, because the fabric side must close the input
+before the compute domain enters reset. ``kpm_axis_in`` runs it as a
+handshake of one request and one acknowledge:
+
+=====================================================  ======================
+Step                                                   Budget
+=====================================================  ======================
+``core_rst_n`` request through a two-stage             3 fabric cycles
+synchronizer into the fabric domain, with up to one
+cycle of phase
+Handshake leaves the running state and                 1 fabric cycle
+``s_axis_tready`` falls at the same edge
+Hold through a two-stage synchronizer into the         5 core cycles, within
+compute domain (3), compute reset register (1) and     2 fabric cycles
+acknowledge register (1)
+Acknowledge through a two-stage synchronizer into the  3 fabric cycles
+fabric domain
+Handshake enters its hold state and resets the input   1 fabric cycle
+FIFO write end
+Total                                                  10 fabric cycles
+=====================================================  ======================
+
+The 16 cycles leave 6 fabric cycles of margin. A ``fabric_rst_n`` lowers
+``s_axis_tready`` and ``m_axis_tvalid`` as soon as it is asserted and
+needs only the last three steps. The release runs the same stages in the
+opposite direction, so ``s_axis_tready`` rises about 11 fabric cycles
+after the later release, within the 16 that the Interface document
+allows.
+
+Floorplan
+=========
+
+Tile outline
+------------
+
+The tile outline is derived from its cell area at 62% utilization:
+
+.. code-block:: text
+
+   core area  = cells x average cell area / 0.62
+   width      = sqrt(2 x core area), height = width / 2,
+                height rounded up to whole rows of 0.27 um
+
+The plan's estimate is 26,000 cells at about 0.15 um2 each. A lane has
+about 150 flip-flops, which makes scan flip-flops about half of the tile's
+area, so the average cell is nearer 0.15 um2 than 0.13 um2. That gives
+3,900 um2 of cells, 6,290 um2 of core and an outline of about 112 x 56 um
+(208 rows). These figures are the plan's estimate. The outline is set
+from the cell area of the first synthesis with scan flip-flops, and the
+measured figure replaces this one in the run record. If the lanes
+synthesize to 45,000 cells, the same formula gives about 148 x 74 um.
+
+The 32 lanes stand as columns in pin order, so that byte k of
+``lane_data`` enters above lane k. The trees, control decode and drain run
+in a strip along the pin edge, with the broadcast and control pins at its
+middle. The tile has 388 signal pins, all on the long edge that faces the
+spine, on M5. Its supply straps run on M5 and M6, and it is pinned on M6.
+
+Top outline
+-----------
+
+The top's width follows from four tile widths, three channels and two
+edge margins, and its height from the 1.3:1 ratio:
+
+.. code-block:: text
+
+   width  = 4 x 112 + 3 x 10 + 2 x 6 = 490 um
+   height = 490 / 1.3              = 377 um
+
+Four tiles stand in a row on each side of a horizontal buffer spine that
+runs from the west edge to the east edge. Each row faces the spine with
+its pin edge, and the north row is mirrored. Tile ``t`` stands in column
+``t mod 4`` from the west, tiles 0 to 3 in the south row and 4 to 7 in the
+north row. The channels between tiles are plain and at most 10 um wide.
+
+Two memory bands of nine memories each run along the north and south die
+edges, outside the tile rows. The macro is 33.25 x 84 um, with all of its
+signal pins on M4 along one 84 um edge, so each memory stands upright with
+its pin edge facing east or west and keeps 15 um clear on that side. A
+band then needs 9 x (33.25 + 15) = 434 um of the 478 um inside the
+margins. Each lane memory stands directly outside its own tile, and the
+state, query and weight memories fill the slots between them.
+
+In height, the two bands (2 x 84 um), the two tile rows (2 x 56 um), the
+edge margins (2 x 6 um) and a 2 um halo between each band and its tile
+row leave 81 um for the spine. The lane memory buses (256 bits read and
+256 bits write) run north and south on M7 over their own tile, which
+routes only up to M6, to the lane-row and write-assembly registers in the
+spine under that tile's pin span. The 523 signal pins of a lane memory
+take about 30% of the 1,750 M7 tracks over a tile. The streams, the FIFOs and the packet parser sit
+at the spine's west end, next to the stream pins, and the match selector
+sits at its east end. All top ports are on the west edge.
+
+Power
+=====
+
+The supply is 0.7 V nominal and 0.63 V at the slow corner. The static IR
+drop limit of 3% per rail is split between the levels, because their
+drops add:
+
+===========  =======  =====================  ==============================
+Level        Share    At 0.7 V               Path
+===========  =======  =====================  ==============================
+kpm_tile     1%       7 mV                   tile M6 supply pins to every
+                                             cell
+kpm_top      2%       14 mV                  M9 feed points to the tile
+                                             pins, memory pins and top cells
+===========  =======  =====================  ==============================
+
+The tile's grid is M1 and M2 rails with M5 and M6 straps, pinned on M6.
+The top's grid is M8 and M9 straps over the whole die, with stacked vias
+down to the tile pins, to M1 and M2 rails in the spine, and to each
+memory's M4 rails through short straps over the memory. The top is fed at
+points on its M9 straps every 50 um, which stand in for the SoC grid.
+
+In the top's IR analysis each memory draws 5 mW, as if read every cycle
+(90 mW for 18), and each tile's supply pins draw the power measured in
+that tile's own workload run. The top's grid is sized for the tiles,
+memories and top cells together. Keep the via stacks over the tiles
+sparse, because a 1 um strap column costs 17 M7 tracks of the lane memory
+buses.
+
+Scan and test
+=============
+
+==========  ========  ========================================================
+Mode        SDC name  Timing
+==========  ========  ========================================================
+functional  func      both clocks at their periods, ``scan_en`` and
+                      ``test_mode`` at 0
+shift       shift     both clocks at 10 ns (100 MHz), ``scan_en`` and
+                      ``test_mode`` at 1
+==========  ========  ========================================================
+
+Scan flip-flops (SDFH) replace the plain ones after synthesis. Chains stay
+inside one clock domain. Each tile has four chains and its own scan ports,
+and the top concatenates them with its own segments. ``test_mode`` forces
+every clock gate open through the ICG test enable.
