@@ -33,8 +33,8 @@ package kpm_pkg;
   localparam int TILE_DRAIN_LAT = 3;
 
   // post-processing latencies
-  localparam int POST_LAT  = 4;
-  localparam int RECIP_LAT = 18;
+  localparam int POST_LAT  = 6;
+  localparam int RECIP_LAT = 17;
   localparam int REDUCE_LAT = 2;
 
   // packet types

@@ -1,0 +1,55 @@
+# Physical flow
+
+KPM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= $(KPM_ROOT)/build/flow
+NUM_CORES ?= 8
+export KPM_ROOT
+
+# The platform sets DONT_USE_CELLS in its own file, so the whole list is
+# given here. DFFHQx4 has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+TILE = $(ORFS) DESIGN_CONFIG=$(KPM_ROOT)/flow/kpm_tile/config.mk
+TOP = $(ORFS) DESIGN_CONFIG=$(KPM_ROOT)/flow/kpm_top/config.mk
+TILE_RESULTS = $(WORK_HOME)/results/asap7/kpm_tile/base
+TOP_RESULTS = $(WORK_HOME)/results/asap7/kpm_top/base
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: tile-synth tile-count32 tile-floorplan tile-place tile-ci tile-check tile-abstract
+.PHONY: top-synth top-floorplan top-place top-check
+
+# Tile
+tile-synth:
+	$(TILE) synth
+
+tile-count32:
+	$(TILE) FLOW_VARIANT=lanes32 VERILOG_TOP_PARAMS='LANES 32' synth
+
+tile-floorplan:
+	$(TILE) floorplan
+
+tile-place:
+	$(TILE) place
+
+tile-check:
+	$(TILE) do-3_3_place_gp
+	KPM_RESULTS=$(TILE_RESULTS) $(TILE) run RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/check_stage.tcl
+
+tile-abstract:
+	for corner in slow fast; do \
+	  $(TILE) run CORNERS=$$corner RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/write_views.tcl || exit 1; \
+	done
+
+# Top
+top-synth:
+	$(TOP) synth
+
+top-floorplan:
+	$(TOP) floorplan
+
+top-place:
+	$(TOP) place

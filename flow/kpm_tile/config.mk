@@ -1,0 +1,49 @@
+# Tile flow settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = kpm_tile
+export DESIGN_NICKNAME = kpm_tile
+
+# Constraints
+export SDC_FILE = $(KPM_ROOT)/constraints/kpm_tile.flow.sdc
+export KPM_CONSTRAINTS = $(KPM_ROOT)/constraints
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Synthesis
+export VERILOG_FILES = $(addprefix $(KPM_ROOT)/rtl/, \
+	kpm_pkg.sv kpm_icg.sv kpm_exp_table.sv kpm_lane.sv kpm_tile.sv)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# The first synthesis gave 84,405 cells at 32 lanes and 42,436 at 16, so
+# the tile is built at 16 lanes, the count nearer the planned 26,000.
+export VERILOG_TOP_PARAMS = LANES 16
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(KPM_ROOT)/flow/kpm_tile/outline.tcl
+export FOOTPRINT_TCL = $(KPM_ROOT)/flow/kpm_tile/pins.tcl
+export POST_FLOORPLAN_TCL = $(KPM_ROOT)/flow/scripts/scan_swap.tcl
+export PDN_TCL = $(KPM_ROOT)/flow/kpm_tile/pdn.tcl
+export KPM_UTILIZATION = 0.62
+export KPM_ASPECT = 2.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(KPM_ROOT)/flow/scripts/scan_stitch.tcl
+export KPM_SCAN_CHAINS = 4
+export POST_RESIZE_TCL = $(KPM_ROOT)/flow/scripts/repair_setup.tcl
+export POST_DETAIL_PLACE_TCL = $(KPM_ROOT)/flow/scripts/report_place.tcl
+export KPM_ACC_PATTERN = *.u_lane/acc[*
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100

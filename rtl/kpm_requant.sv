@@ -1,0 +1,130 @@
+// Requantization lane
+
+module kpm_requant (
+  input  logic        core_clk,
+
+  // sum stage
+  input  logic [31:0] acc,
+  input  logic [31:0] bias,
+
+  // multiply stage
+  input  logic [15:0] mult,
+
+  // rounding stage
+  input  logic [5:0]  shift,
+  input  logic [45:0] sticky_mask,
+
+  output logic [7:0]  result
+);
+
+  localparam int ROWS = 17;
+  localparam int LEVELS = 6;
+
+  // Rows left after a number of carry-save levels, each taking three rows to two
+  function automatic int rows_after(input int level);
+    int count;
+    count = ROWS;
+    for (int step = 0; step < level; step++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  logic signed [32:0] sum;
+  logic        [31:0] value;
+  logic        [47:0] product_sum;
+  logic        [47:0] product_carry;
+  logic        [47:0] product;
+  logic               sign;
+  logic        [47:0] flipped;
+  logic        [47:0] shifted;
+  logic        [7:0]  quotient;
+  logic               in_range;
+  logic               round_bit;
+  logic               sticky;
+  logic               increment;
+
+  // Add the bias and saturate to INT32
+  assign sum = $signed({acc[31], acc}) + $signed({bias[31], bias});
+
+  always_ff @(posedge core_clk) begin
+    if (sum[32] != sum[31]) begin
+      value <= {sum[32], {31{~sum[32]}}};
+    end else begin
+      value <= sum[31:0];
+    end
+  end
+
+  // Form one row for each multiplier bit, then reduce the rows to two with
+  // full adders. The sign bit of each row is inverted and the constant row
+  // adds 2**47 + 2**31, which replaces the sign extension of all sixteen rows.
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+    logic [47:0] rows [0:ROWS-1];
+
+    if (level == 0) begin : g_product
+      for (genvar row = 0; row < 16; row++) begin : g_row
+        assign rows[row] = 48'({~(value[31] & mult[row]), value[30:0] & {31{mult[row]}}}) << row;
+      end
+      assign rows[16] = 48'h8000_8000_0000;
+    end else begin : g_reduce
+      localparam int INPUTS = rows_after(level - 1);
+      localparam int GROUPS = INPUTS / 3;
+
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        logic [47:0] first;
+        logic [47:0] second;
+        logic [47:0] third;
+
+        assign first = g_level[level - 1].rows[3 * group];
+        assign second = g_level[level - 1].rows[3 * group + 1];
+        assign third = g_level[level - 1].rows[3 * group + 2];
+        assign rows[2 * group] = first ^ second ^ third;
+        assign rows[2 * group + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+      end
+
+      for (genvar row = 3 * GROUPS; row < INPUTS; row++) begin : g_pass
+        assign rows[row - GROUPS] = g_level[level - 1].rows[row];
+      end
+
+      for (genvar row = INPUTS - GROUPS; row < ROWS; row++) begin : g_empty
+        assign rows[row] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    product_sum <= g_level[LEVELS].rows[0];
+    product_carry <= g_level[LEVELS].rows[1];
+  end
+
+  // Add the carry-save pair
+  always_ff @(posedge core_clk) begin
+    product <= product_sum + product_carry;
+  end
+
+  // Shift the magnitude bits right, one extra bit below for the round bit.
+  // Working on the sign-flipped product lets the top bits fill with zeros and
+  // makes the range check a plain zero test.
+  assign sign = product[47];
+  assign flipped = {product[46:0], 1'b0} ^ {48{sign}};
+  assign shifted = flipped >> shift;
+
+  // Round half to even
+  assign quotient = shifted[8:1] ^ {8{sign}};
+  assign in_range = shifted[47:8] == 40'd0;
+  assign round_bit = shifted[0] ^ sign;
+  assign sticky = |(product[45:0] & sticky_mask);
+  assign increment = round_bit & (sticky | quotient[0]);
+
+  // Saturate to INT8
+  always_ff @(posedge core_clk) begin
+    if (!in_range) begin
+      result <= {sign, {7{~sign}}};
+    end else if (increment && quotient == 8'h7f) begin
+      result <= 8'h7f;
+    end else begin
+      result <= quotient + 8'(increment);
+    end
+  end
+
+endmodule

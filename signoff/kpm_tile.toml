@@ -1,0 +1,28 @@
+include = "signoff/kpm_tile.limits.toml"
+design = "designs/kpm_tile.json"
+
+[files]
+synth = "build/flow/results/asap7/kpm_tile/base/1_synth.v"
+odb = "build/flow/results/asap7/kpm_tile/base/6_final.odb"
+gds = "build/flow/results/asap7/kpm_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kpm_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kpm_tile.shift.sdc"]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched after placement"
