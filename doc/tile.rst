@@ -1,8 +1,12 @@
 Tile
 ====
 
-``kpm_tile`` holds LANES lanes (parameter, 32 or 16, default 32). Lane
-``k`` of tile ``t`` serves keypoint, key or column ``LANES * t + k``. The
+``kpm_tile`` holds LANES lanes (parameter, 16 or 32, default 16). Each
+tile serves the 32 keypoints, keys or columns ``32 t`` to ``32 t + 31``,
+one 32-byte word of a lane memory. With 16 lanes, each lane holds two
+slots: lane ``k`` serves ``32 t + k`` in slot 0 and ``32 t + 16 + k`` in
+slot 1, and the top presents each word in two halves, low half (slot 0)
+first. With 32 lanes there is one slot and ``ctrl_slot`` is ignored. The
 top drives each tile's control separately, so the tiles may do different
 things in one cycle. Every input is registered at the tile edge and every
 output comes from a register.
@@ -22,11 +26,13 @@ ctrl_sop           in    2             score path operation
 ctrl_clear         in    1             start a new sum
 ctrl_capture       in    2             load the score or drain registers
 ctrl_shift         in    4             score shift
-ctrl_count         in    6             valid lanes in this tile, 0..LANES
+ctrl_count         in    6             valid lanes in this slot, 0..LANES
+ctrl_slot          in    1             slot of this operation
 ctrl_drain         in    2             drain operation
 rmax_data          in    16            row maximum, signed
 red_max            out   16            tree maximum, signed
-red_idx            out   5             lane of the maximum, lowest wins
+red_idx            out   5             lane of the maximum, lowest wins;
+                                       the top adds ``16 * slot``
 red_sum            out   22            tree sum, two's complement
 res_data           out   32            drained word
 res_valid          out   1
@@ -36,7 +42,9 @@ scan_in            in    4
 scan_out           out   4
 =================  ====  ============  ==================================
 
-A lane ``k`` is valid when ``k < ctrl_count``. Invalid lanes add 0 to every
+A lane ``k`` is valid in an operation when ``k < ctrl_count``. The top
+gives each slot its own count, so with 16 lanes and 20 valid keypoints in
+a tile's word, slot 0 has count 16 and slot 1 count 4. Invalid lanes add 0 to every
 sum and never win a maximum. With no valid lane, ``red_max`` is -32768 and
 ``red_idx`` is 0, and the top ignores that tile.
 
@@ -47,10 +55,10 @@ Lane state
 Register   Bits    Use
 =========  ======  =======================================================
 acc        32      saturating accumulator
-held       8       held lane byte (a value of V)
-score      16      score of the current attention row
-cmax       8       column maximum (signed), read 1 of normalisation
-carg       8       row index of ``cmax``
+held       8       held lane byte (a value of V), one a slot
+score      16      score of the current attention row, one a slot
+cmax       8       column maximum (signed), one a slot
+carg       8       row index of ``cmax``, one a slot
 drain      32      drain shift register
 =========  ======  =======================================================
 
@@ -72,10 +80,14 @@ Code  Name          Action of lane k, with byte ``a`` = lane_data byte k
 6     ROWSUM        tree sum of ``T[clamp(rmax_data - a)]`` over valid lanes
 ====  ============  ======================================================
 
-``base`` is 0 when ``ctrl_clear`` is 1, else ``acc``. Bytes ``a``,
+``held``, ``score``, ``cmax`` and ``carg`` always mean the register of
+slot ``ctrl_slot``, for every operation and capture. ``acc`` and
+``drain`` have no slots. ``base`` is 0 when ``ctrl_clear`` is 1, else
+``acc``. Bytes ``a``,
 ``bcast``, ``held`` and ``cmax`` are signed. ``row`` is a counter in the
-tile: COLMAX with ``ctrl_clear`` uses row 0, and each later COLMAX the next
-row. ``clamp(x) = min(max(x, 0), 255)``.
+tile: COLMAX with ``ctrl_clear`` in slot 0 uses row 0, and the counter
+steps after each COLMAX in the last slot, so the top presents row ``i``
+in slot 0 and then slot 1 before row ``i + 1``. ``clamp(x) = min(max(x, 0), 255)``.
 
 ``ctrl_sop`` (score path):
 
@@ -122,7 +134,8 @@ capture of that ``acc``                     edge ending cycle t + 4
 ``res_data``, ``res_valid``                 at the pins in cycle t + 3
 ==========================================  ==============================
 
-``rmax_data`` is sampled with the operation in cycle t. The broadcast byte
+``rmax_data`` and ``ctrl_slot`` are sampled with the operation in cycle
+t. The broadcast byte
 is registered at the tile edge and again for each group of eight lanes,
 and the lane bytes are delayed to match, so no net fans out to all lanes
 in one cycle.

@@ -112,7 +112,15 @@ max_index          out   8          ``32 t + red_idx``, lowest wins
 sum_value          out   25         sum over all tiles, signed
 =================  ====  =========  ====================================
 
-With LANES = 16 the index is ``16 t + red_idx``.
+With LANES = 16 every tile result belongs to one slot, and ``kpm_reduce``
+also combines the two slots of a word. It has three more inputs, ``slot``
+(the slot of this cycle's tile results), ``in_valid`` and ``pair`` (combine this slot-1
+result with the slot-0 result of the previous valid cycle). With ``pair``
+at 1 in a slot-1 cycle, the outputs two cycles later are the maximum over
+both slots (the index is ``32 t + 16 slot + red_idx``, slot 0 winning a
+tie) and the sum over both. Otherwise each result stands alone, with the
+index ``32 t + 16 slot + red_idx``. An added output ``result_valid`` marks
+the cycles with a result that the sequencer should take.
 
 Post-processing
 ---------------
