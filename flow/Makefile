@@ -19,8 +19,8 @@ TILE_RESULTS = $(WORK_HOME)/results/asap7/kpm_tile/base
 TOP_RESULTS = $(WORK_HOME)/results/asap7/kpm_top/base
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: tile-synth tile-count32 tile-floorplan tile-place tile-ci tile-check tile-abstract
-.PHONY: top-synth top-floorplan top-place top-check
+.PHONY: tile-synth tile-count32 tile-floorplan tile-place tile-ci tile-abstract
+.PHONY: top-synth top-floorplan top-place tile-clean
 
 # Tile
 tile-synth:
@@ -35,13 +35,24 @@ tile-floorplan:
 tile-place:
 	$(TILE) place
 
-tile-check:
-	$(TILE) do-3_3_place_gp
-	KPM_RESULTS=$(TILE_RESULTS) $(TILE) run RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/check_stage.tcl
+# Gate the tile at global placement, as CI does
+# OpenSTA leaves the registers behind a clock gate unclocked when test_mode
+# holds its SE at 1, so the shift mode is checked for names only. The flow
+# constraints time the same scan paths at the functional period.
+TILE_GATE = $(TILE) run RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/check_stage.tcl \
+	KPM_CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb KPM_CHECK_LEGAL=0
+
+tile-ci:
+	$(TILE) 3_3_place_gp
+	$(TILE_GATE) KPM_CHECK_SDC=$(KPM_ROOT)/constraints/kpm_tile.func.sdc KPM_CHECK_ENDPOINTS=1 RUN_LOG_NAME_STEM=gate_func
+	$(TILE_GATE) KPM_CHECK_SDC=$(KPM_ROOT)/constraints/kpm_tile.shift.sdc KPM_CHECK_ENDPOINTS=0 RUN_LOG_NAME_STEM=gate_shift
+	$(TILE_GATE) KPM_CHECK_SDC=$(KPM_ROOT)/constraints/kpm_tile.flow.sdc KPM_CHECK_ENDPOINTS=1 RUN_LOG_NAME_STEM=gate_flow
+	cd $(KPM_ROOT) && signoff run signoff/kpm_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb
 
 tile-abstract:
 	for corner in slow fast; do \
-	  $(TILE) run CORNERS=$$corner RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/write_views.tcl || exit 1; \
+	  $(TILE) run CORNERS=$$corner KPM_VIEW_SOURCE=3_place.odb RUN_LOG_NAME_STEM=views_$$corner \
+	    RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/write_views.tcl || exit 1; \
 	done
 
 # Top
@@ -53,3 +64,6 @@ top-floorplan:
 
 top-place:
 	$(TOP) place
+
+tile-clean:
+	$(TILE) clean_synth clean_floorplan clean_place

@@ -1,23 +1,27 @@
 // Tile lane
 
 module kpm_lane #(
-  parameter int INDEX = 0
+  parameter int INDEX = 0,
+  parameter int SLOTS = 2
 ) (
-  input  logic        clk,
-  input  logic        acc_clk,
-  input  logic        held_clk,
-  input  logic        score_clk,
-  input  logic        drain_clk,
+  input  logic             clk,
+  input  logic             acc_clk,
+  input  logic [SLOTS-1:0] held_clk,
+  input  logic [SLOTS-1:0] score_clk,
+  input  logic             drain_clk,
+
+  // stage 1 lane byte, slot and operand selects
   input  logic [7:0]  lane_byte,
+  input  logic        slot_next,
+  input  logic        use_bcast_next,
+  input  logic        colsum_next,
+  input  logic        softmax_next,
 
   // stage 2 controls
   input  logic [7:0]  bcast,
   input  logic [15:0] rmax,
   input  logic [7:0]  row,
   input  logic [5:0]  count,
-  input  logic        use_bcast,
-  input  logic        colsum,
-  input  logic        softmax,
   input  logic        colmax,
   input  logic        clear,
   input  logic        term_exponent,
@@ -32,6 +36,7 @@ module kpm_lane #(
   // stage 4 controls
   input  logic        drain_acc,
   input  logic        drain_column,
+  input  logic        capture_slot,
   input  logic [3:0]  score_shift,
 
   // drain chain
@@ -43,10 +48,18 @@ module kpm_lane #(
 );
 
   logic signed [7:0]  operand;
+  logic               slot;
+  logic               use_bcast;
+  logic               colsum;
+  logic               softmax;
+  logic [SLOTS-1:0][7:0]  held_slots;
+  logic [SLOTS-1:0][7:0]  cmax_slots;
+  logic [SLOTS-1:0][7:0]  carg_slots;
+  logic [SLOTS-1:0][15:0] score_slots;
   logic signed [7:0]  held;
   logic signed [7:0]  cmax;
-  logic [7:0]         carg;
   logic signed [15:0] score;
+  logic [7:0]         carg;
   logic signed [31:0] acc;
   logic               valid;
   logic signed [7:0]  factor;
@@ -58,6 +71,7 @@ module kpm_lane #(
   logic [15:0]        exponent;
   logic [15:0]        term_next;
   logic               take;
+  logic [SLOTS-1:0]   take_slot;
   logic [15:0]        addend;
   logic               clear_q;
   logic [31:0]        base;
@@ -74,6 +88,23 @@ module kpm_lane #(
   always_ff @(posedge clk) begin
     operand <= lane_byte;
   end
+
+  // Every lane registers its own slot and operand selects, which would
+  // otherwise fan out to a whole group ahead of the subtractor and the
+  // multiplier. The attribute stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    slot      <= (SLOTS > 1) && slot_next;
+    use_bcast <= use_bcast_next;
+    colsum    <= colsum_next;
+    softmax   <= softmax_next;
+  end
+
+  // Read the registers of the current slot
+  assign held  = held_slots[slot];
+  assign cmax  = cmax_slots[slot];
+  assign score = score_slots[slot];
+  assign carg  = carg_slots[capture_slot && (SLOTS > 1)];
 
   assign valid = count > 6'(INDEX);
 
@@ -116,6 +147,7 @@ module kpm_lane #(
     end
   end
 
+  // Register the addend and the tree operand
   always_ff @(posedge clk) begin
     addend <= colsum ? exponent : product;
     term   <= term_next;
@@ -139,22 +171,41 @@ module kpm_lane #(
     acc <= acc_next;
   end
 
-  // Hold the lane byte
-  always_ff @(posedge held_clk) begin
-    held <= operand;
+  // Hold the lane byte and capture the score, each slot on its own gated clock
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic [7:0]  held_register;
+    logic [15:0] score_register;
+
+    always_ff @(posedge held_clk[s]) begin
+      held_register <= operand;
+    end
+
+    always_ff @(posedge score_clk[s]) begin
+      score_register <= score_next;
+    end
+
+    assign held_slots[s]  = held_register;
+    assign score_slots[s] = score_register;
   end
 
   // Track the column maximum
   assign take = colmax && (clear || operand > cmax);
 
+  always_comb begin
+    take_slot       = '0;
+    take_slot[slot] = take;
+  end
+
   always_ff @(posedge clk) begin
-    if (take) begin
-      cmax <= operand;
-      carg <= row;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (take_slot[s]) begin
+        cmax_slots[s] <= operand;
+        carg_slots[s] <= row;
+      end
     end
   end
 
-  // Capture the score
+  // Saturate the shifted accumulator for the score
   assign shifted = acc >>> score_shift;
 
   always_comb begin
@@ -163,10 +214,6 @@ module kpm_lane #(
     end else begin
       score_next = {shifted[31], {15{!shifted[31]}}};
     end
-  end
-
-  always_ff @(posedge score_clk) begin
-    score <= score_next;
   end
 
   // Round the exponent to a probability byte

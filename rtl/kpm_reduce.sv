@@ -20,12 +20,15 @@ module kpm_reduce #(
   logic        column_valid [0:COLUMNS-1];
   logic [22:0] column_sum   [0:COLUMNS-1];
 
-  logic [15:0] pair_value [0:1];
-  logic [7:0]  pair_index [0:1];
-  logic        pair_valid [0:1];
+  logic [3:0]  beaten [0:COLUMNS-1];
+  logic [3:0]  winner;
+  logic [3:0]  chosen;
   logic [15:0] root_value;
   logic [7:0]  root_index;
   logic [24:0] root_sum;
+  logic [24:0] partial_sum [0:1];
+  logic [24:0] partial_carry [0:1];
+  logic [24:0] column_wide [0:COLUMNS-1];
 
   // True when candidate b beats candidate a. Lower indices win ties, and an
   // invalid b never wins, so with no valid candidate the first one stays.
@@ -76,35 +79,45 @@ module kpm_reduce #(
     end
   end
 
-  // Compare neighbouring columns, then the two winners
-  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
-    localparam int WEST = 2 * pair;
-    localparam int EAST = 2 * pair + 1;
-
-    always_comb begin
-      if (beats(column_value[WEST], column_index[WEST], column_valid[WEST], column_value[EAST], column_index[EAST], column_valid[EAST])) begin
-        pair_value[pair] = column_value[EAST];
-        pair_index[pair] = column_index[EAST];
-      end else begin
-        pair_value[pair] = column_value[WEST];
-        pair_index[pair] = column_index[WEST];
+  // Compare every pair of columns at once rather than in two rounds, because
+  // the column registers are spread along the spine and the wire to the root
+  // takes much of the cycle
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_compare
+    for (genvar other = 0; other < COLUMNS; other++) begin : g_other
+      if (other == column) begin : g_self
+        assign beaten[column][other] = 1'b0;
+      end else begin : g_pair
+        assign beaten[column][other] = beats(column_value[column], column_index[column], column_valid[column],
+                                             column_value[other], column_index[other], column_valid[other]);
       end
-      pair_valid[pair] = column_valid[WEST] | column_valid[EAST];
     end
+
+    assign winner[column] = beaten[column] == 4'b0000;
   end
+
+  // Take the lowest unbeaten column. Only with no valid column is more than
+  // one column unbeaten, and then column 0 is taken.
+  assign chosen = winner & ~(winner - 4'd1);
 
   always_comb begin
-    if (beats(pair_value[0], pair_index[0], pair_valid[0], pair_value[1], pair_index[1], pair_valid[1])) begin
-      root_value = pair_value[1];
-      root_index = pair_index[1];
-    end else begin
-      root_value = pair_value[0];
-      root_index = pair_index[0];
+    root_value = '0;
+    root_index = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      root_value = root_value | ({16{chosen[column]}} & column_value[column]);
+      root_index = root_index | ({8{chosen[column]}} & column_index[column]);
     end
   end
 
-  // Add the four column sums
-  assign root_sum = 25'($signed(column_sum[0])) + 25'($signed(column_sum[1])) + 25'($signed(column_sum[2])) + 25'($signed(column_sum[3]));
+  // Add the four column sums in carry-save form, then once with carries
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_widen
+    assign column_wide[column] = 25'($signed(column_sum[column]));
+  end
+
+  assign partial_sum[0] = column_wide[0] ^ column_wide[1] ^ column_wide[2];
+  assign partial_carry[0] = ((column_wide[0] & column_wide[1]) | (column_wide[0] & column_wide[2]) | (column_wide[1] & column_wide[2])) << 1;
+  assign partial_sum[1] = partial_sum[0] ^ partial_carry[0] ^ column_wide[3];
+  assign partial_carry[1] = ((partial_sum[0] & partial_carry[0]) | (partial_sum[0] & column_wide[3]) | (partial_carry[0] & column_wide[3])) << 1;
+  assign root_sum = partial_sum[1] + partial_carry[1];
 
   always_ff @(posedge core_clk) begin
     max_value <= root_value;

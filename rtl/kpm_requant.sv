@@ -32,11 +32,12 @@ module kpm_requant (
 
   logic signed [32:0] sum;
   logic        [31:0] value;
-  logic        [47:0] product_sum;
-  logic        [47:0] product_carry;
-  logic        [47:0] product;
+  logic        [46:0] product_sum;
+  logic        [46:0] product_carry;
+  logic               product_sign;
+  logic        [46:0] product;
+  logic        [46:0] folded;
   logic               sign;
-  logic        [47:0] flipped;
   logic        [47:0] shifted;
   logic        [7:0]  quotient;
   logic               in_range;
@@ -57,23 +58,24 @@ module kpm_requant (
 
   // Form one row for each multiplier bit, then reduce the rows to two with
   // full adders. The sign bit of each row is inverted and the constant row
-  // adds 2**47 + 2**31, which replaces the sign extension of all sixteen rows.
+  // adds 2**31, which replaces the sign extension of all sixteen rows. Sums
+  // are kept modulo 2**47, because the sign comes from the operands.
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level
-    logic [47:0] rows [0:ROWS-1];
+    logic [46:0] rows [0:ROWS-1];
 
     if (level == 0) begin : g_product
       for (genvar row = 0; row < 16; row++) begin : g_row
-        assign rows[row] = 48'({~(value[31] & mult[row]), value[30:0] & {31{mult[row]}}}) << row;
+        assign rows[row] = 47'({~(value[31] & mult[row]), value[30:0] & {31{mult[row]}}}) << row;
       end
-      assign rows[16] = 48'h8000_8000_0000;
+      assign rows[16] = 47'h0000_8000_0000;
     end else begin : g_reduce
       localparam int INPUTS = rows_after(level - 1);
       localparam int GROUPS = INPUTS / 3;
 
       for (genvar group = 0; group < GROUPS; group++) begin : g_group
-        logic [47:0] first;
-        logic [47:0] second;
-        logic [47:0] third;
+        logic [46:0] first;
+        logic [46:0] second;
+        logic [46:0] third;
 
         assign first = g_level[level - 1].rows[3 * group];
         assign second = g_level[level - 1].rows[3 * group + 1];
@@ -92,28 +94,31 @@ module kpm_requant (
     end
   end
 
+  // Take the product's sign from the operands, so that it is ready a stage
+  // before the product and can fold the product without waiting on its carry
   always_ff @(posedge core_clk) begin
     product_sum <= g_level[LEVELS].rows[0];
     product_carry <= g_level[LEVELS].rows[1];
+    product_sign <= value[31] && mult != 16'd0;
   end
 
-  // Add the carry-save pair
+  // Add the carry-save pair and invert negative products, which turns the
+  // sign extension into leading zeros and the range check into a zero test
+  assign product = product_sum + product_carry;
+
   always_ff @(posedge core_clk) begin
-    product <= product_sum + product_carry;
+    folded <= product ^ {47{product_sign}};
+    sign <= product_sign;
   end
 
-  // Shift the magnitude bits right, one extra bit below for the round bit.
-  // Working on the sign-flipped product lets the top bits fill with zeros and
-  // makes the range check a plain zero test.
-  assign sign = product[47];
-  assign flipped = {product[46:0], 1'b0} ^ {48{sign}};
-  assign shifted = flipped >> shift;
+  // Shift right, keeping one extra bit below for the round bit
+  assign shifted = {folded, sign} >> shift;
 
   // Round half to even
   assign quotient = shifted[8:1] ^ {8{sign}};
   assign in_range = shifted[47:8] == 40'd0;
   assign round_bit = shifted[0] ^ sign;
-  assign sticky = |(product[45:0] & sticky_mask);
+  assign sticky = sign ? !(&(folded[45:0] | ~sticky_mask)) : |(folded[45:0] & sticky_mask);
   assign increment = round_bit & (sticky | quotient[0]);
 
   // Saturate to INT8

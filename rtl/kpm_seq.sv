@@ -257,7 +257,11 @@ module kpm_seq
       case (out_state)
         OUT_IDLE: begin
           if (status_request) begin
-            out_state <= status_matches ? OUT_DRAIN : OUT_STATUS;
+            if (status_matches) begin
+              out_state <= OUT_DRAIN;
+            end else begin
+              out_state <= OUT_STATUS;
+            end
           end
         end
         OUT_DRAIN: begin

@@ -6,8 +6,10 @@ module kpm_seq_parser
   input  logic         core_clk,
   input  logic         rst_n,
 
-  // input beats
+  // input beats, with reserved fields unread
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] in_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         in_last,
   input  logic         in_valid,
   output logic         in_ready,
@@ -132,6 +134,15 @@ module kpm_seq_parser
 
   assign accept = in_valid && in_ready;
 
+  // Events of the beat
+  logic         end_frame;
+  logic [7:0]   end_flags;
+  logic         open_frame;
+  logic         config_status;
+  logic [7:0]   config_flags;
+  logic         block_done;
+  logic         weights_done;
+
   // Load beat pairs and ask for their writes
   logic         pair_write;
 
@@ -145,7 +156,11 @@ module kpm_seq_parser
       write_hold <= 1'b0;
     end else begin
       write_hold <= ring_write_ack || ds_write_ack;
-      if (pair_write) begin
+
+      // An ended frame's last word is dropped, because its ring may be full
+      if (end_frame) begin
+        write_pending <= 1'b0;
+      end else if (pair_write) begin
         write_pending <= 1'b1;
       end else if (ring_write_ack || ds_write_ack) begin
         write_pending <= 1'b0;
@@ -163,15 +178,6 @@ module kpm_seq_parser
 
   assign ring_write_request = write_pending && write_to_ring;
   assign ds_write_request = write_pending && !write_to_ring;
-
-  // Events of the beat
-  logic         end_frame;
-  logic [7:0]   end_flags;
-  logic         open_frame;
-  logic         config_status;
-  logic [7:0]   config_flags;
-  logic         block_done;
-  logic         weights_done;
 
   always_comb begin
     end_frame = 1'b0;
@@ -269,12 +275,16 @@ module kpm_seq_parser
           beat_count <= '0;
           if (in_last) begin
             packet <= HEADER;
+          end else if (head_type == PKT_CONFIG && head_length == 16'd1) begin
+            packet <= CONFIG;
           end else if (head_type == PKT_CONFIG) begin
-            packet <= (head_length == 16'd1) ? CONFIG : DROP;
+            packet <= DROP;
           end else if (!frame_open || end_frame) begin
             packet <= DROP;
+          end else if (head_type == PKT_WEIGHTS && head_length == 16'd0) begin
+            packet <= DROP;
           end else if (head_type == PKT_WEIGHTS) begin
-            packet <= (head_length == 16'd0) ? DROP : WEIGHTS;
+            packet <= WEIGHTS;
           end else begin
             packet <= DESCRIPTORS;
             pair_odd <= 1'b0;

@@ -84,7 +84,10 @@ module kpm_seq_pass
   input  logic [31:0] column_entry,
 
   // reduction and reciprocal
+  // Row exponent sums are positive and below 2**24
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [24:0] sum_value,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        recip_start,
   output logic [23:0] recip_x,
   input  logic [15:0] recip_q,
@@ -231,7 +234,6 @@ module kpm_seq_pass
   logic [5:0]  cand_step;
   logic [7:0]  cand_rmax;
   logic [7:0]  cand_rarg;
-  logic [23:0] cand_csum;
   logic [23:0] cand_rsum;
   logic [15:0] recip_column;
   logic [15:0] recip_row;
@@ -240,12 +242,10 @@ module kpm_seq_pass
 
   // Sizes of the frame
   logic [8:0]  count_image;
-  logic [8:0]  count_other;
   logic [8:0]  stage_rows;
   logic [4:0]  row_words;
 
   assign count_image = image ? count_b : count_a;
-  assign count_other = other ? count_b : count_a;
   assign stage_rows = (count_a > 9'd192) ? count_a - 9'd192 : 9'd0;
   assign row_words = 5'((count_a + 9'd15) >> 4);
 
@@ -292,7 +292,6 @@ module kpm_seq_pass
   logic        row_table;
 
   // Row engine: offsets of the two earlier periods and their events
-  logic [7:0]  period_length;
   logic [7:0]  mac_index;
   logic        mac_step;
   logic [8:0]  row_now;
@@ -307,10 +306,9 @@ module kpm_seq_pass
   logic        drain_any;
   logic        start_row;
   logic [2:0]  words_needed;
-  logic [8:0]  stage_row;
+  logic [6:0]  stage_row;
   logic        to_stage;
 
-  assign period_length = period_last + 8'd1;
   assign row_now = hist_row[0];
   assign row_one = hist_row[1];
   assign row_two = hist_row[2];
@@ -332,7 +330,7 @@ module kpm_seq_pass
   assign write_row = wide ? row_one : row_two;
 
   // Final score rows from 192 on wait in the state memories
-  assign stage_row = write_row - 9'd192;
+  assign stage_row = write_row[6:0] - 7'd64;
   assign to_stage = write_row >= 9'd192;
 
   // Decide at the last phase of a period whether a row starts
@@ -524,7 +522,7 @@ module kpm_seq_pass
           if (period_phase == gap + 8'd1) begin
             if (row_mode == ROW_MATRIX && to_stage) begin
               ds_we = 4'b1111;
-              ds_addr = {stage_row[6:0], 1'b1};
+              ds_addr = {stage_row, 1'b1};
             end else if (row_mode == ROW_PROJ && dest == TO_QM) begin
               qm_we = 4'b1111;
               qm_addr = {image, write_row[5:0], 1'b1};
@@ -808,9 +806,15 @@ module kpm_seq_pass
           case (rom_kind)
             KIND_COPY: phase <= COPY;
             KIND_PROJ: phase <= PREAMBLE;
-            KIND_ATTN: phase <= (blocks == 4'd0) ? SETTLE : ROWS;
+            KIND_ATTN: phase <= ROWS;
             KIND_SCORE: phase <= ROWS;
-            KIND_STAGE: phase <= (stage_rows == 9'd0) ? SETTLE : COPY;
+            KIND_STAGE: begin
+              if (stage_rows == 9'd0) begin
+                phase <= SETTLE;
+              end else begin
+                phase <= COPY;
+              end
+            end
             KIND_NORM: phase <= COLMAX;
             KIND_LOOP: begin
               phase <= BEGIN;
@@ -857,10 +861,18 @@ module kpm_seq_pass
                 phase <= ROWS;
               end
               ROWS: begin
-                after_settle <= (kind == KIND_ATTN) ? MESSAGE : BEGIN;
+                if (kind == KIND_ATTN) begin
+                  after_settle <= MESSAGE;
+                end else begin
+                  after_settle <= BEGIN;
+                end
               end
               MESSAGE: begin
-                after_settle <= (4'(block) + 4'd1 == blocks) ? BEGIN : ROWS;
+                if (4'(block) + 4'd1 == blocks) begin
+                  after_settle <= BEGIN;
+                end else begin
+                  after_settle <= ROWS;
+                end
               end
               COLMAX: begin
                 after_settle <= COLSUM;
@@ -1012,7 +1024,10 @@ module kpm_seq_pass
 
   // Candidate loop
   logic        cand_match;
+  // The low half of the product is below the confidence
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] product_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign cand_match = column_entry[31:24] == cand_row[7:0];
   assign product_sum = {8'd0, product_low} + {product_high, 8'd0};
@@ -1036,9 +1051,6 @@ module kpm_seq_pass
       if (cand_step == 6'd4) begin
         cand_rmax <= row_entry[7:0];
         cand_rarg <= row_entry[15:8];
-      end
-      if (cand_step == 6'd8) begin
-        cand_csum <= column_entry[23:0];
       end
       if (cand_step == 6'd20) begin
         cand_rsum <= sum_value[23:0];

@@ -3,7 +3,7 @@
 module kpm_tile
   import kpm_pkg::*;
 #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   input  logic               core_clk,
   input  logic               rst_n,
@@ -15,6 +15,7 @@ module kpm_tile
   input  logic [1:0]         ctrl_capture,
   input  logic [3:0]         ctrl_shift,
   input  logic [5:0]         ctrl_count,
+  input  logic               ctrl_slot,
   input  logic [1:0]         ctrl_drain,
   input  logic [15:0]        rmax_data,
   output logic [15:0]        red_max,
@@ -32,6 +33,7 @@ module kpm_tile
 );
 
   localparam int GROUPS = LANES / 8;
+  localparam int SLOTS  = 32 / LANES;
   localparam int LEVELS = $clog2(GROUPS);
 
   assign scan_out = '0;
@@ -46,6 +48,7 @@ module kpm_tile
   logic [1:0]         capture_s1;
   logic [3:0]         shift_s1;
   logic [5:0]         count_s1;
+  logic               slot_s1;
   logic [1:0]         drain_s1;
 
   always_ff @(posedge core_clk) begin
@@ -55,6 +58,7 @@ module kpm_tile
     clear_s1 <= ctrl_clear;
     shift_s1 <= ctrl_shift;
     count_s1 <= ctrl_count;
+    slot_s1  <= (SLOTS > 1) && ctrl_slot;
   end
 
   // Only the operation codes take the reset. Everything behind them runs
@@ -73,15 +77,26 @@ module kpm_tile
     end
   end
 
-  // Count rows of the column maximum
+  // Decode the lane operand selects
+  logic use_bcast_s1;
+  logic colsum_s1;
+  logic softmax_s1;
+
+  assign use_bcast_s1 = op_s1 == OP_MAC;
+  assign colsum_s1    = op_s1 == OP_COLSUM;
+  assign softmax_s1   = sop_s1 == SOP_SOFTMAX;
+
+  // Count rows of the column maximum, stepping after the last slot
   logic [7:0] row_next;
   logic [7:0] row_s1;
+  logic       last_slot_s1;
 
-  assign row_s1 = clear_s1 ? 8'd0 : row_next;
+  assign row_s1       = (clear_s1 && !slot_s1) ? 8'd0 : row_next;
+  assign last_slot_s1 = slot_s1 == 1'(SLOTS - 1);
 
   always_ff @(posedge core_clk) begin
     if (op_s1 == OP_COLMAX) begin
-      row_next <= row_s1 + 8'd1;
+      row_next <= last_slot_s1 ? row_s1 + 8'd1 : row_s1;
     end
   end
 
@@ -90,10 +105,9 @@ module kpm_tile
   logic [GROUPS-1:0][15:0] rmax_s2;
   logic [GROUPS-1:0][7:0]  row_s2;
   logic [GROUPS-1:0][5:0]  count_s2;
-  logic [GROUPS-1:0]       use_bcast_s2;
   logic [GROUPS-1:0]       colsum_s2;
   logic [GROUPS-1:0]       softmax_s2;
-  logic [GROUPS-1:0]       load_s2;
+  logic [GROUPS-1:0][SLOTS-1:0] load_s2;
   logic [GROUPS-1:0]       colmax_s2;
   logic [GROUPS-1:0]       clear_s2;
   logic [GROUPS-1:0]       term_exponent_s2;
@@ -113,16 +127,17 @@ module kpm_tile
       rmax_s2[g]          <= rmax_s1;
       row_s2[g]           <= row_s1;
       count_s2[g]         <= count_s1;
-      use_bcast_s2[g]     <= op_s1 == OP_MAC;
-      colsum_s2[g]        <= op_s1 == OP_COLSUM;
-      softmax_s2[g]       <= sop_s1 == SOP_SOFTMAX;
-      load_s2[g]          <= op_s1 == OP_LOAD;
+      colsum_s2[g]        <= colsum_s1;
+      softmax_s2[g]       <= softmax_s1;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        load_s2[g][slot] <= (op_s1 == OP_LOAD) && (slot_s1 == 1'(slot));
+      end
       colmax_s2[g]        <= op_s1 == OP_COLMAX;
       clear_s2[g]         <= clear_s1;
-      term_exponent_s2[g] <= (op_s1 == OP_ROWSUM) || (sop_s1 == SOP_SOFTMAX);
+      term_exponent_s2[g] <= (op_s1 == OP_ROWSUM) || softmax_s1;
       term_byte_s2[g]     <= op_s1 == OP_COLMAX;
       term_score_s2[g]    <= sop_s1 == SOP_SCOREMAX;
-      accumulate_s2[g]    <= (op_s1 == OP_MAC) || (op_s1 == OP_COLSUM);
+      accumulate_s2[g]    <= use_bcast_s1 || colsum_s1;
       drain_shift_s2[g]   <= (drain_s1 == DRAIN_WORD) || (drain_s1 == DRAIN_BYTES);
       drain_bytes_s2[g]   <= drain_s1 == DRAIN_BYTES;
     end
@@ -145,44 +160,52 @@ module kpm_tile
   logic       capture_score_s2;
   logic       capture_drain_s2;
   logic       capture_column_s2;
+  logic       capture_slot_s2;
   logic [3:0] shift_s2;
   logic       capture_score_s3;
   logic       capture_drain_s3;
   logic       capture_column_s3;
+  logic       capture_slot_s3;
   logic [3:0] shift_s3;
 
   always_ff @(posedge core_clk) begin
     capture_score_s2  <= capture_s1 == CAP_SCORE;
     capture_drain_s2  <= capture_s1 == CAP_DRAIN;
     capture_column_s2 <= capture_s1 == CAP_COLUMN;
+    capture_slot_s2   <= slot_s1;
     shift_s2          <= shift_s1;
     capture_score_s3  <= capture_score_s2;
     capture_drain_s3  <= capture_drain_s2;
     capture_column_s3 <= capture_column_s2;
+    capture_slot_s3   <= capture_slot_s2;
     shift_s3          <= shift_s2;
   end
 
-  logic [GROUPS-1:0]      capture_score_s4;
-  logic [GROUPS-1:0]      capture_drain_s4;
-  logic [GROUPS-1:0]      capture_column_s4;
-  logic [GROUPS-1:0][3:0] shift_s4;
+  logic [GROUPS-1:0][SLOTS-1:0] capture_score_s4;
+  logic [GROUPS-1:0]            capture_drain_s4;
+  logic [GROUPS-1:0]            capture_column_s4;
+  logic [GROUPS-1:0]            capture_slot_s4;
+  logic [GROUPS-1:0][3:0]       shift_s4;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_stage4
     (* keep *)
     always_ff @(posedge core_clk) begin
-      capture_score_s4[g]  <= capture_score_s3;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        capture_score_s4[g][slot] <= capture_score_s3 && (capture_slot_s3 == 1'(slot));
+      end
       capture_drain_s4[g]  <= capture_drain_s3;
       capture_column_s4[g] <= capture_column_s3;
+      capture_slot_s4[g]   <= capture_slot_s3;
       shift_s4[g]          <= shift_s3;
     end
   end
 
   // Gate the lane registers by group
-  logic [GROUPS-1:0] acc_clk;
-  logic [GROUPS-1:0] held_clk;
-  logic [GROUPS-1:0] score_clk;
-  logic [GROUPS-1:0] drain_clk;
-  logic [GROUPS-1:0] drain_enable;
+  logic [GROUPS-1:0]            acc_clk;
+  logic [GROUPS-1:0][SLOTS-1:0] held_clk;
+  logic [GROUPS-1:0][SLOTS-1:0] score_clk;
+  logic [GROUPS-1:0]            drain_clk;
+  logic [GROUPS-1:0]            drain_enable;
 
   assign drain_enable = drain_shift_s2 | drain_probability_s3 | capture_drain_s4 | capture_column_s4;
 
@@ -194,19 +217,21 @@ module kpm_tile
       .gated_clk  (acc_clk[g])
     );
 
-    kpm_icg u_held_gate (
-      .clk        (core_clk),
-      .enable     (load_s2[g]),
-      .test_enable(test_mode),
-      .gated_clk  (held_clk[g])
-    );
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      kpm_icg u_held_gate (
+        .clk        (core_clk),
+        .enable     (load_s2[g][slot]),
+        .test_enable(test_mode),
+        .gated_clk  (held_clk[g][slot])
+      );
 
-    kpm_icg u_score_gate (
-      .clk        (core_clk),
-      .enable     (capture_score_s4[g]),
-      .test_enable(test_mode),
-      .gated_clk  (score_clk[g])
-    );
+      kpm_icg u_score_gate (
+        .clk        (core_clk),
+        .enable     (capture_score_s4[g][slot]),
+        .test_enable(test_mode),
+        .gated_clk  (score_clk[g][slot])
+      );
+    end
 
     kpm_icg u_drain_gate (
       .clk        (core_clk),
@@ -228,7 +253,8 @@ module kpm_tile
     localparam int G = k / 8;
 
     kpm_lane #(
-      .INDEX(k)
+      .INDEX(k),
+      .SLOTS(SLOTS)
     ) u_lane (
       .clk              (core_clk),
       .acc_clk          (acc_clk[G]),
@@ -236,13 +262,14 @@ module kpm_tile
       .score_clk        (score_clk[G]),
       .drain_clk        (drain_clk[G]),
       .lane_byte        (lane_s1[8*k +: 8]),
+      .slot_next        (slot_s1),
+      .use_bcast_next   (use_bcast_s1),
+      .colsum_next      (colsum_s1),
+      .softmax_next     (softmax_s1),
       .bcast            (bcast_s2[G]),
       .rmax             (rmax_s2[G]),
       .row              (row_s2[G]),
       .count            (count_s2[G]),
-      .use_bcast        (use_bcast_s2[G]),
-      .colsum           (colsum_s2[G]),
-      .softmax          (softmax_s2[G]),
       .colmax           (colmax_s2[G]),
       .clear            (clear_s2[G]),
       .term_exponent    (term_exponent_s2[G]),
@@ -253,6 +280,7 @@ module kpm_tile
       .drain_probability(drain_probability_s3[G]),
       .drain_acc        (capture_drain_s4[G]),
       .drain_column     (capture_column_s4[G]),
+      .capture_slot     (capture_slot_s4[G]),
       .score_shift      (shift_s4[G]),
       .shift_in_one     (drain[k + 1]),
       .shift_in_four    (drain[k + 4]),

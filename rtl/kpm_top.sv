@@ -25,7 +25,10 @@ module kpm_top
   // test
   input  logic         scan_en,
   input  logic         test_mode,
+  // The fabric chain input is stitched after placement
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [4:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [4:0]   scan_out
 );
 

@@ -7,7 +7,10 @@ module kpm_tile_tb;
 
   import kpm_pkg::*;
 
-  localparam int LANES = 32;
+  // The tile is built at its default LANES, and each lane then holds
+  // 32 / LANES slots of held, score, cmax and carg.
+  localparam int LANES = 16;
+  localparam int SLOTS = 32 / LANES;
   localparam int RING = 16;
   localparam int MAX_PRINTED = 12;
 
@@ -30,6 +33,7 @@ module kpm_tile_tb;
   logic [1:0] ctrl_capture = CAP_NONE;
   logic [3:0] ctrl_shift = '0;
   logic [5:0] ctrl_count = '0;
+  logic ctrl_slot = 1'b0;
   logic [1:0] ctrl_drain = DRAIN_NONE;
   logic [15:0] rmax_data = '0;
   logic [15:0] red_max;
@@ -50,6 +54,7 @@ module kpm_tile_tb;
     .ctrl_capture (ctrl_capture),
     .ctrl_shift   (ctrl_shift),
     .ctrl_count   (ctrl_count),
+    .ctrl_slot    (ctrl_slot),
     .ctrl_drain   (ctrl_drain),
     .rmax_data    (rmax_data),
     .red_max      (red_max),
@@ -139,13 +144,14 @@ module kpm_tile_tb;
   endfunction
 
   // Operation for the next cycle
-  int next_op;
-  int next_sop;
+  logic [2:0] next_op;
+  logic [1:0] next_sop;
   bit next_clear;
-  int next_capture;
+  logic [1:0] next_capture;
   int next_shift;
   int next_count;
-  int next_drain;
+  int next_slot;
+  logic [1:0] next_drain;
   int next_lane [LANES];
   int next_bcast;
   int next_rmax;
@@ -156,6 +162,7 @@ module kpm_tile_tb;
     next_clear = 1'b0;
     next_capture = CAP_NONE;
     next_shift = 0;
+    next_slot = 0;
     next_drain = DRAIN_NONE;
     next_bcast = 0;
     next_rmax = 0;
@@ -167,14 +174,14 @@ module kpm_tile_tb;
   // Reference lane state
   longint acc [LANES];
   bit acc_known [LANES];
-  int held [LANES];
-  bit held_known [LANES];
-  int score [LANES];
-  bit score_known [LANES];
-  int cmax [LANES];
-  bit cmax_known [LANES];
-  int carg [LANES];
-  bit carg_known [LANES];
+  int held [SLOTS * LANES];
+  bit held_known [SLOTS * LANES];
+  int score [SLOTS * LANES];
+  bit score_known [SLOTS * LANES];
+  int cmax [SLOTS * LANES];
+  bit cmax_known [SLOTS * LANES];
+  int carg [SLOTS * LANES];
+  bit carg_known [SLOTS * LANES];
   logic [31:0] drain [LANES];
   logic [31:0] drain_known [LANES];
   int row;
@@ -286,7 +293,7 @@ module kpm_tile_tb;
     expect_sum_value[slot] = 22'(total);
   endtask
 
-  function automatic string op_name(int op, int sop, bit clear, int capture, int drain_op);
+  function automatic string op_name(logic [2:0] op, logic [1:0] sop, bit clear, logic [1:0] capture, logic [1:0] drain_op);
     string name;
     case (op)
       OP_MAC: name = "MAC";
@@ -333,12 +340,15 @@ module kpm_tile_tb;
     bit known;
     int slot;
     int e;
+    int base_slot;
+
+    base_slot = (SLOTS == 1) ? 0 : LANES * next_slot;
 
     for (int k = 0; k < LANES; k++) begin
       valid[k] = k < next_count;
     end
-    issued_name[cycle % RING] = $sformatf("%s issued in cycle %0d, count %0d",
-      op_name(next_op, next_sop, next_clear, next_capture, next_drain), cycle, next_count);
+    issued_name[cycle % RING] = $sformatf("%s issued in cycle %0d, slot %0d, count %0d",
+      op_name(next_op, next_sop, next_clear, next_capture, next_drain), cycle, next_slot, next_count);
 
     // accumulator path
     case (next_op)
@@ -354,46 +364,46 @@ module kpm_tile_tb;
         known = 1'b1;
         for (int k = 0; k < LANES; k++) begin
           if (valid[k]) begin
-            total += longint'(next_lane[k]) * longint'(held[k]);
-            known &= held_known[k];
+            total += longint'(next_lane[k]) * longint'(held[base_slot + k]);
+            known &= held_known[base_slot + k];
           end
         end
         predict_sum(known, total);
       end
       OP_LOAD: begin
         for (int k = 0; k < LANES; k++) begin
-          held[k] = next_lane[k];
-          held_known[k] = valid[k];
+          held[base_slot + k] = next_lane[k];
+          held_known[base_slot + k] = valid[k];
         end
       end
       OP_COLMAX: begin
-        if (next_clear) begin
+        if (next_clear && base_slot == 0) begin
           row = 0;
           row_known = 1'b1;
         end
-        else begin
-          row = row + 1;
-        end
         known = 1'b1;
         for (int k = 0; k < LANES; k++) begin
-          if (next_clear || next_lane[k] > cmax[k]) begin
-            cmax[k] = next_lane[k];
-            carg[k] = row;
-            carg_known[k] = valid[k] && row_known && (next_clear || cmax_known[k]);
+          if (next_clear || next_lane[k] > cmax[base_slot + k]) begin
+            cmax[base_slot + k] = next_lane[k];
+            carg[base_slot + k] = row;
+            carg_known[base_slot + k] = valid[k] && row_known && (next_clear || cmax_known[base_slot + k]);
           end
           else begin
-            carg_known[k] = valid[k] && carg_known[k] && cmax_known[k];
+            carg_known[base_slot + k] = valid[k] && carg_known[base_slot + k] && cmax_known[base_slot + k];
           end
-          cmax_known[k] = valid[k] && (next_clear || cmax_known[k]);
+          cmax_known[base_slot + k] = valid[k] && (next_clear || cmax_known[base_slot + k]);
           values[k] = next_lane[k];
         end
         predict_max(1'b1, values, valid);
+        if (SLOTS == 1 || next_slot == SLOTS - 1) begin
+          row = row + 1;
+        end
       end
       OP_COLSUM: begin
         for (int k = 0; k < LANES; k++) begin
           base = next_clear ? 0 : acc[k];
-          acc[k] = sat32(base + exponent(cmax[k] - next_lane[k]));
-          acc_known[k] = valid[k] && (next_clear || acc_known[k]) && cmax_known[k];
+          acc[k] = sat32(base + exponent(cmax[base_slot + k] - next_lane[k]));
+          acc_known[k] = valid[k] && (next_clear || acc_known[k]) && cmax_known[base_slot + k];
         end
       end
       OP_ROWSUM: begin
@@ -414,9 +424,9 @@ module kpm_tile_tb;
       SOP_SCOREMAX: begin
         known = 1'b1;
         for (int k = 0; k < LANES; k++) begin
-          values[k] = score[k];
+          values[k] = score[base_slot + k];
           if (valid[k]) begin
-            known &= score_known[k];
+            known &= score_known[base_slot + k];
           end
         end
         predict_max(known, values, valid);
@@ -425,12 +435,12 @@ module kpm_tile_tb;
         total = 0;
         known = 1'b1;
         for (int k = 0; k < LANES; k++) begin
-          e = valid[k] ? exponent(longint'(next_rmax) - score[k]) : 0;
+          e = valid[k] ? exponent(longint'(next_rmax) - score[base_slot + k]) : 0;
           total += e;
           drain[k] = 32'(probability(e));
-          drain_known[k] = (!valid[k] || score_known[k]) ? 32'h000000ff : 32'h0;
+          drain_known[k] = (!valid[k] || score_known[base_slot + k]) ? 32'h000000ff : 32'h0;
           if (valid[k]) begin
-            known &= score_known[k];
+            known &= score_known[base_slot + k];
           end
         end
         predict_sum(known, total);
@@ -443,8 +453,8 @@ module kpm_tile_tb;
     case (next_capture)
       CAP_SCORE: begin
         for (int k = 0; k < LANES; k++) begin
-          score[k] = sat16(acc[k] >>> next_shift);
-          score_known[k] = acc_known[k];
+          score[base_slot + k] = sat16(acc[k] >>> next_shift);
+          score_known[base_slot + k] = acc_known[k];
         end
       end
       CAP_DRAIN: begin
@@ -455,8 +465,8 @@ module kpm_tile_tb;
       end
       CAP_COLUMN: begin
         for (int k = 0; k < LANES; k++) begin
-          drain[k] = {8'(carg[k]), 24'(acc[k])};
-          drain_known[k] = {{8{carg_known[k] && acc_known[k]}}, {24{acc_known[k]}}};
+          drain[k] = {8'(carg[base_slot + k]), 24'(acc[k])};
+          drain_known[k] = {{8{carg_known[base_slot + k] && acc_known[k]}}, {24{acc_known[k]}}};
         end
       end
       default: begin
@@ -505,12 +515,12 @@ module kpm_tile_tb;
     end
   endtask
 
-  function automatic int highest_score(int count);
+  function automatic int highest_score(int count, int slot);
     int best;
     best = -32768;
     for (int k = 0; k < count; k++) begin
-      if (score[k] > best) begin
-        best = score[k];
+      if (score[LANES * (slot % SLOTS) + k] > best) begin
+        best = score[LANES * (slot % SLOTS) + k];
       end
     end
     return best;
@@ -523,13 +533,14 @@ module kpm_tile_tb;
   always @(negedge core_clk) begin
     if (running) begin
       check_outputs();
-      ctrl_op <= 3'(next_op);
-      ctrl_sop <= 2'(next_sop);
+      ctrl_op <= next_op;
+      ctrl_sop <= next_sop;
       ctrl_clear <= next_clear;
-      ctrl_capture <= 2'(next_capture);
+      ctrl_capture <= next_capture;
       ctrl_shift <= 4'(next_shift);
       ctrl_count <= 6'(next_count);
-      ctrl_drain <= 2'(next_drain);
+      ctrl_slot <= 1'(next_slot);
+      ctrl_drain <= next_drain;
       bcast_data <= 8'(next_bcast);
       rmax_data <= 16'(next_rmax);
       for (int k = 0; k < LANES; k++) begin
@@ -574,8 +585,11 @@ module kpm_tile_tb;
   endtask
 
   // One dot product per lane, then read it back
-  task automatic mac_sum(int length, int capture);
+  task automatic mac_sum(int length, logic [1:0] capture);
+    int slot;
+    slot = next_slot;
     for (int n = 0; n < length; n++) begin
+      next_slot = slot;
       next_op = OP_MAC;
       next_clear = (n == 0);
       random_lanes(-128, 127);
@@ -590,8 +604,9 @@ module kpm_tile_tb;
 
   // Directed checks of every operation
   task automatic run_directed();
-    int counts [7] = '{32, 0, 1, 17, 31, 32, 8};
+    int counts [7] = '{LANES, 0, 1, LANES / 2 + 1, LANES - 1, LANES, 8};
     int tie_lane;
+    int slot;
 
     $display("directed: MAC sums, DRAIN capture and word drain at each lane count");
     foreach (counts[n]) begin
@@ -601,29 +616,42 @@ module kpm_tile_tb;
       next_count = counts[n];
       drain_words(LANES);
     end
-    next_count = 32;
+    next_count = LANES;
     idle(4);
 
-    $display("directed: SCORE capture, SCOREMAX and SOFTMAX with byte drain");
+    $display("directed: SCORE capture in each slot, SCOREMAX and SOFTMAX with byte drain");
     foreach (counts[n]) begin
-      next_count = counts[n];
-      mac_sum(64, CAP_SCORE);
+      for (int capture_slot = 0; capture_slot < SLOTS; capture_slot++) begin
+        next_count = counts[n];
+        next_slot = capture_slot;
+        mac_sum(64, CAP_SCORE);
+      end
       idle(READ_GAP);
+      for (int read_slot = SLOTS - 1; read_slot >= 0; read_slot--) begin
+        next_count = counts[n];
+        next_slot = read_slot;
+        next_sop = SOP_SCOREMAX;
+        tick();
+      end
+      for (int read_slot = 0; read_slot < SLOTS; read_slot++) begin
+        next_count = counts[n];
+        next_slot = read_slot;
+        next_rmax = highest_score(counts[n], read_slot) + random_below(3);
+        next_rmax = (next_rmax > 32767) ? 32767 : next_rmax;
+        next_sop = SOP_SOFTMAX;
+        tick();
+        idle(READ_GAP);
+        drain_bytes();
+      end
       next_count = counts[n];
-      next_sop = SOP_SCOREMAX;
+      next_op = OP_ROWSUM;
+      random_lanes(-128, 127);
+      next_rmax = 127;
       tick();
-      next_count = counts[n];
-      next_rmax = highest_score(counts[n]) + random_below(3);
-      next_rmax = (next_rmax > 32767) ? 32767 : next_rmax;
-      next_sop = SOP_SOFTMAX;
-      tick();
-      idle(READ_GAP);
-      next_count = counts[n];
-      drain_bytes();
     end
 
-    $display("directed: equal scores give a tree sum of 32 x 32768");
-    next_count = 32;
+    $display("directed: equal scores give a tree sum of %0d x 32768", LANES);
+    next_count = LANES;
     for (int n = 0; n < 4; n++) begin
       next_op = OP_MAC;
       next_clear = (n == 0);
@@ -659,38 +687,47 @@ module kpm_tile_tb;
     random_lanes(-128, 127);
     tick();
 
-    $display("directed: LOAD then TREE in the next cycle, and a new LOAD behind the last TREE");
+    $display("directed: LOAD in each slot, TREE in the next cycle, and a new LOAD behind the last TREE");
     foreach (counts[n]) begin
-      next_count = counts[n];
-      next_op = OP_LOAD;
-      random_lanes(-128, 127);
-      tick();
+      for (int load_slot = 0; load_slot < SLOTS; load_slot++) begin
+        next_count = counts[n];
+        next_slot = load_slot;
+        next_op = OP_LOAD;
+        random_lanes(-128, 127);
+        tick();
+      end
       for (int m = 0; m < 32; m++) begin
         next_count = counts[n];
+        next_slot = m % SLOTS;
         next_op = OP_TREE;
         random_lanes(-128, 127);
         tick();
       end
     end
-    next_count = 32;
-    next_op = OP_LOAD;
-    for (int k = 0; k < LANES; k++) begin
-      next_lane[k] = -128;
+    for (slot = 0; slot < SLOTS; slot++) begin
+      next_count = LANES;
+      next_slot = slot;
+      next_op = OP_LOAD;
+      for (int k = 0; k < LANES; k++) begin
+        next_lane[k] = (slot == 0) ? -128 : 127;
+      end
+      tick();
+      next_slot = slot;
+      next_op = OP_TREE;
+      for (int k = 0; k < LANES; k++) begin
+        next_lane[k] = -128;
+      end
+      tick();
+      next_slot = slot;
+      next_op = OP_TREE;
+      for (int k = 0; k < LANES; k++) begin
+        next_lane[k] = 127;
+      end
+      tick();
     end
-    tick();
-    next_op = OP_TREE;
-    for (int k = 0; k < LANES; k++) begin
-      next_lane[k] = -128;
-    end
-    tick();
-    next_op = OP_TREE;
-    for (int k = 0; k < LANES; k++) begin
-      next_lane[k] = 127;
-    end
-    tick();
 
     $display("directed: tree maximum ties go to the lowest lane");
-    next_count = 32;
+    next_count = LANES;
     next_op = OP_COLMAX;
     next_clear = 1'b1;
     for (int k = 0; k < LANES; k++) begin
@@ -698,7 +735,7 @@ module kpm_tile_tb;
     end
     tick();
     for (int n = 0; n < 24; n++) begin
-      next_count = 32;
+      next_count = LANES;
       next_op = OP_COLMAX;
       random_lanes(-128, 100);
       tie_lane = random_below(LANES);
@@ -723,32 +760,38 @@ module kpm_tile_tb;
     next_sop = SOP_SCOREMAX;
     tick();
 
-    $display("directed: COLMAX over 256 rows, COLUMN capture and COLSUM");
+    $display("directed: COLMAX over 256 rows in every slot, COLUMN capture and COLSUM");
     foreach (counts[n]) begin
       for (int r = 0; r < 256; r++) begin
-        next_count = counts[n];
-        next_op = OP_COLMAX;
-        next_clear = (r == 0);
-        random_lanes(-128, 60 + (r % 50));
-        tick();
-      end
-      for (int r = 0; r < 256; r++) begin
-        next_count = counts[n];
-        next_op = OP_COLSUM;
-        next_clear = (r == 0);
-        random_lanes(-128, 127);
-        if (r == 255) begin
-          next_capture = CAP_COLUMN;
+        for (slot = 0; slot < SLOTS; slot++) begin
+          next_count = counts[n];
+          next_slot = slot;
+          next_op = OP_COLMAX;
+          next_clear = (r == 0);
+          random_lanes(-128, 60 + ((r + 17 * slot) % 50));
+          tick();
         end
-        tick();
       end
-      idle(READ_GAP);
-      next_count = counts[n];
-      drain_words(LANES);
+      for (slot = 0; slot < SLOTS; slot++) begin
+        for (int r = 0; r < 256; r++) begin
+          next_count = counts[n];
+          next_slot = slot;
+          next_op = OP_COLSUM;
+          next_clear = (r == 0);
+          random_lanes(-128, 127);
+          if (r == 255) begin
+            next_capture = CAP_COLUMN;
+          end
+          tick();
+        end
+        idle(READ_GAP);
+        next_count = counts[n];
+        drain_words(LANES);
+      end
     end
 
     $display("directed: accumulator holds through other operations");
-    next_count = 32;
+    next_count = LANES;
     mac_sum(10, CAP_NONE);
     next_op = OP_LOAD;
     random_lanes(-128, 127);
@@ -786,7 +829,7 @@ module kpm_tile_tb;
   task automatic probe_colsum(int offset);
     longint earlier;
     int probe_errors;
-    next_count = 32;
+    next_count = LANES;
     for (int r = 0; r < 4; r++) begin
       next_op = OP_COLMAX;
       next_clear = (r == 0);
@@ -818,9 +861,11 @@ module kpm_tile_tb;
     probe_errors = errors;
     drain_words(LANES);
     idle(TILE_DRAIN_LAT + 1);
-    if (errors == probe_errors) begin
-      $display("directed: capture at offset %0d from the COLSUM reads lane 0 = %0d (%s the COLSUM)",
-        offset, (offset < 0) ? earlier : acc[0], (offset < 0) ? "before" : "after");
+    if (errors == probe_errors && offset < 0) begin
+      $display("directed: capture at offset %0d from the COLSUM reads lane 0 = %0d, before the COLSUM", offset, earlier);
+    end
+    else if (errors == probe_errors) begin
+      $display("directed: capture at offset %0d from the COLSUM reads lane 0 = %0d, after the COLSUM", offset, acc[0]);
     end
     else begin
       $display("directed: COLSUM latency probe at offset %0d failed", offset);
@@ -830,7 +875,7 @@ module kpm_tile_tb;
   // Saturation at both ends of the accumulator
   task automatic run_saturation();
     $display("saturation: 140000 MACs drive even lanes to -2^31 and odd lanes to 2^31 - 1");
-    next_count = 32;
+    next_count = LANES;
     for (int n = 0; n < 140000; n++) begin
       next_op = OP_MAC;
       next_clear = (n == 0);
@@ -860,7 +905,7 @@ module kpm_tile_tb;
       next_op = OP_MAC;
       next_clear = (n == 0);
       for (int k = 0; k < LANES; k++) begin
-        next_lane[k] = (k < 16) ? 127 : -128;
+        next_lane[k] = (k < LANES / 2) ? 127 : -128;
       end
       next_bcast = -128;
       next_capture = (n == 139999) ? CAP_SCORE : CAP_NONE;
@@ -880,7 +925,7 @@ module kpm_tile_tb;
       next_op = OP_COLMAX;
       next_clear = (r == 0);
       for (int k = 0; k < LANES; k++) begin
-        next_lane[k] = k - 16;
+        next_lane[k] = k - LANES / 2;
       end
       tick();
     end
@@ -888,7 +933,7 @@ module kpm_tile_tb;
       next_op = OP_COLSUM;
       next_clear = (n == 0);
       for (int k = 0; k < LANES; k++) begin
-        next_lane[k] = k - 16;
+        next_lane[k] = k - LANES / 2;
       end
       next_capture = (n == 69999) ? CAP_COLUMN : CAP_NONE;
       tick();
@@ -905,16 +950,17 @@ module kpm_tile_tb;
     bit tree_on_op;
     bit table_on_op;
 
-    count = 32;
+    count = LANES;
     for (int n = 0; n < cycles; n++) begin
       if (n % 256 == 0) begin
         choice = random_below(8);
-        count = (choice == 0) ? 0 : (choice == 1) ? 32 : (choice == 2) ? 1 + random_below(31) : 32;
+        count = (choice == 0) ? 0 : (choice == 1) ? LANES : (choice == 2) ? 1 + random_below(LANES - 1) : LANES;
       end
       if (n % 10000 == 0) begin
         $display("random: cycle %0d of %0d, %0d values checked", n, cycles, checks);
       end
       next_count = count;
+      next_slot = random_below(SLOTS);
 
       // accumulator path
       choice = random_below(16);
@@ -953,7 +999,7 @@ module kpm_tile_tb;
         end
         if (choice == 1 && !table_on_op && cycle >= last_drain_load + READ_GAP) begin
           next_sop = SOP_SOFTMAX;
-          next_rmax = highest_score(count) + random_below(4);
+          next_rmax = highest_score(count, next_slot) + random_below(4);
           next_rmax = (next_rmax > 32767) ? 32767 : next_rmax;
         end
       end
@@ -1008,11 +1054,13 @@ module kpm_tile_tb;
 
     for (int k = 0; k < LANES; k++) begin
       acc_known[k] = 1'b0;
+      drain_known[k] = 32'h0;
+    end
+    for (int k = 0; k < SLOTS * LANES; k++) begin
       held_known[k] = 1'b0;
       score_known[k] = 1'b0;
       cmax_known[k] = 1'b0;
       carg_known[k] = 1'b0;
-      drain_known[k] = 32'h0;
     end
     row_known = 1'b0;
     for (int s = 0; s < RING; s++) begin
@@ -1029,7 +1077,7 @@ module kpm_tile_tb;
     checking = 1'b0;
     cycle = 0;
     clear_next();
-    next_count = 32;
+    next_count = LANES;
 
     // reset, then judge the pins from the first cycle after it
     rst_n = 1'b0;

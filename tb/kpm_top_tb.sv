@@ -10,7 +10,7 @@ module kpm_top_tb;
   localparam int IN_WORDS = 200000;
   localparam int OUT_WORDS = 4096;
   localparam int MAX_PRINTED = 10;
-  localparam longint STALL_CYCLES = 1000000;
+  localparam longint STALL_CYCLES = 200000;
   localparam longint RUN_CYCLES = 20000000;
 
   // Clocks and resets
@@ -55,6 +55,7 @@ module kpm_top_tb;
   string test_name;
   string reset_kind;
   int seed;
+  int group;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -65,6 +66,9 @@ module kpm_top_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("group=%d", group)) begin
+      group = 0;
     end
     if ($value$plusargs("period_ns=%f", core_period_ns)) begin
     end
@@ -340,6 +344,11 @@ module kpm_top_tb;
       fail($sformatf("output %s: expected %0d %016h got %0d %016h", note, expected[64], expected[63:0], last, data));
     end
 
+    // resynchronize on a packet that ended early
+    if (last && !expected[64]) begin
+      drop_expected_packet();
+    end
+
     received_in_packet++;
     if (last) begin
       if (!cut_open) begin
@@ -416,7 +425,12 @@ module kpm_top_tb;
   end
 
   // Watchdogs
+  longint longest_quiet = 0;
+
   always @(posedge core_clk) begin
+    if (judging && core_cycles - last_handshake > longest_quiet) begin
+      longest_quiet = core_cycles - last_handshake;
+    end
     if (judging && core_cycles - last_handshake > STALL_CYCLES) begin
       $display("ERROR: no beat moved on either stream for %0d core cycles (%0d beats queued to send, %0d beats expected)",
         STALL_CYCLES, send_queue.size(), expect_queue.size());
@@ -472,10 +486,17 @@ module kpm_top_tb;
   // starts again at a packet boundary, and it offers a beat in the first
   // cycle after the reset ends.
   task automatic pulse_reset(bit core, bit fabric, int packets, string where);
+    string names;
     wait_fabric(scenario_random(3));
     #(real'(scenario_random(2500)) / 1000.0);
-    $display("reset: %s%s%s asserted %s at %0t ns, core cycle %0d",
-      core ? "core_rst_n" : "", (core && fabric) ? " and " : "", fabric ? "fabric_rst_n" : "", where, $time, core_cycles);
+    names = "fabric_rst_n";
+    if (core && fabric) begin
+      names = "core_rst_n and fabric_rst_n";
+    end
+    else if (core) begin
+      names = "core_rst_n";
+    end
+    $display("reset: %s asserted %s at %0t ns, core cycle %0d", names, where, $time, core_cycles);
     if (fabric) begin
       fabric_rst_n = 1'b0;
     end
@@ -492,6 +513,8 @@ module kpm_top_tb;
       status_count = 0;
     end
     else begin
+      // Allow the offered beat and one more, which may pass the output
+      // register while the compute reset is still being synchronized.
       cut_open = received_in_packet > 0 || m_axis_tvalid;
       cut_allowed = (m_axis_tvalid ? 1 : 0) + 1;
     end
@@ -702,11 +725,15 @@ module kpm_top_tb;
         wait_done();
       end
       "weights": begin
-        play_case("weights_short");
-        play_case("weights_long");
-        play_case("weights_first");
-        play_case("missing_weights");
-        play_case("low_weight_count");
+        if (group != 2) begin
+          play_case("weights_short");
+          play_case("weights_long");
+          play_case("weights_first");
+        end
+        if (group != 1) begin
+          play_case("missing_weights");
+          play_case("low_weight_count");
+        end
         wait_done();
       end
       "equal_scores": begin
@@ -719,8 +746,9 @@ module kpm_top_tb;
         wait_done();
       end
       "counts": begin
+        load_case("zero_counts");
+        play_frames(0, 2);
         play_case("counts");
-        play_case("zero_counts");
         wait_done();
       end
       "backpressure": begin
@@ -745,6 +773,7 @@ module kpm_top_tb;
 
     $display("top bench: %0d input beats accepted, %0d output beats received, %0d checked, %0d output packets",
       beats_accepted, received_beats, checked_beats, packets_done);
+    $display("top bench: longest time without a beat on either stream %0d core cycles", longest_quiet);
     if (figure_armed) begin
       if (first_descriptor_cycle < 0 || status_cycle < 0) begin
         fail("frame cycles not measured");

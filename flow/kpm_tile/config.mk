@@ -24,10 +24,6 @@ export ABC_AREA = 0
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 
-# The first synthesis gave 84,405 cells at 32 lanes and 42,436 at 16, so
-# the tile is built at 16 lanes, the count nearer the planned 26,000.
-export VERILOG_TOP_PARAMS = LANES 16
-
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(KPM_ROOT)/flow/kpm_tile/outline.tcl
 export FOOTPRINT_TCL = $(KPM_ROOT)/flow/kpm_tile/pins.tcl
@@ -41,7 +37,7 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(KPM_ROOT)/flow/scripts/scan_stitch.tcl
-export KPM_SCAN_CHAINS = 4
+export KPM_SCAN_CHAINS = core_clk:0,1,2,3
 export POST_RESIZE_TCL = $(KPM_ROOT)/flow/scripts/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(KPM_ROOT)/flow/scripts/report_place.tcl
 export KPM_ACC_PATTERN = *.u_lane/acc[*

@@ -23,21 +23,30 @@ puts "Checking [file tail $stage_file] of [$block getName] with [file tail $sdc]
 utl::redirectStringBegin
 read_sdc $sdc
 set messages [utl::redirectStringEnd]
+set unmatched 0
 foreach line [split $messages "\n"] {
   if {[regexp {not found|matches nothing|no objects} $line]} {
     fail "[file tail $sdc]: $line"
+    incr unmatched
   }
+}
+if {$unmatched == 0} {
+  puts "[file tail $sdc]: every name matches"
 }
 
 # Look for endpoints and ports without constraints
-utl::redirectStringBegin
-check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \
-  -no_output_delay -multiple_clock -loops -generated_clocks
-set messages [string trim [utl::redirectStringEnd]]
-if {$messages ne ""} {
-  fail "[file tail $sdc]: check_setup\n$messages"
+if {$::env(KPM_CHECK_ENDPOINTS)} {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \
+    -no_output_delay -multiple_clock -loops -generated_clocks
+  set messages [string trim [utl::redirectStringEnd]]
+  if {$messages ne ""} {
+    fail "[file tail $sdc]: check_setup\n$messages"
+  } else {
+    puts "[file tail $sdc]: every endpoint is constrained"
+  }
 } else {
-  puts "[file tail $sdc]: every name matches and every endpoint is constrained"
+  puts "[file tail $sdc]: endpoints not checked in this mode"
 }
 
 # Check the macros: fixed, inside the die, on the grid, apart

@@ -34,44 +34,47 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
 report_line $report [format "setup WNS %.1f ps, TNS %.1f ps (slow)" $wns $tns]
 report_line $report [format "worst hold slack %.1f ps (fast, before hold repair)" $worst_hold]
 
-# Find the accumulators of every lane
-# A lane is the instance path in front of its accumulator registers.
-set lanes [dict create]
-foreach cell [get_cells $::env(KPM_ACC_PATTERN)] {
-  set name [get_full_name $cell]
-  dict lappend lanes [string range $name 0 [expr {[string last / $name] - 1}]] $cell
-}
-
-# Report the accumulate loop of each lane, acc back to acc
-set loop_worst 1e9
-set loop_lane ""
-set lane_slacks {}
-foreach lane [lsort -dictionary [dict keys $lanes]] {
-  set registers [dict get $lanes $lane]
-  set slack [worst_slack -from $registers -to $registers -path_delay max -scenes slow]
-  if {$slack eq ""} {
-    report_line $report "accumulate loop $lane: no path"
-    continue
+# Report the accumulate loop, at the tile only
+if {[info exists ::env(KPM_ACC_PATTERN)]} {
+  # Find the accumulators of every lane
+  # A lane is the instance path in front of its accumulator registers.
+  set lanes [dict create]
+  foreach cell [get_cells $::env(KPM_ACC_PATTERN)] {
+    set name [get_full_name $cell]
+    dict lappend lanes [string range $name 0 [expr {[string last / $name] - 1}]] $cell
   }
-  lappend lane_slacks [format "%.1f" $slack]
-  if {$slack < $loop_worst} {
-    set loop_worst $slack
-    set loop_lane $lane
-  }
-}
-set register_count 0
-foreach lane [dict keys $lanes] {
-  incr register_count [llength [dict get $lanes $lane]]
-}
-report_line $report [format "accumulate loop worst slack %.1f ps in %s (%d lanes, %d registers)" \
-  $loop_worst $loop_lane [dict size $lanes] $register_count]
-report_line $report "accumulate loop slack by lane: $lane_slacks"
 
-# Report the paths into and out of the accumulators
-set all_registers [concat {*}[dict values $lanes]]
-set into [worst_slack -to $all_registers -path_delay max -scenes slow]
-set out_of [worst_slack -from $all_registers -path_delay max -scenes slow]
-report_line $report [format "paths into acc worst slack %.1f ps, out of acc %.1f ps" $into $out_of]
+  # Report the accumulate loop of each lane, acc back to acc
+  set loop_worst 1e9
+  set loop_lane ""
+  set lane_slacks {}
+  foreach lane [lsort -dictionary [dict keys $lanes]] {
+    set registers [dict get $lanes $lane]
+    set slack [worst_slack -from $registers -to $registers -path_delay max -scenes slow]
+    if {$slack eq ""} {
+      report_line $report "accumulate loop $lane: no path"
+      continue
+    }
+    lappend lane_slacks [format "%.1f" $slack]
+    if {$slack < $loop_worst} {
+      set loop_worst $slack
+      set loop_lane $lane
+    }
+  }
+  set register_count 0
+  foreach lane [dict keys $lanes] {
+    incr register_count [llength [dict get $lanes $lane]]
+  }
+  report_line $report [format "accumulate loop worst slack %.1f ps in %s (%d lanes, %d registers)" \
+    $loop_worst $loop_lane [dict size $lanes] $register_count]
+  report_line $report "accumulate loop slack by lane: $lane_slacks"
+
+  # Report the paths into and out of the accumulators
+  set all_registers [concat {*}[dict values $lanes]]
+  set into [worst_slack -to $all_registers -path_delay max -scenes slow]
+  set out_of [worst_slack -from $all_registers -path_delay max -scenes slow]
+  report_line $report [format "paths into acc worst slack %.1f ps, out of acc %.1f ps" $into $out_of]
+}
 
 # Count the threshold voltages of the logic cells
 set counts [dict create L 0 SL 0 R 0]

@@ -1,35 +1,21 @@
 # Scan chain stitching
 
-# The scan flops are split by x into chains of equal length. A chain
-# runs as a snake of columns, down the first and up the next, so that both
-# of its ends lie near the pin edge. A buffer drives each chain from its
-# scan_in port and each scan_out port from its last flop.
+# KPM_SCAN_CHAINS gives each clock its chains, as clock:chain,chain. The
+# scan flops of a clock are split by x into chains of equal length, and a
+# chain runs as a snake of columns, down the first and up the next, so that
+# both of its ends lie near the pins. A chain starts from what drives its
+# scan_out port now, when that is logic (such as the chains of the tiles),
+# and from its scan_in port when it is a constant.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set chain_count $::env(KPM_SCAN_CHAINS)
 set column_width [expr {4.0 * $dbu}]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
-
-# Collect the scan flops with their positions
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
-  }
-}
-set flops [lsort -integer -index 0 $flops]
-set total [llength $flops]
-if {$total < $chain_count} {
-  error "Scan stitch: $total scan flops for $chain_count chains"
-}
 
 # Make a buffer beside a port and return its instance
 proc place_port_buffer {block master name bterm} {
   set buffer [odb::dbInst_create $block $master $name]
-  set pin [lindex [$bterm getBPins] 0]
-  set box [$pin getBBox]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
@@ -38,58 +24,140 @@ proc place_port_buffer {block master name bterm} {
   return $buffer
 }
 
-# Order each chain as a snake of columns
-set chain_lengths {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $total / $chain_count}]
-  set last [expr {($chain + 1) * $total / $chain_count - 1}]
-  set group [lrange $flops $first $last]
-  set span [expr {[lindex $group end 0] - [lindex $group 0 0]}]
-  set columns [expr {max(2, 2 * int(round($span / (2.0 * $column_width))))}]
-  set order {}
-  for {set column 0} {$column < $columns} {incr column} {
-    set part [lrange $group [expr {$column * [llength $group] / $columns}] \
-      [expr {($column + 1) * [llength $group] / $columns - 1}]]
-    if {$column % 2 == 0} {
-      set part [lsort -integer -decreasing -index 1 $part]
+# Return the net behind the buffers that drive a net
+proc source_net {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [list $net $driver]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Return the clock port behind a clock net, through gates and buffers
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
     } else {
-      set part [lsort -integer -increasing -index 1 $part]
+      return ""
     }
-    lappend order {*}$part
   }
+  return ""
+}
 
-  # Drive the chain from its scan_in port
-  set in_port [$block findBTerm "scan_in\[$chain\]"]
-  set in_net [$in_port getNet]
-  if {$in_net eq "NULL"} {
-    set in_net [odb::dbNet_create $block [$in_port getName]]
-    $in_port connect $in_net
+# Group the scan flops by their clock port
+set flops [dict create]
+set strays 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
   }
-  set head [place_port_buffer $block $buffer_master "scan_in_buffer_$chain" $in_port]
-  [$head findITerm A] connect $in_net
-  set previous [odb::dbNet_create $block "scan_chain_${chain}_head"]
-  [$head findITerm Y] connect $previous
+  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  if {$clock eq ""} {
+    incr strays
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend flops $clock [list $x $y $inst]
+}
 
-  # Thread the flops, each scan input from the previous output
-  foreach entry $order {
-    set inst [lindex $entry 2]
-    [$inst findITerm SI] connect $previous
-    set output [$inst findITerm QN]
-    if {[$output getNet] eq "NULL"} {
-      $output connect [odb::dbNet_create $block "[$inst getName]_scan_out"]
+# Thread the chains of each clock
+set summary {}
+foreach entry $::env(KPM_SCAN_CHAINS) {
+  lassign [split $entry :] clock chains
+  set chains [split $chains ,]
+  set members [lsort -integer -index 0 [dict get $flops $clock]]
+  set total [llength $members]
+  set index 0
+  foreach chain $chains {
+    set first [expr {$index * $total / [llength $chains]}]
+    set last [expr {($index + 1) * $total / [llength $chains] - 1}]
+    incr index
+    set group [lrange $members $first $last]
+
+    # Order the group as a snake of columns
+    set span [expr {[lindex $group end 0] - [lindex $group 0 0]}]
+    set columns [expr {max(2, 2 * int(round($span / (2.0 * $column_width))))}]
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+      set part [lrange $group [expr {$column * [llength $group] / $columns}] \
+        [expr {($column + 1) * [llength $group] / $columns - 1}]]
+      set direction [expr {$column % 2 == 0 ? "-decreasing" : "-increasing"}]
+      lappend order {*}[lsort -integer $direction -index 1 $part]
     }
-    set previous [$output getNet]
-  }
 
-  # Detach scan_out from its tie and drive it from the last flop
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
-  $out_port disconnect
-  set out_net [odb::dbNet_create $block "scan_chain_${chain}_tail"]
-  $out_port connect $out_net
-  set tail [place_port_buffer $block $buffer_master "scan_out_buffer_$chain" $out_port]
-  [$tail findITerm A] connect $previous
-  [$tail findITerm Y] connect $out_net
-  lappend chain_lengths [llength $order]
+    # Move the last flop that is no synchronizer stage to the end
+    # A chain that ended on the first stage of a synchronizer would give
+    # that stage a path to a port besides its own crossing.
+    set plain [expr {[llength $order] - 1}]
+    while {$plain >= 0 && [string match *_sync/* [[lindex $order $plain 2] getName]]} {
+      incr plain -1
+    }
+    if {$plain < 0} {
+      error "Scan stitch: chain $chain holds synchronizer stages only"
+    }
+    set order [concat [lreplace $order $plain $plain] [list [lindex $order $plain]]]
+
+    # Find the head of the chain
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    lassign [source_net [$out_port getNet]] head driver
+    if {$driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      set in_port [$block findBTerm "scan_in\[$chain\]"]
+      set in_net [$in_port getNet]
+      if {$in_net eq "NULL"} {
+        set in_net [odb::dbNet_create $block [$in_port getName]]
+        $in_port connect $in_net
+      }
+      set buffer [place_port_buffer $block $buffer_master "scan_in_buffer_$chain" $in_port]
+      [$buffer findITerm A] connect $in_net
+      set head [odb::dbNet_create $block "scan_chain_${chain}_head"]
+      [$buffer findITerm Y] connect $head
+    }
+
+    # Thread the flops, each scan input from the previous output
+    set previous $head
+    foreach entry $order {
+      set inst [lindex $entry 2]
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "[$inst getName]_scan_out"]
+      }
+      set previous [$output getNet]
+    }
+
+    # Drive scan_out from the last flop through a new buffer
+    $out_port disconnect
+    set out_net [odb::dbNet_create $block "scan_chain_${chain}_tail"]
+    $out_port connect $out_net
+    set buffer [place_port_buffer $block $buffer_master "scan_out_buffer_$chain" $out_port]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    lappend summary "$chain ($clock) [llength $order]"
+  }
 }
 
 # Remove the ties and buffers that drove scan_out before
@@ -98,4 +166,13 @@ eliminate_dead_logic
 # Put the new buffers, and those of timing-driven placement, on the supplies
 global_connect
 
-puts "Scan stitch: $total flops in $chain_count chains of $chain_lengths"
+puts "Scan stitch: flops by chain [join $summary {, }]"
+set listed [lmap entry $::env(KPM_SCAN_CHAINS) {lindex [split $entry :] 0}]
+foreach clock [dict keys $flops] {
+  if {$clock ni $listed} {
+    incr strays [llength [dict get $flops $clock]]
+  }
+}
+if {$strays > 0} {
+  error "Scan stitch: $strays scan flops are on no clock with chains"
+}

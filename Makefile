@@ -1,0 +1,42 @@
+# Ebinor-KPM
+
+JOBS ?= 4
+NUM_CORES ?= 8
+FLOW = $(MAKE) --no-print-directory -C flow NUM_CORES=$(NUM_CORES)
+CI_OUT = build/ci
+
+.PHONY: test model-check bench-tile bench-top flow-tile-ci early-top floorplan-check
+.PHONY: tile top signoff-tile signoff-top signoff docs
+
+# CI: model, benches, tile to global placement, early sign-off of both levels
+test: model-check bench-tile bench-top flow-tile-ci early-top floorplan-check
+
+model-check:
+	python3 model/gen_cases.py --check
+
+bench-tile:
+	signoff run signoff/kpm_tile.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/tile_function
+
+bench-top:
+	signoff run signoff/kpm_top.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/top_function
+
+flow-tile-ci:
+	$(FLOW) tile-ci
+
+early-top:
+	$(FLOW) top-synth
+	signoff run signoff/kpm_top.toml --early build/flow/results/asap7/kpm_top/base/1_synth.v -j $(JOBS) --out $(CI_OUT)/top_early
+
+floorplan-check:
+	$(FLOW) tile-floorplan-check
+
+# Implementation
+tile:
+	$(FLOW) tile-place tile-abstract
+
+top: tile
+	$(FLOW) top-place
+
+docs:
+	mkdir -p build/docs
+	python3 -m docutils doc/specification.rst build/docs/specification.html

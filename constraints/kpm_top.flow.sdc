@@ -1,0 +1,12 @@
+# Top, flow constraints
+
+# Start from the functional mode and free the test controls, so that one
+# pass of placement and repair also sees the scan shift paths.
+source $::env(KPM_CONSTRAINTS)/kpm_top.func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# test controls at the core's half period
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max 500 $test_inputs
+set_input_delay {*}$core_outside -min 0 $test_inputs

@@ -1,0 +1,60 @@
+# Top flow settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = kpm_top
+export DESIGN_NICKNAME = kpm_top
+
+# Tile and memory views
+TILE_VIEWS = $(WORK_HOME)/results/asap7/kpm_tile/base
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/kpm_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/kpm_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+# Constraints
+export SDC_FILE = $(KPM_ROOT)/constraints/kpm_top.flow.sdc
+export KPM_CONSTRAINTS = $(KPM_ROOT)/constraints
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/kpm_tile_slow.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/kpm_tile_fast.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+# Synthesis
+# The tile is read as its Liberty view, so its own sources stay out.
+export VERILOG_FILES = $(KPM_ROOT)/rtl/kpm_pkg.sv $(filter-out \
+	%/kpm_pkg.sv %/kpm_tile.sv %/kpm_lane.sv %/kpm_exp_table.sv %/kpm_icg.sv, \
+	$(sort $(wildcard $(KPM_ROOT)/rtl/*.sv)))
+export VERILOG_TOP_PARAMS = LANES 16
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(KPM_ROOT)/flow/kpm_top/outline.tcl
+export FOOTPRINT_TCL = $(KPM_ROOT)/flow/kpm_top/pins.tcl
+export POST_FLOORPLAN_TCL = $(KPM_ROOT)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(KPM_ROOT)/flow/kpm_top/macros.tcl
+export PDN_TCL = $(KPM_ROOT)/flow/kpm_top/pdn.tcl
+export KPM_ASPECT = 1.3
+export KPM_CHANNEL = 8.64
+export KPM_MARGIN = 8.64
+export KPM_BAND_GAP = 10.8
+export KPM_PIN_CLEARANCE = 15
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(KPM_ROOT)/flow/scripts/scan_stitch.tcl
+export KPM_SCAN_CHAINS = core_clk:0,1,2,3 fabric_clk:4
+export POST_RESIZE_TCL = $(KPM_ROOT)/flow/scripts/repair_setup.tcl
+export POST_DETAIL_PLACE_TCL = $(KPM_ROOT)/flow/scripts/report_place.tcl
+export TNS_END_PERCENT = 100

@@ -1,0 +1,107 @@
+# Macro placement
+
+# Tiles 0 to 3 stand west to east below the spine, 4 to 7 above it,
+# mirrored so that every pin edge faces the spine. The memories stand in
+# nine evenly spaced columns in a band along the south and north die
+# edges, each with its pin side (west) clear for KPM_PIN_CLEARANCE. Lane
+# memory u_kvT takes an odd column, over its own tile, and the state, query
+# and weight memories the even columns.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die dx]) / $dbu}]
+set height [expr {double([$die dy]) / $dbu}]
+set margin $::env(KPM_MARGIN)
+set channel $::env(KPM_CHANNEL)
+set band_gap $::env(KPM_BAND_GAP)
+set clearance $::env(KPM_PIN_CLEARANCE)
+
+# Find the tiles and memories by name
+set tiles [dict create]
+set rams [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "kpm_tile" && [regexp {u_tile([0-7])$} [$inst getName] -> index]} {
+    dict set tiles $index $inst
+  } elseif {$master eq "fakeram7_256x256" && [regexp {u_(kv|ds|qm|wm)([0-7])/} [$inst getName] -> kind index]} {
+    dict set rams $kind$index $inst
+  }
+}
+if {[dict size $tiles] != 8 || [dict size $rams] != 18} {
+  error "Macro placement: found [dict size $tiles] tiles and [dict size $rams] memories"
+}
+set tile_master [[dict get $tiles 0] getMaster]
+set ram_master [[dict get $rams kv0] getMaster]
+set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
+set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
+set ram_width [expr {double([$ram_master getWidth]) / $dbu}]
+set ram_height [expr {double([$ram_master getHeight]) / $dbu}]
+
+# Snap a coordinate to the M5 pitch, so that the tile pins land on tracks
+proc snap {value} {
+  return [expr {round($value / 0.048) * 0.048}]
+}
+
+# Place the tiles
+set south_row [expr {$margin + $ram_height + $band_gap}]
+set north_row [expr {$height - $margin - $ram_height - $band_gap - $tile_height}]
+dict for {index inst} $tiles {
+  set column [expr {$index % 4}]
+  set x [snap [expr {$margin + $column * ($tile_width + $channel)}]]
+  if {$index < 4} {
+    place_macro -macro_name [$inst getName] -location [list $x [snap $south_row]] -orientation R0
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x [snap $north_row]] -orientation MX
+  }
+}
+
+# Place the memories
+set pitch [expr {($width - 2.0 * $margin) / 9.0}]
+if {$pitch - $ram_width < $clearance} {
+  error "Macro placement: memory columns of $pitch um leave less than $clearance um on the pin side"
+}
+set columns {
+  south {ds0 kv0 qm0 kv1 wm0 kv2 qm1 kv3 ds1}
+  north {ds2 kv4 qm2 kv5 wm1 kv6 qm3 kv7 ds3}
+}
+dict for {band names} $columns {
+  set y [expr {$band eq "south" ? $margin : $height - $margin - $ram_height}]
+  set orientation [expr {$band eq "south" ? "R0" : "MX"}]
+  for {set column 0} {$column < 9} {incr column} {
+    set inst [dict get $rams [lindex $names $column]]
+    set x [snap [expr {$margin + ($column + 1) * $pitch - $ram_width}]]
+    place_macro -macro_name [$inst getName] -location [list $x [snap $y]] -orientation $orientation
+  }
+}
+
+# Check that each lane memory lies over its own tile
+for {set index 0} {$index < 8} {incr index} {
+  set ram_box [[dict get $rams kv$index] getBBox]
+  set tile_box [[dict get $tiles $index] getBBox]
+  if {[$ram_box xMin] < [$tile_box xMin] || [$ram_box xMax] > [$tile_box xMax]} {
+    error "Macro placement: u_kv$index is not over u_tile$index"
+  }
+}
+
+# Keep the cells in the spine
+# The blockages cover the tile rows with their channels and both memory
+# bands with the memory pin sides. The memory pins route west into their
+# clearance and then over the tiles on M7.
+set spine_bottom [expr {$south_row + $tile_height}]
+set spine_top $north_row
+set blockages [list \
+  [list 0 0 $width $spine_bottom] \
+  [list 0 $spine_top $width $height]]
+foreach {x1 y1 x2 y2} [concat {*}$blockages] {
+  odb::dbBlockage_create $block [expr {int($x1 * $dbu)}] [expr {int($y1 * $dbu)}] \
+    [expr {int($x2 * $dbu)}] [expr {int($y2 * $dbu)}]
+}
+dict for {name inst} $rams {
+  $inst setPlacementStatus FIRM
+}
+dict for {index inst} $tiles {
+  $inst setPlacementStatus FIRM
+}
+
+puts [format "Macro placement: 8 tiles, 18 memories, spine from %.1f to %.1f um" \
+  $spine_bottom $spine_top]

@@ -1,0 +1,29 @@
+# Tile views for the top
+
+# Run once for each corner, with CORNERS naming that corner alone. With
+# several corners loaded, every view takes the slow clock-to-output, which
+# hides hold misses at the top.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner $::env(CORNERS)
+set source_odb $::env(RESULTS_DIR)/$::env(KPM_VIEW_SOURCE)
+read_db $source_odb
+puts "Writing the $corner view of [file tail $source_odb]"
+
+# Read the flow constraints without the port drivers
+# write_timing_model counts an input's driving cell into every arc from it,
+# which would make the top read hold about 25 ps better than it is.
+rename set_driving_cell kpm_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(SDC_FILE)
+rename set_driving_cell {}
+rename kpm_set_driving_cell set_driving_cell
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the timing model and, once, the abstract
+write_timing_model -scene $corner -library_name kpm_tile_$corner -cell_name kpm_tile \
+  $::env(RESULTS_DIR)/kpm_tile_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/kpm_tile.lef
+}

@@ -1,0 +1,352 @@
+# Floorplan and scan check
+
+# Usage: KPM_LEVEL=tile|top openroad -exit scripts/check_floorplan.tcl
+# Holds the placed database and the level's flow settings to the floorplan
+# and scan targets of the specification. KPM_CHECK_ODB names another
+# placed database. Exits with 1 on the first run of failures.
+set root [file normalize [file join [file dirname [info script]] ..]]
+set level $::env(KPM_LEVEL)
+set results $root/build/flow/results/asap7/kpm_$level/base
+set placed [expr {[info exists ::env(KPM_CHECK_ODB)] ? $::env(KPM_CHECK_ODB) : "$results/3_place.odb"}]
+set failures 0
+
+proc check {condition text} {
+  upvar #0 failures failures
+  if {$condition} {
+    puts "  ok    $text"
+  } else {
+    puts "  FAIL  $text"
+    incr failures
+  }
+}
+
+proc microns {value} {
+  upvar #0 dbu dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# Read the flow settings
+set settings [dict create]
+set config [open $root/flow/kpm_$level/config.mk]
+foreach line [split [read $config] "\n"] {
+  if {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> name value]} {
+    dict set settings $name [string trim $value]
+  }
+}
+close $config
+
+# Sum the synthesized cell area, each flop as the scan flop that replaces it
+set db [odb::dbDatabase_create]
+odb::read_db $db $results/1_synth.odb
+set block [[$db getChip] getBlock]
+set dbu [$block getDbUnitsPerMicron]
+set synth_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set scan_master [$db findMaster [string map {DFFHQN SDFH} [$master getName]]]
+  if {$scan_master ne "NULL"} {
+    set master $scan_master
+  }
+  set synth_area [expr {$synth_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+read_db $placed
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set width [microns [$die dx]]
+set height [microns [$die dy]]
+puts "Checking [file tail $placed] of kpm_$level, [format %.3f $width] x [format %.3f $height] um"
+
+# Return the pins of the ports whose names match a pattern
+proc port_boxes {pattern} {
+  upvar #0 block block
+  set boxes {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend boxes [list [$bterm getName] $box]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# Return the net behind the buffers that drive a net, and its driver
+proc source_of {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [list $net $driver]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [list NULL ""]
+}
+
+# Return the clock port behind a clock net, through gates and buffers
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    lassign [source_of $net] net driver
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return [expr {[llength [$net getBTerms]] > 0 ? [[lindex [$net getBTerms] 0] getName] : ""}]
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return ""
+}
+
+# Trace a chain back from its scan_out port to its scan_in port
+# Returns the flops in the chain and the number of tiles passed.
+proc trace_chain {chain} {
+  upvar #0 block block
+  set flops {}
+  set tiles 0
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  while {1} {
+    lassign [source_of $net] net driver
+    if {$net eq "NULL"} {
+      return [list $flops $tiles broken]
+    }
+    if {$driver eq ""} {
+      set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+      return [list $flops $tiles [expr {"scan_in\[$chain\]" in $ports ? "closed" : "open"}]]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend flops $inst
+      set net [[$inst findITerm SI] getNet]
+    } elseif {$master eq "kpm_tile"} {
+      incr tiles
+      set net [[$inst findITerm "scan_in\[$chain\]"] getNet]
+    } else {
+      return [list $flops $tiles "ends on $master"]
+    }
+  }
+}
+
+# Check the flow settings against the targets
+puts "Settings"
+set expected [dict get {tile {ratio 2.0 layer M6} top {ratio 1.3 layer M7}} $level]
+check {[dict get $settings MAX_ROUTING_LAYER] eq [dict get $expected layer]} \
+  "signals route up to [dict get $settings MAX_ROUTING_LAYER], target [dict get $expected layer]"
+check {[dict get $settings KPM_ASPECT] == [dict get $expected ratio]} \
+  "aspect setting [dict get $settings KPM_ASPECT], target [dict get $expected ratio]"
+if {$level eq "tile"} {
+  check {[dict get $settings KPM_UTILIZATION] == 0.62} \
+    "utilization setting [dict get $settings KPM_UTILIZATION], target 0.62"
+} else {
+  check {[dict get $settings KPM_CHANNEL] <= 10.0} \
+    "channel setting [dict get $settings KPM_CHANNEL] um, target at most 10"
+  check {[dict get $settings KPM_PIN_CLEARANCE] >= 15.0} \
+    "memory pin clearance setting [dict get $settings KPM_PIN_CLEARANCE] um, target 15"
+}
+
+# Check the outline
+puts "Outline"
+set ratio [expr {$width / $height}]
+check {abs($ratio - [dict get $expected ratio]) <= 0.01 * [dict get $expected ratio]} \
+  [format "die ratio %.3f, target %.1f within 1%%" $ratio [dict get $expected ratio]]
+if {$level eq "tile"} {
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set start [expr {100.0 * $synth_area / $core_area}]
+  check {abs($start - 62.0) <= 0.5} [format "starting utilization %.2f%%, target 62 within 0.5" $start]
+}
+
+# Check the routing layers of pins and supply shapes
+puts "Layers"
+set top_signal [[$tech findLayer [dict get $expected layer]] getRoutingLevel]
+set high 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_signal} {
+        incr high
+      }
+    }
+  }
+}
+check {$high == 0} "$high signal pins above [dict get $expected layer]"
+set supply_layers {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        lappend supply_layers [[$wire getTechLayer] getName]
+      }
+    }
+  }
+  set pin_layers [lsort -unique [lmap bpin [concat {*}[lmap bterm [$net getBTerms] {$bterm getBPins}]] {
+    [[lindex [$bpin getBoxes] 0] getTechLayer] getName
+  }]]
+  set pin_target [expr {$level eq "tile" ? "M6" : "M9"}]
+  check {$pin_layers eq $pin_target} "[$net getName] pins on $pin_layers, target $pin_target"
+}
+set supply_layers [lsort -unique $supply_layers]
+if {$level eq "tile"} {
+  check {$supply_layers eq {M1 M2 M5 M6}} "supply grid on $supply_layers, target M1 M2 M5 M6"
+} else {
+  check {"M8" in $supply_layers && "M9" in $supply_layers && "M6" ni $supply_layers} \
+    "supply grid on $supply_layers, target straps on M8 and M9"
+}
+
+# Check the pin sides
+puts "Pins"
+set misplaced 0
+foreach entry [port_boxes *] {
+  lassign $entry name box
+  if {$level eq "tile"} {
+    set on_edge [expr {[$box yMax] == [$die yMax] && [[$box getTechLayer] getName] eq "M5"}]
+  } else {
+    set on_edge [expr {[$box xMin] == [$die xMin] && [[$box getTechLayer] getName] eq "M4"}]
+  }
+  if {!$on_edge && [[$block findBTerm $name] getSigType] eq "SIGNAL"} {
+    incr misplaced
+  }
+}
+set edge [expr {$level eq "tile" ? "north edge on M5" : "west edge on M4"}]
+check {$misplaced == 0} "$misplaced signal pins off the $edge"
+if {$level eq "tile"} {
+  set lanes [expr {[llength [port_boxes lane_data*]] / 8}]
+  set column [expr {[microns [$core dx]] / $lanes}]
+  set astray 0
+  foreach entry [port_boxes lane_data*] {
+    lassign $entry name box
+    regexp {\[([0-9]+)\]} $name -> bit
+    set lane [expr {int(([microns [$box xCenter]] - [microns [$core xMin]]) / $column)}]
+    if {$lane != $bit / 8} {
+      incr astray
+    }
+  }
+  check {$astray == 0} "$astray lane pins outside the column of their lane"
+  set outside 0
+  foreach pattern {bcast_data* ctrl_*} {
+    foreach entry [port_boxes $pattern] {
+      set x [microns [[lindex $entry 1] xCenter]]
+      if {$x < $width / 3.0 || $x > 2.0 * $width / 3.0} {
+        incr outside
+      }
+    }
+  }
+  check {$outside == 0} "$outside broadcast and control pins outside the middle third"
+}
+
+# Check the macros
+if {$level eq "top"} {
+  puts "Macros"
+  set tiles [dict create]
+  set rams [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "kpm_tile" && [regexp {u_tile([0-7])$} [$inst getName] -> index]} {
+      dict set tiles $index $inst
+    } elseif {$master eq "fakeram7_256x256" && [regexp {u_(kv|ds|qm|wm)([0-7])/} [$inst getName] -> kind index]} {
+      dict set rams $kind$index $inst
+    }
+  }
+  check {[dict size $tiles] == 8 && [dict size $rams] == 18} \
+    "[dict size $tiles] tiles and [dict size $rams] memories, target 8 and 18"
+  set middle [expr {[$die yCenter]}]
+  for {set index 0} {$index < 8} {incr index} {
+    set inst [dict get $tiles $index]
+    set box [$inst getBBox]
+    set south [expr {$index < 4}]
+    set orient [expr {$south ? "R0" : "MX"}]
+    check {[$inst getOrient] eq $orient && ($south == ([$box yMax] < $middle))} \
+      "u_tile$index [$inst getOrient] in the [expr {$south ? "south" : "north"}] row, target $orient"
+    if {$index % 4 != 0} {
+      set gap [microns [expr {[$box xMin] - [[[dict get $tiles [expr {$index - 1}]] getBBox] xMax]}]]
+      check {$gap > 0.0 && $gap <= 10.0} [format "channel west of u_tile%d %.2f um, target at most 10" $index $gap]
+    }
+  }
+  dict for {name inst} $rams {
+    set box [$inst getBBox]
+    set south [expr {[$box yMax] < $middle}]
+    set orient [expr {$south ? "R0" : "MX"}]
+    set clear 1
+    set west [expr {[$box xMin] - 15 * $dbu}]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$other_box xMax] > $west && [$other_box xMin] < [$box xMin] &&
+          [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax] &&
+          ![string match TAPCELL* [[$other getMaster] getName]]} {
+        set clear 0
+      }
+    }
+    set banded [expr {$south ? [$box yMin] < [$die yMin] + 20 * $dbu : [$box yMax] > [$die yMax] - 20 * $dbu}]
+    check {[$inst getOrient] eq $orient && $clear && $banded} \
+      "u_$name [$inst getOrient] in its band, pin side clear for 15 um"
+    if {[string match kv* $name]} {
+      set tile_box [[dict get $tiles [string index $name 2]] getBBox]
+      check {[$box xMin] >= [$tile_box xMin] && [$box xMax] <= [$tile_box xMax]} \
+        "u_$name directly outside u_tile[string index $name 2]"
+    }
+  }
+}
+
+# Check the scan chains
+puts "Scan"
+set scan_enable [[$block findBTerm scan_en] getNet]
+set flops {}
+set plain {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend flops $inst
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master] && ![string match *_reset_sync/* [$inst getName]]} {
+    lappend plain [$inst getName]
+  }
+}
+check {[llength $plain] == 0} "[llength $plain] flops without scan outside the reset synchronizers"
+set off_enable 0
+foreach inst $flops {
+  if {[lindex [source_of [[$inst findITerm SE] getNet]] 0] ne $scan_enable} {
+    incr off_enable
+  }
+}
+check {$off_enable == 0} "$off_enable scan flops with their enable off scan_en"
+set chains [lsort -integer [lmap name [lmap entry [port_boxes scan_out*] {lindex $entry 0}] {
+  regsub {.*\[([0-9]+)\]} $name {\1}
+}]]
+set seen [dict create]
+set lengths {}
+foreach chain [lsort -unique $chains] {
+  lassign [trace_chain $chain] members tiles state
+  set clocks [lsort -unique [lmap inst $members {clock_port [[$inst findITerm CLK] getNet]}]]
+  check {$state eq "closed" && [llength $clocks] <= 1} \
+    "chain $chain: [llength $members] flops, $tiles tiles, $state from scan_in, clocks $clocks"
+  foreach inst $members {
+    dict incr seen [$inst getName]
+  }
+  lappend lengths [llength $members]
+}
+set twice [llength [lmap {name count} $seen {expr {$count > 1 ? $name : [continue]}}]]
+check {[dict size $seen] == [llength $flops] && $twice == 0} \
+  "[dict size $seen] of [llength $flops] scan flops on a chain, $twice on two"
+
+if {$failures > 0} {
+  puts "Floorplan check: $failures failures"
+  exit 1
+}
+puts "Floorplan check: passed"
