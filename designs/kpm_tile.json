@@ -32,6 +32,7 @@
       "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=saturation"
     ]
   },

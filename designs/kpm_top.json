@@ -59,9 +59,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 120,
+    "seconds": 300,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets +reset=core +seed=1",
+      "+test=resets +reset=fabric +seed=2",
+      "+test=resets +reset=both +seed=3",
+      "+test=back_to_back",
+      "+test=weights +group=1",
+      "+test=weights +group=2",
+      "+test=equal_scores",
+      "+test=column_max",
+      "+test=counts",
+      "+test=backpressure +seed=4",
+      "+test=abandoned"
     ]
   },
   "spec": "doc/specification.rst",

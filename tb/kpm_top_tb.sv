@@ -434,6 +434,8 @@ module kpm_top_tb;
     if (judging && core_cycles - last_handshake > STALL_CYCLES) begin
       $display("ERROR: no beat moved on either stream for %0d core cycles (%0d beats queued to send, %0d beats expected)",
         STALL_CYCLES, send_queue.size(), expect_queue.size());
+      $display("ERROR: s_axis_tvalid %b s_axis_tready %b offered beat %0d (tlast %b, first bytes 0x%08h), m_axis_tvalid %b m_axis_tready %b",
+        s_axis_tvalid, s_axis_tready, beats_offered, s_axis_tlast, s_axis_tdata[31:0], m_axis_tvalid, m_axis_tready);
       $display("BENCH FAIL");
       $finish;
     end
