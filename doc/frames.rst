@@ -75,7 +75,11 @@ Reset                  Effect
 
 While the logic behind a port is in reset, the port accepts nothing:
 ``s_axis_tready`` is low from before the compute reset takes effect until
-the compute domain is out of reset again. The internal compute reset
+the compute domain is out of reset again. ``core_rst_n`` reaches the input
+port through the fabric domain's synchronizer, so ``s_axis_tready`` falls
+within four fabric clock cycles of ``core_rst_n`` being asserted, and the
+internal compute reset starts after that. A fabric reset lowers
+``s_axis_tready`` at once. The internal compute reset
 starts only after the fabric side has lowered ``s_axis_tready``.
 
 After a compute reset alone, the input side accepts and drops the rest of

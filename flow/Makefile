@@ -20,7 +20,7 @@ TOP_RESULTS = $(WORK_HOME)/results/asap7/kpm_top/base
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: tile-synth tile-count32 tile-floorplan tile-place tile-ci tile-abstract
-.PHONY: top-synth top-floorplan top-place tile-clean
+.PHONY: top-synth top-floorplan top-place top-check tile-clean
 
 # Tile
 tile-synth:
@@ -47,6 +47,8 @@ tile-ci:
 	$(TILE_GATE) KPM_CHECK_SDC=$(KPM_ROOT)/constraints/kpm_tile.func.sdc KPM_CHECK_ENDPOINTS=1 RUN_LOG_NAME_STEM=gate_func
 	$(TILE_GATE) KPM_CHECK_SDC=$(KPM_ROOT)/constraints/kpm_tile.shift.sdc KPM_CHECK_ENDPOINTS=0 RUN_LOG_NAME_STEM=gate_shift
 	$(TILE_GATE) KPM_CHECK_SDC=$(KPM_ROOT)/constraints/kpm_tile.flow.sdc KPM_CHECK_ENDPOINTS=1 RUN_LOG_NAME_STEM=gate_flow
+	cd $(KPM_ROOT) && KPM_LEVEL=tile KPM_CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
 	cd $(KPM_ROOT) && signoff run signoff/kpm_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb
 
 tile-abstract:
@@ -64,6 +66,9 @@ top-floorplan:
 
 top-place:
 	$(TOP) place
+
+top-check:
+	cd $(KPM_ROOT) && KPM_LEVEL=top $(OPENROAD) scripts/check_floorplan.tcl
 
 tile-clean:
 	$(TILE) clean_synth clean_floorplan clean_place

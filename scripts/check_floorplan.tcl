@@ -12,7 +12,7 @@ set failures 0
 
 proc check {condition text} {
   upvar #0 failures failures
-  if {$condition} {
+  if {[uplevel 1 [list expr $condition]]} {
     puts "  ok    $text"
   } else {
     puts "  FAIL  $text"
@@ -192,7 +192,7 @@ foreach net [$block getNets] {
   }
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia]} {
+      if {![$wire isVia] && [$wire getWireShapeType] in {STRIPE FOLLOWPIN RING}} {
         lappend supply_layers [[$wire getTechLayer] getName]
       }
     }
@@ -205,10 +205,10 @@ foreach net [$block getNets] {
 }
 set supply_layers [lsort -unique $supply_layers]
 if {$level eq "tile"} {
-  check {$supply_layers eq {M1 M2 M5 M6}} "supply grid on $supply_layers, target M1 M2 M5 M6"
+  check {$supply_layers eq {M1 M2 M5 M6}} "supply rails and straps on $supply_layers, target M1 M2 M5 M6"
 } else {
   check {"M8" in $supply_layers && "M9" in $supply_layers && "M6" ni $supply_layers} \
-    "supply grid on $supply_layers, target straps on M8 and M9"
+    "supply rails and straps on $supply_layers, target straps on M8 and M9"
 }
 
 # Check the pin sides
@@ -234,7 +234,8 @@ if {$level eq "tile"} {
   foreach entry [port_boxes lane_data*] {
     lassign $entry name box
     regexp {\[([0-9]+)\]} $name -> bit
-    set lane [expr {int(([microns [$box xCenter]] - [microns [$core xMin]]) / $column)}]
+    set center [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set lane [expr {int(floor(($center - [microns [$core xMin]]) / $column))}]
     if {$lane != $bit / 8} {
       incr astray
     }
@@ -243,7 +244,8 @@ if {$level eq "tile"} {
   set outside 0
   foreach pattern {bcast_data* ctrl_*} {
     foreach entry [port_boxes $pattern] {
-      set x [microns [[lindex $entry 1] xCenter]]
+      set box [lindex $entry 1]
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       if {$x < $width / 3.0 || $x > 2.0 * $width / 3.0} {
         incr outside
       }

@@ -390,6 +390,10 @@ module kpm_top_tb;
   logic [63:0] previous_data = '0;
   logic previous_last = 1'b0;
 
+  // A compute reset reaches the input port through the fabric domain's
+  // synchronizer, so s_axis_tready may stay high for a few fabric cycles.
+  int core_reset_edges = 0;
+
   always @(negedge fabric_rst_n) begin
     fabric_reset_seen = 1'b1;
   end
@@ -402,8 +406,11 @@ module kpm_top_tb;
       if (m_axis_tvalid === 1'b1 && ($isunknown(m_axis_tdata) || $isunknown(m_axis_tlast))) begin
         fail("unknown m_axis_tdata or m_axis_tlast while m_axis_tvalid is high");
       end
-      if ((!core_rst_n || !fabric_rst_n) && s_axis_tready !== 1'b0) begin
-        fail($sformatf("s_axis_tready high while a reset is asserted (core_rst_n %b, fabric_rst_n %b)", core_rst_n, fabric_rst_n));
+      if (!fabric_rst_n && s_axis_tready !== 1'b0) begin
+        fail("s_axis_tready high while fabric_rst_n is asserted");
+      end
+      if (core_reset_edges > 4 && s_axis_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tready still high %0d fabric cycles after core_rst_n was asserted", core_reset_edges));
       end
       if (!fabric_rst_n && m_axis_tvalid !== 1'b0) begin
         fail("m_axis_tvalid high while fabric_rst_n is asserted");
@@ -418,6 +425,7 @@ module kpm_top_tb;
       end
     end
     fabric_reset_seen = !fabric_rst_n;
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
     previous_valid = m_axis_tvalid;
     previous_ready = m_axis_tready;
     previous_data = m_axis_tdata;

@@ -57,15 +57,22 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # Order the other pins, buses from bit 0
+# A port that no pattern names goes at the east end of the run.
 set middle_order {
-  scan_in res_data res_valid red_sum red_idx red_max
-  core_clk rst_n ctrl_op ctrl_sop ctrl_clear ctrl_capture ctrl_shift ctrl_count ctrl_drain
-  bcast_data rmax_data test_mode scan_en scan_out
+  scan_in res_data res_valid red_sum red_idx red_max core_clk rst_n
+  ctrl_* bcast_data rmax_data test_mode scan_en scan_out *
 }
 set middle {}
-foreach base $middle_order {
-  foreach bit [lsort -integer [dict get $bits $base]] {
-    lappend middle [expr {$bit < 0 ? $base : "$base\[$bit\]"}]
+set placed [dict create lane_data 1]
+foreach pattern $middle_order {
+  foreach base [lsort [dict keys $bits $pattern]] {
+    if {[dict exists $placed $base]} {
+      continue
+    }
+    dict set placed $base 1
+    foreach bit [lsort -integer [dict get $bits $base]] {
+      lappend middle [expr {$bit < 0 ? $base : "$base\[$bit\]"}]
+    }
   }
 }
 

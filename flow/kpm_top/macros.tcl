@@ -84,18 +84,21 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # Keep the cells in the spine
-# The blockages cover the tile rows with their channels and both memory
-# bands with the memory pin sides. The memory pins route west into their
-# clearance and then over the tiles on M7.
-set spine_bottom [expr {$south_row + $tile_height}]
-set spine_top $north_row
-set blockages [list \
-  [list 0 0 $width $spine_bottom] \
-  [list 0 $spine_top $width $height]]
-foreach {x1 y1 x2 y2} [concat {*}$blockages] {
-  odb::dbBlockage_create $block [expr {int($x1 * $dbu)}] [expr {int($y1 * $dbu)}] \
-    [expr {int($x2 * $dbu)}] [expr {int($y2 * $dbu)}]
+# Rows outside the spine are removed, so that the tile channels, the band
+# gaps, the memory pin sides and the margins take no cells and no rails.
+# The memory pins route west into their clearance and then over the tiles
+# on M7.
+set spine_bottom [expr {int(round(($south_row + $tile_height) * $dbu))}]
+set spine_top [expr {int(round($north_row * $dbu))}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
 }
+
 dict for {name inst} $rams {
   $inst setPlacementStatus FIRM
 }
@@ -103,5 +106,5 @@ dict for {index inst} $tiles {
   $inst setPlacementStatus FIRM
 }
 
-puts [format "Macro placement: 8 tiles, 18 memories, spine from %.1f to %.1f um" \
-  $spine_bottom $spine_top]
+puts [format "Macro placement: 8 tiles, 18 memories, %d rows removed, spine from %.1f to %.1f um" \
+  $removed [expr {$spine_bottom / double($dbu)}] [expr {$spine_top / double($dbu)}]]

@@ -19,7 +19,7 @@ set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [string match ICG* [$master getName]]} {
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
     continue
   }
   set scan_master [$db findMaster [string map {DFFHQN SDFH} [$master getName]]]
@@ -46,6 +46,13 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
   incr swapped
 }
+
+# Read the constraints again
+# An exception that names a replaced flop loses it, and would be written
+# out with an empty list. The synthesis copy names the flops, which keep
+# their names, so reading it into a cleared timer restores every exception.
+sta::clear_sta
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 
 puts "Scan swap: $swapped flops replaced, [llength $kept] left without scan"
 foreach name $kept {
