@@ -15,7 +15,7 @@ kpm_seq        packet parser, configuration, frame control, pass and
 kpm_feeder     memory addresses, lane-row registers, broadcast select,
                write assembly, copies between memories
 kpm_reduce     8-way maximum and sum over the tiles, row maximum return
-kpm_post       four requantization units, reciprocal, two GELU tables,
+kpm_post       four requantization units, reciprocal, four GELU tables,
                residual add
 kpm_match      mutual maximum, 64-entry sorted insertion list, output
 kpm_sram       ``fakeram7_256x256`` wrapper
@@ -125,7 +125,7 @@ the cycles with a result that the sequencer should take.
 Post-processing
 ---------------
 
-``kpm_post`` holds four requantization lanes, the two GELU tables, the
+``kpm_post`` holds four requantization lanes, a GELU table for each, the
 residual add and one reciprocal unit. Its requantization pipeline has a
 fixed latency ``POST_LAT`` (``kpm_pkg``), and every input is registered
 inside it:

@@ -62,6 +62,7 @@ module kpm_post (
     end
   end
 
+  // Track the valid requests
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       valid_delay <= '0;
@@ -85,6 +86,8 @@ module kpm_post (
     logic [7:0] shaped;
     logic [7:0] old_state;
     logic [8:0] total;
+    logic [7:0] limit;
+    logic [7:0] clipped;
 
     kpm_requant u_requant (
       .core_clk    (core_clk),
@@ -98,8 +101,8 @@ module kpm_post (
 
     // One table for each value, because each is a single combinational lookup
     kpm_gelu_table u_gelu (
-      .x (rounded[8 * lane +: 8]),
-      .y (table_out)
+      .index (rounded[8 * lane +: 8]),
+      .value (table_out)
     );
 
     // Apply the table, then the residual
@@ -107,15 +110,10 @@ module kpm_post (
     assign old_state = x_delay[4][8 * lane +: 8];
     assign total = {old_state[7], old_state} + {shaped[7], shaped};
 
-    always_comb begin
-      if (!resid_delay[4]) begin
-        activated[8 * lane +: 8] = shaped;
-      end else if (total[8] != total[7]) begin
-        activated[8 * lane +: 8] = {total[8], {7{~total[8]}}};
-      end else begin
-        activated[8 * lane +: 8] = total[7:0];
-      end
-    end
+    // Saturate the residual sum
+    assign limit = {total[8], {7{~total[8]}}};
+    assign clipped = total[8] != total[7] ? limit : total[7:0];
+    assign activated[8 * lane +: 8] = resid_delay[4] ? clipped : shaped;
   end
 
   always_ff @(posedge core_clk) begin

@@ -12,7 +12,7 @@ module kpm_requant (
 
   // rounding stage
   input  logic [5:0]  shift,
-  input  logic [45:0] sticky_mask,
+  input  logic [45:0] sticky_mask,   // bit i set when i < shift - 1
 
   output logic [7:0]  result
 );
