@@ -15,7 +15,7 @@ model-check:
 	python3 model/gen_cases.py --check
 
 bench-tile:
-	signoff run signoff/kpm_tile.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/tile_function
+	signoff run signoff/kpm_tile.toml --only lock,design,bench,mutants -j $(JOBS) --out $(CI_OUT)/tile_function
 
 bench-top:
 	signoff run signoff/kpm_top.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/top_function
