@@ -138,7 +138,7 @@ module kpm_match (
   assign out_free = !out_valid || out_ready;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n || clear_list) begin
+    if (!rst_n || clear || clear_list) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_free) begin
@@ -165,7 +165,7 @@ module kpm_match (
 
   // Report the list sent
   always_ff @(posedge core_clk) begin
-    if (!rst_n || clear_list) begin
+    if (!rst_n || clear || clear_list) begin
       done <= 1'b0;
     end else begin
       done <= draining & !valid[0] & !out_valid & !skid_valid;
