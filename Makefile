@@ -25,7 +25,7 @@ flow-tile-ci:
 
 early-top:
 	$(FLOW) top-synth
-	signoff run signoff/kpm_top.toml --early build/flow/results/asap7/kpm_top/base/1_synth.v -j $(JOBS) --out $(CI_OUT)/top_early
+	signoff run signoff/kpm_top.toml --early build/flow/results/asap7/kpm_top/base/1_2_yosys.v -j $(JOBS) --out $(CI_OUT)/top_early
 
 floorplan-check:
 	$(FLOW) tile-floorplan-check

@@ -10,6 +10,15 @@ post-processing requests at fixed delays. Nothing in the schedule depends on
 the data, so every figure below holds for every frame of the same keypoint
 counts.
 
+Each tile has 16 lanes, and each lane serves two slots of a lane memory
+word: slot 0 takes bytes 0 to 15 and slot 1 bytes 16 to 31. The feeder
+presents one half of each word a step. The accumulator and the drain
+register have no slots, so every matrix row is computed as two half rows,
+slot 0 first. Per-slot results of the tree operations (maxima, exponent sums
+and message sums) are paired by ``kpm_reduce``: you issue the slot 0
+operation, then the slot 1 operation with ``pair`` set, and the combined
+result follows the slot 1 operation.
+
 Step timing
 -----------
 
@@ -23,22 +32,28 @@ Event of a step issued in cycle E              Cycle
 state, query and weight memory access          E + 2
 lane memory access                             E + 3
 state, query or weight word in its register    E + 4
-operation, lane row and broadcast byte at      E + 5
-the tile pins
+operation, half lane row and broadcast byte    E + 5
+at the tile pins
+tile results at the reduction inputs           E + 10
 drained word at the post-processing input      E + 9
-tile reduction result at the sequencer         E + 12
+reduction result, after the slot 1 operation   E + 12
 post-processing result written into a word     E + 15
 register (E + 18 for a message)
 =============================================  ===========
 
-The lane rows are registered in the spine every cycle, so a lane memory read
-must be issued in exactly the step whose operation uses it. A word that
-serves several steps (a weight word serves 32 broadcast bytes) is held in its
-own register.
+The lane row halves are registered in the spine every cycle, so a lane
+memory read must be issued in exactly the step whose operation uses it, and
+a word used by both slots is read twice. A word that serves several steps
+(a weight word serves 32 broadcast bytes) is held in its own register.
 
 The stored score row reaches a column-sum accumulator in six cycles: memory
 read, spine register, tile input register, lane operand register, exponent
 and addend register, accumulator. The specification allows seven.
+
+Every result word is assembled in the write register of a lane memory,
+whichever memory it is written to. Tile ``t``'s word goes to the register
+of lane memory ``t``, and a state or query memory ``m`` is written from the
+register of tile ``m`` or ``m + 4``.
 
 Memory map
 ----------
@@ -82,7 +97,8 @@ weight          whole frame                weight ring
 
 Word ``k`` of the column table holds column ``k + 32 t`` in bits
 ``[32 t + 31 : 32 t]`` as ``{carg, csum}``, with the column exponent sum in
-the low 24 bits. Word ``a`` of the row table holds row ``16 a + s`` in bits
+the low 24 bits. Words 0 to 15 come from slot 0 and words 16 to 31 from slot
+1. Word ``a`` of the row table holds row ``16 a + s`` in bits
 ``[16 s + 15 : 16 s]`` as ``{rarg, rmax}``.
 
 Weight ring
@@ -92,23 +108,24 @@ The weight memories (``u_wm0``, ``u_wm1``) form a ring of 512 words of 32
 bytes. Ring word ``n`` is at address ``floor(n / 2) mod 256`` of ``u_wm0``
 when ``n`` is even and of ``u_wm1`` when it is odd. Each pair of input beats
 is written as one word, the first beat in bytes 0-15. The ring is reset at
-the start of the frame's passes and read strictly in stream order, and a
-word's slot is free for the input once it has been read.
+the start of the frame's passes and consumed strictly in stream order.
 
-A projection reads its scale word and first bias word before its first row,
-each row's weight words in the steps that first use them, and the next
-group's bias word after the last weight word of the eighth row. A row starts
-only when the ring holds all of its words, so the passes stall, at a row
-boundary, only while the ring runs empty. Ring reads take the weight memory
-port before input writes, which wait.
+A projection reads its scale word and first bias word before its first half
+row. Both half rows of an output row read the row's weight words, and a
+word's slot is free for the input once the slot 1 half has read it. The next
+group's bias word is read after the last weight word of the slot 1 half of
+the group's eighth row. A half row starts only when the ring holds all of
+its row's words, so the passes stall, at a half row boundary, only while the
+ring runs empty. Ring reads take the weight memory port before input writes,
+which wait.
 
 Pass list
 ---------
 
-Each layer runs the passes below. Each image's attention uses the
-queries of that image and the keys and values that the pass before it
-projected. A self layer runs the list once for image A and once for
-image B. A cross layer runs the second list.
+Each layer runs the passes below. Each image's attention uses the queries
+of that image and the keys and values that the passes before it projected.
+A self layer runs the first list once for image A and once for image B, and
+a cross layer runs the second list.
 
 =======================================  =====================================
 Self layer, for each image I             Cross layer
@@ -136,33 +153,32 @@ that separate phases, are:
 Pass                              Cycles    Form
 ================================  ========  =====================================
 copy of 64 rows                   156       two half rows a step
-projection, 64 x 64               4,270     64 rows of 65 steps
-attention of one image            34,609    8 blocks of 32 query rows of 65
-                                            steps, then 64 x 33 message steps
-W1, 128 x 128                     16,622    128 rows of 129 steps
-W2, 64 x 128                      8,366     64 rows of 129 steps
-score matrix                      16,748    256 rows of 65 steps
-normalisation reads               565       column maxima, column sums and the
-                                            column table
+projection, 64 x 64               8,413     128 half rows of 65 steps
+attention of one image            68,649    8 blocks of 64 query half rows of 65
+                                            steps, then 64 x 66 message steps
+W1, 128 x 128                     33,117    256 half rows of 129 steps
+W2, 64 x 128                      16,605    128 half rows of 129 steps
+score matrix                      33,371    512 half rows of 65 steps
+normalisation reads               1,087     column and row maxima, column sums
+                                            of each slot, the column table
 mutual maxima and confidences     9,744     8 steps a row, 46 for a mutual
                                             maximum
 descriptor load                   about     limited by the input stream
                                   5,200
 ================================  ========  =====================================
 
-The frame pair takes 623,525 cycles from the first descriptor beat accepted
-to the status beat sent, against the 720,000 allowed. With fewer keypoints
-the attention passes, the score matrix and the normalisation shrink, and the
-projections stay the same.
+The frame pair takes 1,218,580 cycles from the first descriptor beat
+accepted to the status beat sent. With fewer keypoints the attention passes,
+the score matrix and the normalisation shrink, and the projections stay the
+same.
 
 Row schedules
 -------------
 
-A projection row or score matrix row of contraction length C takes C + 1
-steps, of which one is a gap with no lane memory read. The gap falls at
-step 78 mod (C + 1) of the row (13 for C = 64, 78 for C = 128), because
-there the lane memories take the results of an earlier row. Offsets below
-count from the row's first step.
+A half row of contraction length C takes C + 1 steps: C MACs on one half
+of each lane row, and one gap at step 62 without a lane memory read. The
+gap takes the lane memory write of an earlier row. Offsets below count from
+the half row's first step, with P = C + 1.
 
 =======================  =================================================
 Offset                   Event
@@ -170,39 +186,50 @@ Offset                   Event
 0 to C                   MAC, skipping the gap, with clear on the first and
                          a drain capture on the last
 4                        bias of the row from the group's bias word
-C + 3 to C + 66          64 word drains, tiles 0-3 first, four values a
+P + 2 to P + 33          32 word drains, tiles 0-3 first, four values a
                          step to post-processing
-C + 48                   query or state memory write of words 0-3
-C + 79                   lane memory write of all eight words (in a gap)
-C + 80                   query or state memory write of words 4-7
+P + 7, P + 23            old state words of tiles 0-3, then 4-7, for the
+                         residual of W2
+P + 58, P + 60           after the slot 1 half, query or state memory
+                         writes of the words of tiles 0-3, then 4-7
+P + 62                   after the slot 1 half, lane memory write of all
+                         eight words (in a gap)
 =======================  =================================================
 
-A drain of tile ``t`` shifts its drain registers at the edge that ends the
-cycle two after the drain stands at the tile pins, so the 32 drains of a
-tile fit between one capture and the next at a row of 65 steps. For the
-residual of W2, the old state words of a row are read at offsets C + 8 and
-C + 40 and held while their bytes pass to post-processing.
+A drain shifts a tile's drain registers at the edge that ends the cycle two
+after the drain stands at the tile pins, and a capture loads them at the
+edge four after its own, so the first drain of a half row comes three steps
+after its capture.
 
-An attention row takes 65 steps with the gap at step 64.
+An attention row is two half rows of 65 steps, the keys of slot 0 and then
+of slot 1, each ending in a score capture into that slot. Offsets below
+count from the first step of the slot 1 half.
 
 =======================  =================================================
 Offset                   Event
 =======================  =================================================
-0 to 63                  MAC of the keys with the query byte, score capture
-                         on the last
-66                       score maximum, returned as the row maximum
-74                       softmax
-76 to 83                 P bytes drained into the lane memory write words
-86                       row sum to the reciprocal unit
-129                      P row written into lane row 192 + row, in the next
-                         row's gap
+67, 68                   score maximum of slot 0, then slot 1 paired; the
+                         result returns as the row maximum
+76                       softmax of slot 0
+78 to 109                32 probability drains of slot 0 through
+                         post-processing, which passes them unchanged
+110                      softmax of slot 1, paired for the row sum
+112 to 143               32 probability drains of slot 1
+122                      row sum to the reciprocal unit
+192                      P row written into lane row 192 + row, in a gap
 =======================  =================================================
 
-After 32 rows the message phase loads feature ``d`` of the values in one
-step and streams the 32 P rows in the next 32 steps. Each message byte goes
-through post-processing with the row's reciprocal, and each 32 bytes are
-written over the block's queries of that feature 49 steps after the
-feature's first step.
+After 32 rows the message phase takes 66 steps a feature ``d``: both slots
+of the values in two steps, then the 32 P rows, slot 0 and slot 1 paired.
+Each message byte goes through post-processing with the row's reciprocal,
+and each 32 bytes are written over the block's queries of that feature 82
+steps after the feature's first step.
+
+The normalisation reads present each score row in slot 0 and then slot 1
+for the maxima (both slots of row 0 with the clear, so that neither slot
+keeps a maximum of the frame before) and for the row sums. The column sums
+take all rows in slot 0, the column words of slot 0, then all rows in slot
+1 and its column words.
 
 Frames and errors
 -----------------

@@ -3,24 +3,27 @@
 module kpm_feeder
   import kpm_pkg::*;
 #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   input  logic                      core_clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
   // step command, one cycle after the sequencer's step
   input  logic                      cmd_kv_read,
   input  logic [1:0]                cmd_kv_write,
   input  logic [7:0]                cmd_kv_addr,
+  input  logic                      cmd_half,
   input  logic                      cmd_copy,
   input  logic                      cmd_copy_high,
   input  logic [3:0]                cmd_ds_ce,
   input  logic [3:0]                cmd_ds_we,
   input  logic [7:0]                cmd_ds_addr,
-  input  logic                      cmd_ds_pair,
+  input  logic [1:0]                cmd_ds_source,
   input  logic [3:0]                cmd_qm_ce,
   input  logic [3:0]                cmd_qm_we,
   input  logic [7:0]                cmd_qm_addr,
+  input  logic                      cmd_qm_high,
   input  logic                      cmd_wm_ce,
   input  logic                      cmd_wm_we,
   input  logic                      cmd_wm_bank,
@@ -35,8 +38,11 @@ module kpm_feeder
   input  logic [1:0]                cmd_sop,
   input  logic                      cmd_clear,
   input  logic [1:0]                cmd_capture,
+  input  logic                      cmd_slot,
   input  logic [1:0]                cmd_drain_low,
   input  logic [1:0]                cmd_drain_high,
+  input  logic                      cmd_tree,
+  input  logic                      cmd_pair,
   input  logic                      cmd_rmax_load,
   input  logic [15:0]               cmd_rmax_value,
   input  logic                      cmd_rmax_reduce,
@@ -47,8 +53,6 @@ module kpm_feeder
   input  logic                      cmd_post_high,
   input  logic                      cmd_post_first,
   input  logic [4:0]                cmd_post_lane,
-  input  logic [1:0]                cmd_post_dest,
-  input  logic                      cmd_res_shift,
   input  logic                      cmd_res_table,
   input  logic                      cmd_message,
   input  logic                      cmd_row_table,
@@ -58,7 +62,7 @@ module kpm_feeder
   input  logic [3:0]                set_shift,
   input  logic                      set_gelu,
   input  logic                      set_resid,
-  input  logic                      set_score_scale,
+  input  logic [1:0]                set_scale,
   input  logic [15:0]               set_score_mult,
   input  logic [5:0]                set_score_shift,
   input  logic [1:0]                set_message_memory,
@@ -116,12 +120,16 @@ module kpm_feeder
   output logic [7:0][1:0]           ctrl_capture,
   output logic [7:0][3:0]           ctrl_shift,
   output logic [7:0][5:0]           ctrl_count,
+  output logic [7:0]                ctrl_slot,
   output logic [7:0][1:0]           ctrl_drain,
   output logic [15:0]               rmax_data,
   input  logic [7:0][31:0]          res_data,
-  output logic [7:0]                tile_valid,
 
   // reduction
+  output logic [7:0]                tile_valid,
+  output logic                      reduce_slot,
+  output logic                      reduce_valid,
+  output logic                      reduce_pair,
   input  logic [15:0]               max_value,
   input  logic [7:0]                max_index,
   input  logic [24:0]               sum_value,
@@ -141,18 +149,26 @@ module kpm_feeder
 
   localparam int TILES = 8;
   localparam int HALF = 4;
+  localparam int SLOTS = 32 / LANES;
 
-  // result destinations
-  localparam logic [1:0] DEST_KV = 2'd0;
-  localparam logic [1:0] DEST_QM = 2'd1;
-  localparam logic [1:0] DEST_DS = 2'd2;
+  // post-processing scales: the weight record's, the score matrix's from
+  // the configuration, or one for probability bytes
+  localparam logic [1:0] SCALE_RECORD = 2'd0;
+  localparam logic [1:0] SCALE_SCORE  = 2'd1;
+  localparam logic [1:0] SCALE_UNIT   = 2'd2;
+
+  // state memory write words
+  localparam logic [1:0] FROM_LOW  = 2'd0;
+  localparam logic [1:0] FROM_HIGH = 2'd1;
+  localparam logic [1:0] FROM_PAIR = 2'd2;
 
   // Delays from the command register. A field applied at the edge that ends
   // cycle E+k of step E is taken from stage k-1.
-  localparam int WORD_STAGE = 8;
-  localparam int SUM_STAGE = 11;
+  localparam int WORD_STAGE   = 8;
+  localparam int RESULT_STAGE = 9;
+  localparam int SUM_STAGE    = 11;
 
-  // Stage 1: kv command one cycle behind the other memories
+  // Delay the lane memory command one cycle behind the other memories
   logic       kv_read_s1;
   logic [1:0] kv_write_s1;
   logic [7:0] kv_addr_s1;
@@ -187,6 +203,9 @@ module kpm_feeder
   end
 
   // Drive the state, query and weight memories
+  logic [1:0] ds_source;
+  logic       qm_high;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       ds_ce <= '0;
@@ -207,7 +226,9 @@ module kpm_feeder
 
   always_ff @(posedge core_clk) begin
     ds_addr <= cmd_ds_addr;
+    ds_source <= cmd_ds_source;
     qm_addr <= cmd_qm_addr;
+    qm_high <= cmd_qm_high;
     wm_addr <= cmd_wm_addr;
   end
 
@@ -246,11 +267,22 @@ module kpm_feeder
   logic [3:0][255:0] read_word;
 
   for (genvar m = 0; m < HALF; m++) begin : g_read
-    always_ff @(posedge core_clk) begin
-      if (read_load_s2[m]) begin
-        read_word[m] <= read_qm_s2 ? qm_rdata[m] : ds_rdata[m];
-      end
+    logic read_clk;
+
+    kpm_icg u_read_gate (
+      .clk         (core_clk),
+      .enable      (read_load_s2[m]),
+      .test_enable (test_mode),
+      .gated_clk   (read_clk)
+    );
+
+    logic [255:0] word;
+
+    always_ff @(posedge read_clk) begin
+      word <= read_qm_s2 ? qm_rdata[m] : ds_rdata[m];
     end
+
+    assign read_word[m] = word;
   end
 
   // Register the weight words
@@ -259,16 +291,34 @@ module kpm_feeder
   logic [255:0] bias_word;
   logic [15:0]  scale_mult;
   logic [5:0]   scale_shift;
+  logic         weight_clk;
+  logic         bias_clk;
 
   assign weight_rdata = weight_bank_s2 ? wm_rdata[1] : wm_rdata[0];
 
+  kpm_icg u_weight_gate (
+    .clk         (core_clk),
+    .enable      (weight_load_s2 == 2'd1),
+    .test_enable (test_mode),
+    .gated_clk   (weight_clk)
+  );
+
+  kpm_icg u_bias_gate (
+    .clk         (core_clk),
+    .enable      (weight_load_s2 == 2'd2),
+    .test_enable (test_mode),
+    .gated_clk   (bias_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    weight_word <= weight_rdata;
+  end
+
+  always_ff @(posedge bias_clk) begin
+    bias_word <= weight_rdata;
+  end
+
   always_ff @(posedge core_clk) begin
-    if (weight_load_s2 == 2'd1) begin
-      weight_word <= weight_rdata;
-    end
-    if (weight_load_s2 == 2'd2) begin
-      bias_word <= weight_rdata;
-    end
     if (weight_load_s2 == 2'd3) begin
       scale_mult <= weight_rdata[15:0];
       scale_shift <= weight_rdata[21:16];
@@ -276,22 +326,24 @@ module kpm_feeder
   end
 
   // Carry the lane-side fields to the tile edge
-  logic [2:0] op_s [1:3];
-  logic [1:0] sop_s [1:3];
-  logic       clear_s [1:3];
-  logic [1:0] capture_s [1:3];
-  logic [1:0] drain_low_s [1:3];
-  logic [1:0] drain_high_s [1:3];
-  logic       bcast_weight_s [1:3];
-  logic [1:0] bcast_memory_s [1:3];
-  logic [4:0] bcast_byte_s [1:3];
-  logic       copy_s [1:3];
-  logic       copy_high_s [1:3];
-  logic       rmax_load_s [1:3];
+  logic [2:0]  op_s [1:3];
+  logic [1:0]  sop_s [1:3];
+  logic        clear_s [1:3];
+  logic [1:0]  capture_s [1:3];
+  logic        slot_s [1:3];
+  logic        half_s [1:3];
+  logic [1:0]  drain_low_s [1:3];
+  logic [1:0]  drain_high_s [1:3];
+  logic        bcast_weight_s [1:3];
+  logic [1:0]  bcast_memory_s [1:3];
+  logic [4:0]  bcast_byte_s [1:3];
+  logic        copy_s [1:3];
+  logic        copy_high_s [1:3];
+  logic        rmax_load_s [1:3];
   logic [15:0] rmax_value_s [1:3];
-  logic       bias_row_s [1:3];
-  logic [2:0] bias_slot_s [1:3];
-  logic       bias_capture_s [1:3];
+  logic        bias_row_s [1:3];
+  logic [2:0]  bias_slot_s [1:3];
+  logic        bias_capture_s [1:3];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -332,6 +384,8 @@ module kpm_feeder
 
   always_ff @(posedge core_clk) begin
     clear_s[1] <= cmd_clear;
+    slot_s[1] <= cmd_slot;
+    half_s[1] <= cmd_half;
     bcast_weight_s[1] <= cmd_bcast_weight;
     bcast_memory_s[1] <= cmd_bcast_memory;
     bcast_byte_s[1] <= cmd_bcast_byte;
@@ -340,6 +394,8 @@ module kpm_feeder
     bias_slot_s[1] <= cmd_bias_slot;
     for (int stage = 2; stage <= 3; stage++) begin
       clear_s[stage] <= clear_s[stage - 1];
+      slot_s[stage] <= slot_s[stage - 1];
+      half_s[stage] <= half_s[stage - 1];
       bcast_weight_s[stage] <= bcast_weight_s[stage - 1];
       bcast_memory_s[stage] <= bcast_memory_s[stage - 1];
       bcast_byte_s[stage] <= bcast_byte_s[stage - 1];
@@ -349,16 +405,20 @@ module kpm_feeder
     end
   end
 
-  // Register the lane rows every cycle
-  logic [7:0][255:0] lane_row;
+  // Register the half of each lane row that the tiles take this cycle
+  logic [7:0][8*LANES-1:0] lane_row;
 
-  always_ff @(posedge core_clk) begin
-    lane_row <= kv_rdata;
+  for (genvar t = 0; t < TILES; t++) begin : g_lane_row
+    always_ff @(posedge core_clk) begin
+      if (SLOTS > 1 && half_s[3]) begin
+        lane_row[t] <= kv_rdata[t][255 -: 8*LANES];
+      end else begin
+        lane_row[t] <= kv_rdata[t][8*LANES-1:0];
+      end
+    end
   end
 
-  for (genvar t = 0; t < TILES; t++) begin : g_lane_data
-    assign lane_data[t] = lane_row[t][8*LANES-1:0];
-  end
+  assign lane_data = lane_row;
 
   // Select the broadcast byte
   logic [255:0] bcast_word;
@@ -369,23 +429,23 @@ module kpm_feeder
     bcast_data <= bcast_word[8 * bcast_byte_s[3] +: 8];
   end
 
-  // Count the valid lanes of each tile
-  logic [7:0][5:0] lane_count;
+  // Count the valid lanes of each tile and slot
+  logic [7:0][SLOTS-1:0][5:0] lane_count;
 
   for (genvar t = 0; t < TILES; t++) begin : g_count
-    localparam logic [8:0] FIRST = 9'(LANES * t);
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      localparam logic [8:0] FIRST = 9'(32 * t + LANES * slot);
 
-    always_comb begin
-      if (set_lane_count <= FIRST) begin
-        lane_count[t] = 6'd0;
-      end else if (set_lane_count >= FIRST + 9'(LANES)) begin
-        lane_count[t] = 6'(LANES);
-      end else begin
-        lane_count[t] = 6'(set_lane_count - FIRST);
+      always_comb begin
+        if (set_lane_count <= FIRST) begin
+          lane_count[t][slot] = 6'd0;
+        end else if (set_lane_count >= FIRST + 9'(LANES)) begin
+          lane_count[t][slot] = 6'(LANES);
+        end else begin
+          lane_count[t][slot] = 6'(set_lane_count - FIRST);
+        end
       end
     end
-
-    assign tile_valid[t] = lane_count[t] != 6'd0;
   end
 
   // Drive the tile controls, one register set a tile
@@ -405,53 +465,64 @@ module kpm_feeder
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int t = 0; t < TILES; t++) begin
+  for (genvar t = 0; t < TILES; t++) begin : g_ctrl
+    always_ff @(posedge core_clk) begin
       ctrl_clear[t] <= clear_s[3];
+      ctrl_slot[t] <= slot_s[3];
       ctrl_shift[t] <= set_shift;
-      ctrl_count[t] <= lane_count[t];
+      ctrl_count[t] <= lane_count[t][(SLOTS > 1) ? slot_s[3] : 1'b0];
     end
   end
 
   // Carry the result-side fields from the command register
-  logic [SUM_STAGE:1]  post_s;
-  logic [SUM_STAGE:1]  post_high_s;
-  logic [SUM_STAGE:1]  post_first_s;
-  logic [4:0]          post_lane_s [1:WORD_STAGE];
-  logic [1:0]          post_dest_s [1:WORD_STAGE];
-  logic [WORD_STAGE:1] res_shift_s;
-  logic [WORD_STAGE:1] res_table_s;
-  logic [SUM_STAGE:1]  message_s;
-  logic [SUM_STAGE:1]  row_table_s;
-  logic [SUM_STAGE:1]  rmax_reduce_s;
+  logic [SUM_STAGE:1] post_s;
+  logic [SUM_STAGE:1] post_high_s;
+  logic [SUM_STAGE:1] post_first_s;
+  logic [4:0]         post_lane_s [1:WORD_STAGE];
+  logic [SUM_STAGE:1] res_table_s;
+  logic [SUM_STAGE:1] message_s;
+  logic [SUM_STAGE:1] row_table_s;
+  logic [SUM_STAGE:1] rmax_reduce_s;
+  logic [SUM_STAGE:1] tree_s;
+  logic [SUM_STAGE:1] pair_s;
+  logic [SUM_STAGE:1] tree_slot_s;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       post_s <= '0;
-      res_shift_s <= '0;
       res_table_s <= '0;
       message_s <= '0;
       row_table_s <= '0;
       rmax_reduce_s <= '0;
+      tree_s <= '0;
     end else begin
       post_s <= {post_s[SUM_STAGE-1:1], cmd_post};
-      res_shift_s <= {res_shift_s[WORD_STAGE-1:1], cmd_res_shift};
-      res_table_s <= {res_table_s[WORD_STAGE-1:1], cmd_res_table};
+      res_table_s <= {res_table_s[SUM_STAGE-1:1], cmd_res_table};
       message_s <= {message_s[SUM_STAGE-1:1], cmd_message};
       row_table_s <= {row_table_s[SUM_STAGE-1:1], cmd_row_table};
       rmax_reduce_s <= {rmax_reduce_s[SUM_STAGE-1:1], cmd_rmax_reduce};
+      tree_s <= {tree_s[SUM_STAGE-1:1], cmd_tree};
     end
   end
 
   always_ff @(posedge core_clk) begin
     post_high_s <= {post_high_s[SUM_STAGE-1:1], cmd_post_high};
     post_first_s <= {post_first_s[SUM_STAGE-1:1], cmd_post_first};
+    pair_s <= {pair_s[SUM_STAGE-1:1], cmd_pair};
+    tree_slot_s <= {tree_slot_s[SUM_STAGE-1:1], cmd_slot};
     post_lane_s[1] <= cmd_post_lane;
-    post_dest_s[1] <= cmd_post_dest;
     for (int stage = 2; stage <= WORD_STAGE; stage++) begin
       post_lane_s[stage] <= post_lane_s[stage - 1];
-      post_dest_s[stage] <= post_dest_s[stage - 1];
     end
+  end
+
+  // Mark the tile results of each tree operation for the reduction
+  assign reduce_valid = tree_s[RESULT_STAGE];
+  assign reduce_pair = pair_s[RESULT_STAGE];
+  assign reduce_slot = tree_slot_s[RESULT_STAGE];
+
+  for (genvar t = 0; t < TILES; t++) begin : g_valid
+    assign tile_valid[t] = lane_count[t][(SLOTS > 1) ? reduce_slot : 1'b0] != 6'd0;
   end
 
   // Register the drained words of all tiles
@@ -482,7 +553,7 @@ module kpm_feeder
       row_bias <= bias_word[32 * bias_slot_s[3] +: 32];
     end
     if (bias_capture_s[3]) begin
-      capture_bias <= set_score_scale ? 32'd0 : row_bias;
+      capture_bias <= (set_scale == SCALE_RECORD) ? row_bias : 32'd0;
     end
     if (word_request && post_first_s[WORD_STAGE]) begin
       drain_bias <= capture_bias;
@@ -491,13 +562,20 @@ module kpm_feeder
 
   // Reciprocals of the block's rows, oldest first
   logic [31:0][15:0] recip_ring;
+  logic              recip_load;
+  logic              recip_clk;
 
-  always_ff @(posedge core_clk) begin
-    if (set_recip_ring && recip_done) begin
-      recip_ring <= {recip_q, recip_ring[31:1]};
-    end else if (sum_request) begin
-      recip_ring <= {recip_ring[0], recip_ring[31:1]};
-    end
+  assign recip_load = set_recip_ring && recip_done;
+
+  kpm_icg u_recip_gate (
+    .clk         (core_clk),
+    .enable      (recip_load | sum_request),
+    .test_enable (test_mode),
+    .gated_clk   (recip_clk)
+  );
+
+  always_ff @(posedge recip_clk) begin
+    recip_ring <= {recip_load ? recip_q : recip_ring[0], recip_ring[31:1]};
   end
 
   // Request post-processing of four drained words or of one message sum
@@ -518,7 +596,10 @@ module kpm_feeder
     req_resid = word_request & set_resid;
     req_x = old_state;
     if (sum_request) begin
-      req_acc = {96'd0, {7{sum_value[24]}}, sum_value};
+      // Put the message sum in the lane of its query memory
+      for (int m = 0; m < HALF; m++) begin
+        req_acc[32*m +: 32] = (set_message_memory == 2'(m)) ? {{7{sum_value[24]}}, sum_value} : 32'd0;
+      end
       req_bias = 32'd0;
       req_mult = recip_ring[0];
       req_shift = 6'd23;
@@ -526,95 +607,128 @@ module kpm_feeder
       req_acc = post_high_s[WORD_STAGE] ? {result_word[7], result_word[6], result_word[5], result_word[4]}
                                         : {result_word[3], result_word[2], result_word[1], result_word[0]};
       req_bias = post_first_s[WORD_STAGE] ? capture_bias : drain_bias;
-      req_mult = set_score_scale ? set_score_mult : scale_mult;
-      req_shift = set_score_scale ? set_score_shift : scale_shift;
+      case (set_scale)
+        SCALE_SCORE: begin
+          req_mult = set_score_mult;
+          req_shift = set_score_shift;
+        end
+        SCALE_UNIT: begin
+          req_mult = 16'd1;
+          req_shift = 6'd0;
+        end
+        default: begin
+          req_mult = scale_mult;
+          req_shift = scale_shift;
+        end
+      endcase
     end
   end
 
   // Follow each request to its result
-  localparam int POST_DELAY = POST_LAT;
-
-  logic [POST_DELAY-1:0] result_word_s;
-  logic [POST_DELAY-1:0] result_high_s;
-  logic [1:0]            result_dest_s [POST_DELAY];
+  logic [POST_LAT-1:0] result_word_s;
+  logic [POST_LAT-1:0] result_high_s;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       result_word_s <= '0;
     end else begin
-      result_word_s <= {result_word_s[POST_DELAY-2:0], word_request};
+      result_word_s <= {result_word_s[POST_LAT-2:0], word_request};
     end
   end
 
   always_ff @(posedge core_clk) begin
-    result_high_s <= {result_high_s[POST_DELAY-2:0], post_high_s[WORD_STAGE]};
-    result_dest_s[0] <= post_dest_s[WORD_STAGE];
-    for (int stage = 1; stage < POST_DELAY; stage++) begin
-      result_dest_s[stage] <= result_dest_s[stage - 1];
-    end
+    result_high_s <= {result_high_s[POST_LAT-2:0], post_high_s[WORD_STAGE]};
   end
 
-  logic       result_for_word;
-  logic       result_for_sum;
-  logic       result_high;
-  logic [1:0] result_dest;
+  logic result_for_word;
+  logic result_for_sum;
+  logic result_high;
 
-  assign result_for_word = res_valid & result_word_s[POST_DELAY-1];
-  assign result_for_sum = res_valid & !result_word_s[POST_DELAY-1];
-  assign result_high = result_high_s[POST_DELAY-1];
-  assign result_dest = result_dest_s[POST_DELAY-1];
+  assign result_for_word = res_valid & result_word_s[POST_LAT-1];
+  assign result_for_sum = res_valid & !result_word_s[POST_LAT-1];
+  assign result_high = result_high_s[POST_LAT-1];
 
-  // Assemble the lane memory words
-  for (genvar t = 0; t < TILES; t++) begin : g_kv_word
+  // Assemble every memory word in the lane memory write registers: copies,
+  // result bytes, message bytes and the normalisation tables
+  for (genvar t = 0; t < TILES; t++) begin : g_word
     localparam int M = t % HALF;
     localparam bit HIGH = t >= HALF;
 
-    always_ff @(posedge core_clk) begin
-      if (copy_s[3] && copy_high_s[3] == HIGH) begin
-        kv_wdata[t] <= read_word[M];
-      end else if (res_shift_s[WORD_STAGE]) begin
-        kv_wdata[t] <= {result_word[t], kv_wdata[t][255:32]};
-      end else if (result_for_word && result_dest == DEST_KV && result_high == HIGH) begin
-        kv_wdata[t] <= {res_byte[8*M +: 8], kv_wdata[t][255:8]};
+    logic load;
+    logic column;
+    logic row;
+    logic shift;
+    logic word_clk;
+
+    assign load = copy_s[3] && copy_high_s[3] == HIGH;
+    assign column = t == 0 && res_table_s[WORD_STAGE];
+    assign row = t == 1 && row_table_s[SUM_STAGE];
+    assign shift = (result_for_word && result_high == HIGH) || (!HIGH && result_for_sum && set_message_memory == 2'(M));
+
+    kpm_icg u_word_gate (
+      .clk         (core_clk),
+      .enable      (load | column | row | shift),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk)
+    );
+
+    logic [255:0] word;
+
+    always_ff @(posedge word_clk) begin
+      if (load) begin
+        word <= read_word[M];
+      end else if (column) begin
+        word <= result_word;
+      end else if (row) begin
+        word <= {max_index, max_value[7:0], word[255:16]};
+      end else begin
+        word <= {res_byte[8*M +: 8], word[255:8]};
       end
     end
+
+    assign kv_wdata[t] = word;
   end
 
-  // Assemble the query memory words
-  for (genvar m = 0; m < HALF; m++) begin : g_qm_word
-    always_ff @(posedge core_clk) begin
-      if (result_for_word && result_dest == DEST_QM) begin
-        qm_wdata[m] <= {res_byte[8*m +: 8], qm_wdata[m][255:8]};
-      end else if (result_for_sum && set_message_memory == 2'(m)) begin
-        qm_wdata[m] <= {res_byte[7:0], qm_wdata[m][255:8]};
-      end
-    end
-  end
-
-  // Assemble the state memory words
+  // Hold input beat pairs
   logic [127:0] pair_low;
   logic [127:0] pair_high;
+  logic         pair_low_clk;
+  logic         pair_high_clk;
 
-  always_ff @(posedge core_clk) begin
-    if (pair_low_load) begin
-      pair_low <= in_data;
-    end
-    if (pair_high_load) begin
-      pair_high <= in_data;
-    end
+  kpm_icg u_pair_low_gate (
+    .clk         (core_clk),
+    .enable      (pair_low_load),
+    .test_enable (test_mode),
+    .gated_clk   (pair_low_clk)
+  );
+
+  kpm_icg u_pair_high_gate (
+    .clk         (core_clk),
+    .enable      (pair_high_load),
+    .test_enable (test_mode),
+    .gated_clk   (pair_high_clk)
+  );
+
+  always_ff @(posedge pair_low_clk) begin
+    pair_low <= in_data;
   end
 
-  for (genvar m = 0; m < HALF; m++) begin : g_ds_word
-    always_ff @(posedge core_clk) begin
-      if (cmd_ds_pair && cmd_ds_we[m]) begin
-        ds_wdata[m] <= {pair_high, pair_low};
-      end else if (m == 0 && res_table_s[WORD_STAGE]) begin
-        ds_wdata[m] <= result_word;
-      end else if (m == 1 && row_table_s[SUM_STAGE]) begin
-        ds_wdata[m] <= {max_index, max_value[7:0], ds_wdata[m][255:16]};
-      end else if (result_for_word && result_dest == DEST_DS) begin
-        ds_wdata[m] <= {res_byte[8*m +: 8], ds_wdata[m][255:8]};
-      end
+  always_ff @(posedge pair_high_clk) begin
+    pair_high <= in_data;
+  end
+
+  // Write the query and state memories from the assembled words, each
+  // memory from the two tiles whose words it holds, or from an input pair
+  for (genvar m = 0; m < HALF; m++) begin : g_write_data
+    assign qm_wdata[m] = qm_high ? kv_wdata[m + HALF] : kv_wdata[m];
+
+    always_comb begin
+      case (ds_source)
+        FROM_LOW:  ds_wdata[m] = kv_wdata[m];
+        FROM_HIGH: ds_wdata[m] = kv_wdata[m + HALF];
+        FROM_PAIR: ds_wdata[m] = {pair_high, pair_low};
+        default:   ds_wdata[m] = kv_wdata[m];
+      endcase
     end
   end
 

@@ -3,7 +3,7 @@
 module kpm_top
   import kpm_pkg::*;
 #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   input  logic         core_clk,
   input  logic         fabric_clk,
@@ -51,15 +51,17 @@ module kpm_top
   logic          cmd_kv_read;
   logic [1:0]    cmd_kv_write;
   logic [7:0]    cmd_kv_addr;
+  logic          cmd_half;
   logic          cmd_copy;
   logic          cmd_copy_high;
   logic [3:0]    cmd_ds_ce;
   logic [3:0]    cmd_ds_we;
   logic [7:0]    cmd_ds_addr;
-  logic          cmd_ds_pair;
+  logic [1:0]    cmd_ds_source;
   logic [3:0]    cmd_qm_ce;
   logic [3:0]    cmd_qm_we;
   logic [7:0]    cmd_qm_addr;
+  logic          cmd_qm_high;
   logic          cmd_wm_ce;
   logic          cmd_wm_we;
   logic          cmd_wm_bank;
@@ -74,8 +76,11 @@ module kpm_top
   logic [1:0]    cmd_sop;
   logic          cmd_clear;
   logic [1:0]    cmd_capture;
+  logic          cmd_slot;
   logic [1:0]    cmd_drain_low;
   logic [1:0]    cmd_drain_high;
+  logic          cmd_tree;
+  logic          cmd_pair;
   logic          cmd_rmax_load;
   logic [15:0]   cmd_rmax_value;
   logic          cmd_rmax_reduce;
@@ -86,8 +91,6 @@ module kpm_top
   logic          cmd_post_high;
   logic          cmd_post_first;
   logic [4:0]    cmd_post_lane;
-  logic [1:0]    cmd_post_dest;
-  logic          cmd_res_shift;
   logic          cmd_res_table;
   logic          cmd_message;
   logic          cmd_row_table;
@@ -95,7 +98,7 @@ module kpm_top
   logic [3:0]    set_shift;
   logic          set_gelu;
   logic          set_resid;
-  logic          set_score_scale;
+  logic [1:0]    set_scale;
   logic [1:0]    set_message_memory;
   logic          set_recip_ring;
   logic [15:0]   set_score_mult;
@@ -138,12 +141,16 @@ module kpm_top
   logic [7:0][1:0]      ctrl_capture;
   logic [7:0][3:0]      ctrl_shift;
   logic [7:0][5:0]      ctrl_count;
+  logic [7:0]           ctrl_slot;
   logic [7:0][1:0]      ctrl_drain;
   logic [15:0]          rmax_data;
   logic [127:0]         tile_max;
   logic [39:0]          tile_idx;
   logic [175:0]         tile_sum;
   logic [7:0]           tile_valid;
+  logic                 reduce_slot;
+  logic                 reduce_valid;
+  logic                 reduce_pair;
   logic [7:0][31:0]     res_data;
   // The drain valid of each tile is implied by the schedule
   /* verilator lint_off UNUSEDSIGNAL */
@@ -155,6 +162,10 @@ module kpm_top
   logic [15:0]          max_value;
   logic [7:0]           max_index;
   logic [24:0]          sum_value;
+  // The sequencer takes reduction results at fixed times
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                 result_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Post-processing
   logic                 req_valid;
@@ -226,216 +237,227 @@ module kpm_top
 
   // Sequencer
   kpm_seq u_seq (
-    .core_clk            (core_clk),
-    .rst_n               (core_reset_n),
-    .in_data             (in_data),
-    .in_last             (in_last),
-    .in_valid            (in_valid),
-    .in_ready            (in_ready),
-    .out_data            (out_data),
-    .out_last            (out_last),
-    .out_valid           (out_valid),
-    .out_ready           (out_ready),
-    .cmd_kv_read          (cmd_kv_read),
-    .cmd_kv_write         (cmd_kv_write),
-    .cmd_kv_addr          (cmd_kv_addr),
-    .cmd_copy             (cmd_copy),
-    .cmd_copy_high        (cmd_copy_high),
-    .cmd_ds_ce            (cmd_ds_ce),
-    .cmd_ds_we            (cmd_ds_we),
-    .cmd_ds_addr          (cmd_ds_addr),
-    .cmd_ds_pair          (cmd_ds_pair),
-    .cmd_qm_ce            (cmd_qm_ce),
-    .cmd_qm_we            (cmd_qm_we),
-    .cmd_qm_addr          (cmd_qm_addr),
-    .cmd_wm_ce            (cmd_wm_ce),
-    .cmd_wm_we            (cmd_wm_we),
-    .cmd_wm_bank          (cmd_wm_bank),
-    .cmd_wm_addr          (cmd_wm_addr),
-    .cmd_read_load        (cmd_read_load),
-    .cmd_read_qm          (cmd_read_qm),
-    .cmd_weight_load      (cmd_weight_load),
-    .cmd_bcast_weight     (cmd_bcast_weight),
-    .cmd_bcast_memory     (cmd_bcast_memory),
-    .cmd_bcast_byte       (cmd_bcast_byte),
-    .cmd_op               (cmd_op),
-    .cmd_sop              (cmd_sop),
-    .cmd_clear            (cmd_clear),
-    .cmd_capture          (cmd_capture),
-    .cmd_drain_low        (cmd_drain_low),
-    .cmd_drain_high       (cmd_drain_high),
-    .cmd_rmax_load        (cmd_rmax_load),
-    .cmd_rmax_value       (cmd_rmax_value),
-    .cmd_rmax_reduce      (cmd_rmax_reduce),
-    .cmd_bias_row         (cmd_bias_row),
-    .cmd_bias_slot        (cmd_bias_slot),
-    .cmd_bias_capture     (cmd_bias_capture),
-    .cmd_post             (cmd_post),
-    .cmd_post_high        (cmd_post_high),
-    .cmd_post_first       (cmd_post_first),
-    .cmd_post_lane        (cmd_post_lane),
-    .cmd_post_dest        (cmd_post_dest),
-    .cmd_res_shift        (cmd_res_shift),
-    .cmd_res_table        (cmd_res_table),
-    .cmd_message          (cmd_message),
-    .cmd_row_table        (cmd_row_table),
-    .set_lane_count       (set_lane_count),
-    .set_shift            (set_shift),
-    .set_gelu             (set_gelu),
-    .set_resid            (set_resid),
-    .set_score_scale      (set_score_scale),
-    .set_message_memory   (set_message_memory),
-    .set_recip_ring       (set_recip_ring),
-    .set_score_mult       (set_score_mult),
-    .set_score_shift      (set_score_shift),
-    .pair_low_load       (pair_low_load),
-    .pair_high_load      (pair_high_load),
-    .row_slot            (row_slot),
-    .column_slot         (column_slot),
-    .row_entry           (row_entry),
-    .column_entry        (column_entry),
-    .sum_value           (sum_value),
-    .recip_start         (recip_start),
-    .recip_x             (recip_x),
-    .recip_q             (recip_q),
-    .match_clear         (match_clear),
-    .cand_valid          (cand_valid),
-    .cand_conf           (cand_conf),
-    .cand_ia             (cand_ia),
-    .cand_ib             (cand_ib),
-    .match_drain         (match_drain),
-    .match_valid         (match_valid),
-    .match_data          (match_data),
-    .match_ready         (match_ready),
-    .match_done          (match_done)
+    .core_clk           (core_clk),
+    .rst_n              (core_reset_n),
+    .in_data            (in_data),
+    .in_last            (in_last),
+    .in_valid           (in_valid),
+    .in_ready           (in_ready),
+    .out_data           (out_data),
+    .out_last           (out_last),
+    .out_valid          (out_valid),
+    .out_ready          (out_ready),
+    .cmd_kv_read        (cmd_kv_read),
+    .cmd_kv_write       (cmd_kv_write),
+    .cmd_kv_addr        (cmd_kv_addr),
+    .cmd_half           (cmd_half),
+    .cmd_copy           (cmd_copy),
+    .cmd_copy_high      (cmd_copy_high),
+    .cmd_ds_ce          (cmd_ds_ce),
+    .cmd_ds_we          (cmd_ds_we),
+    .cmd_ds_addr        (cmd_ds_addr),
+    .cmd_ds_source      (cmd_ds_source),
+    .cmd_qm_ce          (cmd_qm_ce),
+    .cmd_qm_we          (cmd_qm_we),
+    .cmd_qm_addr        (cmd_qm_addr),
+    .cmd_qm_high        (cmd_qm_high),
+    .cmd_wm_ce          (cmd_wm_ce),
+    .cmd_wm_we          (cmd_wm_we),
+    .cmd_wm_bank        (cmd_wm_bank),
+    .cmd_wm_addr        (cmd_wm_addr),
+    .cmd_read_load      (cmd_read_load),
+    .cmd_read_qm        (cmd_read_qm),
+    .cmd_weight_load    (cmd_weight_load),
+    .cmd_bcast_weight   (cmd_bcast_weight),
+    .cmd_bcast_memory   (cmd_bcast_memory),
+    .cmd_bcast_byte     (cmd_bcast_byte),
+    .cmd_op             (cmd_op),
+    .cmd_sop            (cmd_sop),
+    .cmd_clear          (cmd_clear),
+    .cmd_capture        (cmd_capture),
+    .cmd_slot           (cmd_slot),
+    .cmd_drain_low      (cmd_drain_low),
+    .cmd_drain_high     (cmd_drain_high),
+    .cmd_tree           (cmd_tree),
+    .cmd_pair           (cmd_pair),
+    .cmd_rmax_load      (cmd_rmax_load),
+    .cmd_rmax_value     (cmd_rmax_value),
+    .cmd_rmax_reduce    (cmd_rmax_reduce),
+    .cmd_bias_row       (cmd_bias_row),
+    .cmd_bias_slot      (cmd_bias_slot),
+    .cmd_bias_capture   (cmd_bias_capture),
+    .cmd_post           (cmd_post),
+    .cmd_post_high      (cmd_post_high),
+    .cmd_post_first     (cmd_post_first),
+    .cmd_post_lane      (cmd_post_lane),
+    .cmd_res_table      (cmd_res_table),
+    .cmd_message        (cmd_message),
+    .cmd_row_table      (cmd_row_table),
+    .set_lane_count     (set_lane_count),
+    .set_shift          (set_shift),
+    .set_gelu           (set_gelu),
+    .set_resid          (set_resid),
+    .set_scale          (set_scale),
+    .set_message_memory (set_message_memory),
+    .set_recip_ring     (set_recip_ring),
+    .set_score_mult     (set_score_mult),
+    .set_score_shift    (set_score_shift),
+    .pair_low_load      (pair_low_load),
+    .pair_high_load     (pair_high_load),
+    .row_slot           (row_slot),
+    .column_slot        (column_slot),
+    .row_entry          (row_entry),
+    .column_entry       (column_entry),
+    .sum_value          (sum_value),
+    .recip_start        (recip_start),
+    .recip_x            (recip_x),
+    .recip_q            (recip_q),
+    .match_clear        (match_clear),
+    .cand_valid         (cand_valid),
+    .cand_conf          (cand_conf),
+    .cand_ia            (cand_ia),
+    .cand_ib            (cand_ib),
+    .match_drain        (match_drain),
+    .match_valid        (match_valid),
+    .match_data         (match_data),
+    .match_ready        (match_ready),
+    .match_done         (match_done)
   );
 
   // Feeder
-  kpm_feeder #(
-    .LANES (LANES)
-  ) u_feeder (
-    .core_clk            (core_clk),
-    .rst_n               (core_reset_n),
-    .cmd_kv_read          (cmd_kv_read),
-    .cmd_kv_write         (cmd_kv_write),
-    .cmd_kv_addr          (cmd_kv_addr),
-    .cmd_copy             (cmd_copy),
-    .cmd_copy_high        (cmd_copy_high),
-    .cmd_ds_ce            (cmd_ds_ce),
-    .cmd_ds_we            (cmd_ds_we),
-    .cmd_ds_addr          (cmd_ds_addr),
-    .cmd_ds_pair          (cmd_ds_pair),
-    .cmd_qm_ce            (cmd_qm_ce),
-    .cmd_qm_we            (cmd_qm_we),
-    .cmd_qm_addr          (cmd_qm_addr),
-    .cmd_wm_ce            (cmd_wm_ce),
-    .cmd_wm_we            (cmd_wm_we),
-    .cmd_wm_bank          (cmd_wm_bank),
-    .cmd_wm_addr          (cmd_wm_addr),
-    .cmd_read_load        (cmd_read_load),
-    .cmd_read_qm          (cmd_read_qm),
-    .cmd_weight_load      (cmd_weight_load),
-    .cmd_bcast_weight     (cmd_bcast_weight),
-    .cmd_bcast_memory     (cmd_bcast_memory),
-    .cmd_bcast_byte       (cmd_bcast_byte),
-    .cmd_op               (cmd_op),
-    .cmd_sop              (cmd_sop),
-    .cmd_clear            (cmd_clear),
-    .cmd_capture          (cmd_capture),
-    .cmd_drain_low        (cmd_drain_low),
-    .cmd_drain_high       (cmd_drain_high),
-    .cmd_rmax_load        (cmd_rmax_load),
-    .cmd_rmax_value       (cmd_rmax_value),
-    .cmd_rmax_reduce      (cmd_rmax_reduce),
-    .cmd_bias_row         (cmd_bias_row),
-    .cmd_bias_slot        (cmd_bias_slot),
-    .cmd_bias_capture     (cmd_bias_capture),
-    .cmd_post             (cmd_post),
-    .cmd_post_high        (cmd_post_high),
-    .cmd_post_first       (cmd_post_first),
-    .cmd_post_lane        (cmd_post_lane),
-    .cmd_post_dest        (cmd_post_dest),
-    .cmd_res_shift        (cmd_res_shift),
-    .cmd_res_table        (cmd_res_table),
-    .cmd_message          (cmd_message),
-    .cmd_row_table        (cmd_row_table),
-    .set_lane_count       (set_lane_count),
-    .set_shift            (set_shift),
-    .set_gelu             (set_gelu),
-    .set_resid            (set_resid),
-    .set_score_scale      (set_score_scale),
-    .set_message_memory   (set_message_memory),
-    .set_recip_ring       (set_recip_ring),
-    .set_score_mult       (set_score_mult),
-    .set_score_shift      (set_score_shift),
-    .in_data             (in_data),
-    .pair_low_load       (pair_low_load),
-    .pair_high_load      (pair_high_load),
-    .row_slot            (row_slot),
-    .column_slot         (column_slot),
-    .row_entry           (row_entry),
-    .column_entry        (column_entry),
-    .recip_done          (recip_done),
-    .recip_q             (recip_q),
-    .kv_ce               (kv_ce),
-    .kv_we               (kv_we),
-    .kv_addr             (kv_addr),
-    .kv_wdata            (kv_wdata),
-    .kv_rdata            (kv_rdata),
-    .ds_ce               (ds_ce),
-    .ds_we               (ds_we),
-    .ds_addr             (ds_addr),
-    .ds_wdata            (ds_wdata),
-    .ds_rdata            (ds_rdata),
-    .qm_ce               (qm_ce),
-    .qm_we               (qm_we),
-    .qm_addr             (qm_addr),
-    .qm_wdata            (qm_wdata),
-    .qm_rdata            (qm_rdata),
-    .wm_ce               (wm_ce),
-    .wm_we               (wm_we),
-    .wm_addr             (wm_addr),
-    .wm_wdata            (wm_wdata),
-    .wm_rdata            (wm_rdata),
-    .lane_data           (lane_data),
-    .bcast_data          (bcast_data),
-    .ctrl_op             (ctrl_op),
-    .ctrl_sop            (ctrl_sop),
-    .ctrl_clear          (ctrl_clear),
-    .ctrl_capture        (ctrl_capture),
-    .ctrl_shift          (ctrl_shift),
-    .ctrl_count          (ctrl_count),
-    .ctrl_drain          (ctrl_drain),
-    .rmax_data           (rmax_data),
-    .res_data            (res_data),
-    .tile_valid          (tile_valid),
-    .max_value           (max_value),
-    .max_index           (max_index),
-    .sum_value           (sum_value),
-    .req_valid           (req_valid),
-    .req_acc             (req_acc),
-    .req_bias            (req_bias),
-    .req_mult            (req_mult),
-    .req_shift           (req_shift),
-    .req_gelu            (req_gelu),
-    .req_resid           (req_resid),
-    .req_x               (req_x),
-    .res_valid           (post_valid),
-    .res_byte            (post_byte)
+  kpm_feeder u_feeder (
+    .core_clk           (core_clk),
+    .rst_n              (core_reset_n),
+    .test_mode          (test_mode),
+    .cmd_kv_read        (cmd_kv_read),
+    .cmd_kv_write       (cmd_kv_write),
+    .cmd_kv_addr        (cmd_kv_addr),
+    .cmd_half           (cmd_half),
+    .cmd_copy           (cmd_copy),
+    .cmd_copy_high      (cmd_copy_high),
+    .cmd_ds_ce          (cmd_ds_ce),
+    .cmd_ds_we          (cmd_ds_we),
+    .cmd_ds_addr        (cmd_ds_addr),
+    .cmd_ds_source      (cmd_ds_source),
+    .cmd_qm_ce          (cmd_qm_ce),
+    .cmd_qm_we          (cmd_qm_we),
+    .cmd_qm_addr        (cmd_qm_addr),
+    .cmd_qm_high        (cmd_qm_high),
+    .cmd_wm_ce          (cmd_wm_ce),
+    .cmd_wm_we          (cmd_wm_we),
+    .cmd_wm_bank        (cmd_wm_bank),
+    .cmd_wm_addr        (cmd_wm_addr),
+    .cmd_read_load      (cmd_read_load),
+    .cmd_read_qm        (cmd_read_qm),
+    .cmd_weight_load    (cmd_weight_load),
+    .cmd_bcast_weight   (cmd_bcast_weight),
+    .cmd_bcast_memory   (cmd_bcast_memory),
+    .cmd_bcast_byte     (cmd_bcast_byte),
+    .cmd_op             (cmd_op),
+    .cmd_sop            (cmd_sop),
+    .cmd_clear          (cmd_clear),
+    .cmd_capture        (cmd_capture),
+    .cmd_slot           (cmd_slot),
+    .cmd_drain_low      (cmd_drain_low),
+    .cmd_drain_high     (cmd_drain_high),
+    .cmd_tree           (cmd_tree),
+    .cmd_pair           (cmd_pair),
+    .cmd_rmax_load      (cmd_rmax_load),
+    .cmd_rmax_value     (cmd_rmax_value),
+    .cmd_rmax_reduce    (cmd_rmax_reduce),
+    .cmd_bias_row       (cmd_bias_row),
+    .cmd_bias_slot      (cmd_bias_slot),
+    .cmd_bias_capture   (cmd_bias_capture),
+    .cmd_post           (cmd_post),
+    .cmd_post_high      (cmd_post_high),
+    .cmd_post_first     (cmd_post_first),
+    .cmd_post_lane      (cmd_post_lane),
+    .cmd_res_table      (cmd_res_table),
+    .cmd_message        (cmd_message),
+    .cmd_row_table      (cmd_row_table),
+    .set_lane_count     (set_lane_count),
+    .set_shift          (set_shift),
+    .set_gelu           (set_gelu),
+    .set_resid          (set_resid),
+    .set_scale          (set_scale),
+    .set_message_memory (set_message_memory),
+    .set_recip_ring     (set_recip_ring),
+    .set_score_mult     (set_score_mult),
+    .set_score_shift    (set_score_shift),
+    .in_data            (in_data),
+    .pair_low_load      (pair_low_load),
+    .pair_high_load     (pair_high_load),
+    .row_slot           (row_slot),
+    .column_slot        (column_slot),
+    .row_entry          (row_entry),
+    .column_entry       (column_entry),
+    .recip_done         (recip_done),
+    .recip_q            (recip_q),
+    .kv_ce              (kv_ce),
+    .kv_we              (kv_we),
+    .kv_addr            (kv_addr),
+    .kv_wdata           (kv_wdata),
+    .kv_rdata           (kv_rdata),
+    .ds_ce              (ds_ce),
+    .ds_we              (ds_we),
+    .ds_addr            (ds_addr),
+    .ds_wdata           (ds_wdata),
+    .ds_rdata           (ds_rdata),
+    .qm_ce              (qm_ce),
+    .qm_we              (qm_we),
+    .qm_addr            (qm_addr),
+    .qm_wdata           (qm_wdata),
+    .qm_rdata           (qm_rdata),
+    .wm_ce              (wm_ce),
+    .wm_we              (wm_we),
+    .wm_addr            (wm_addr),
+    .wm_wdata           (wm_wdata),
+    .wm_rdata           (wm_rdata),
+    .lane_data          (lane_data),
+    .bcast_data         (bcast_data),
+    .ctrl_op            (ctrl_op),
+    .ctrl_sop           (ctrl_sop),
+    .ctrl_clear         (ctrl_clear),
+    .ctrl_capture       (ctrl_capture),
+    .ctrl_shift         (ctrl_shift),
+    .ctrl_count         (ctrl_count),
+    .ctrl_slot          (ctrl_slot),
+    .ctrl_drain         (ctrl_drain),
+    .rmax_data          (rmax_data),
+    .res_data           (res_data),
+    .tile_valid         (tile_valid),
+    .reduce_slot        (reduce_slot),
+    .reduce_valid       (reduce_valid),
+    .reduce_pair        (reduce_pair),
+    .max_value          (max_value),
+    .max_index          (max_index),
+    .sum_value          (sum_value),
+    .req_valid          (req_valid),
+    .req_acc            (req_acc),
+    .req_bias           (req_bias),
+    .req_mult           (req_mult),
+    .req_shift          (req_shift),
+    .req_gelu           (req_gelu),
+    .req_resid          (req_resid),
+    .req_x              (req_x),
+    .res_valid          (post_valid),
+    .res_byte           (post_byte)
   );
 
   // Reduction over the tiles
-  kpm_reduce #(
-    .LANES (LANES)
-  ) u_reduce (
-    .core_clk   (core_clk),
-    .tile_max   (tile_max),
-    .tile_idx   (tile_idx),
-    .tile_sum   (tile_sum),
-    .tile_valid (tile_valid),
-    .max_value  (max_value),
-    .max_index  (max_index),
-    .sum_value  (sum_value)
+  kpm_reduce u_reduce (
+    .core_clk     (core_clk),
+    .tile_max     (tile_max),
+    .tile_idx     (tile_idx),
+    .tile_sum     (tile_sum),
+    .tile_valid   (tile_valid),
+    .slot         (reduce_slot),
+    .in_valid     (reduce_valid),
+    .pair         (reduce_pair),
+    .max_value    (max_value),
+    .max_index    (max_index),
+    .sum_value    (sum_value),
+    .result_valid (result_valid)
   );
 
   // Requantization, GELU, residual and reciprocal
@@ -487,6 +509,7 @@ module kpm_top
     .ctrl_capture (ctrl_capture[0]),
     .ctrl_shift   (ctrl_shift[0]),
     .ctrl_count   (ctrl_count[0]),
+    .ctrl_slot    (ctrl_slot[0]),
     .ctrl_drain   (ctrl_drain[0]),
     .rmax_data    (rmax_data),
     .red_max      (tile_max[16*0 +: 16]),
@@ -511,6 +534,7 @@ module kpm_top
     .ctrl_capture (ctrl_capture[1]),
     .ctrl_shift   (ctrl_shift[1]),
     .ctrl_count   (ctrl_count[1]),
+    .ctrl_slot    (ctrl_slot[1]),
     .ctrl_drain   (ctrl_drain[1]),
     .rmax_data    (rmax_data),
     .red_max      (tile_max[16*1 +: 16]),
@@ -535,6 +559,7 @@ module kpm_top
     .ctrl_capture (ctrl_capture[2]),
     .ctrl_shift   (ctrl_shift[2]),
     .ctrl_count   (ctrl_count[2]),
+    .ctrl_slot    (ctrl_slot[2]),
     .ctrl_drain   (ctrl_drain[2]),
     .rmax_data    (rmax_data),
     .red_max      (tile_max[16*2 +: 16]),
@@ -559,6 +584,7 @@ module kpm_top
     .ctrl_capture (ctrl_capture[3]),
     .ctrl_shift   (ctrl_shift[3]),
     .ctrl_count   (ctrl_count[3]),
+    .ctrl_slot    (ctrl_slot[3]),
     .ctrl_drain   (ctrl_drain[3]),
     .rmax_data    (rmax_data),
     .red_max      (tile_max[16*3 +: 16]),
@@ -583,6 +609,7 @@ module kpm_top
     .ctrl_capture (ctrl_capture[4]),
     .ctrl_shift   (ctrl_shift[4]),
     .ctrl_count   (ctrl_count[4]),
+    .ctrl_slot    (ctrl_slot[4]),
     .ctrl_drain   (ctrl_drain[4]),
     .rmax_data    (rmax_data),
     .red_max      (tile_max[16*4 +: 16]),
@@ -607,6 +634,7 @@ module kpm_top
     .ctrl_capture (ctrl_capture[5]),
     .ctrl_shift   (ctrl_shift[5]),
     .ctrl_count   (ctrl_count[5]),
+    .ctrl_slot    (ctrl_slot[5]),
     .ctrl_drain   (ctrl_drain[5]),
     .rmax_data    (rmax_data),
     .red_max      (tile_max[16*5 +: 16]),
@@ -631,6 +659,7 @@ module kpm_top
     .ctrl_capture (ctrl_capture[6]),
     .ctrl_shift   (ctrl_shift[6]),
     .ctrl_count   (ctrl_count[6]),
+    .ctrl_slot    (ctrl_slot[6]),
     .ctrl_drain   (ctrl_drain[6]),
     .rmax_data    (rmax_data),
     .red_max      (tile_max[16*6 +: 16]),
@@ -655,6 +684,7 @@ module kpm_top
     .ctrl_capture (ctrl_capture[7]),
     .ctrl_shift   (ctrl_shift[7]),
     .ctrl_count   (ctrl_count[7]),
+    .ctrl_slot    (ctrl_slot[7]),
     .ctrl_drain   (ctrl_drain[7]),
     .rmax_data    (rmax_data),
     .red_max      (tile_max[16*7 +: 16]),

@@ -2,7 +2,7 @@ include = "signoff/kpm_tile.limits.toml"
 design = "designs/kpm_tile.json"
 
 [files]
-synth = "build/flow/results/asap7/kpm_tile/base/1_synth.v"
+synth = "build/flow/results/asap7/kpm_tile/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/kpm_tile/base/6_final.odb"
 gds = "build/flow/results/asap7/kpm_tile/base/6_final.gds"
 
