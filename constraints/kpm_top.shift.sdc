@@ -54,7 +54,10 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[4]}]
 # resets
 # Both resets are asynchronous and enter only reset synchronizers, so
 # they are bound to one core period from the pin and have no hold check.
+# Each is given to its own clock at the pin, which the bound overrides.
 set reset_ports [get_ports {core_rst_n fabric_rst_n}]
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
@@ -63,9 +66,13 @@ set_false_path -hold -from $reset_ports
 # synchronizer or starts at the storage of one of the two FIFOs, whose
 # entries are read only after their Gray pointer has passed the
 # synchronizer. Each is bound to one core period and has no hold check.
+# The synchronizer bound names both clocks, so that the synchronous reset
+# of a first stage keeps its own checks.
 set sync_inputs [get_pins -hierarchical *_sync/first*/D]
-set_max_delay 1000 -ignore_clock_latency -to $sync_inputs
-set_false_path -hold -to $sync_inputs
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -through $sync_inputs -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -through $sync_inputs -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks fabric_clk]
 set fifo_input_storage [get_cells -hierarchical u_axis_in/u_fifo/memory*]
 set fifo_output_storage [get_cells -hierarchical u_axis_out/u_fifo/memory*]
 set_max_delay 1000 -ignore_clock_latency -from $fifo_input_storage -to [get_clocks core_clk]

@@ -52,7 +52,7 @@ tile-ci:
 	cd $(KPM_ROOT) && signoff run signoff/kpm_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb
 
 tile-abstract:
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(TILE) run CORNERS=$$corner KPM_VIEW_SOURCE=3_place.odb RUN_LOG_NAME_STEM=views_$$corner \
 	    RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/write_views.tcl || exit 1; \
 	done

@@ -11,6 +11,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Synthesis
 export VERILOG_FILES = $(addprefix $(KPM_ROOT)/rtl/, \

@@ -22,7 +22,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/kpm_tile_fast.lib \
 # Synthesis
 # The tile is read as its Liberty view, so its own sources stay out.
 export VERILOG_FILES = $(KPM_ROOT)/rtl/kpm_pkg.sv $(filter-out \
-	%/kpm_pkg.sv %/kpm_tile.sv %/kpm_lane.sv %/kpm_exp_table.sv %/kpm_icg.sv, \
+	%/kpm_pkg.sv %/kpm_tile.sv %/kpm_lane.sv %/kpm_exp_table.sv, \
 	$(sort $(wildcard $(KPM_ROOT)/rtl/*.sv)))
 export VERILOG_TOP_PARAMS = LANES 16
 export SYNTH_HDL_FRONTEND = slang
@@ -57,4 +57,7 @@ export POST_GLOBAL_PLACE_TCL = $(KPM_ROOT)/flow/scripts/scan_stitch.tcl
 export KPM_SCAN_CHAINS = core_clk:0,1,2,3 fabric_clk:4
 export POST_RESIZE_TCL = $(KPM_ROOT)/flow/scripts/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(KPM_ROOT)/flow/scripts/report_place.tcl
-export TNS_END_PERCENT = 100
+# Repair the worst 5% of the failing endpoints, to bound the run time while
+# the feeder paths miss by more than a nanosecond.
+export TNS_END_PERCENT = 5
+export SKIP_LAST_GASP = 1

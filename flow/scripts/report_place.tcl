@@ -98,11 +98,14 @@ report_line $report [format "SLVT share %.1f%% of %d cells (%.1f%% of cell area)
   [expr {100.0 * [dict get $counts SL] / $cell_count}] $cell_count \
   [expr {100.0 * [dict get $areas SL] / $cell_area}]]
 
-# Report the area against the core
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-report_line $report [format "cell area %.1f um2, core %.1f um2, utilization %.1f%%" \
-  $cell_area $core_area [expr {100.0 * $cell_area / $core_area}]]
+# Report the area against the rows, which at the top cover the spine only
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+report_line $report [format "cell area %.1f um2, rows %.1f um2, utilization %.1f%%" \
+  $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
 
 # Keep the worst paths for reading when setup misses
 if {$wns < -50.0} {

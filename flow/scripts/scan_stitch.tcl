@@ -2,10 +2,10 @@
 
 # KPM_SCAN_CHAINS gives each clock its chains, as clock:chain,chain. The
 # scan flops of a clock are split by x into chains of equal length, and a
-# chain runs as a snake of columns, down the first and up the next, so that
-# both of its ends lie near the pins. A chain starts from what drives its
-# scan_out port now, when that is logic (such as the chains of the tiles),
-# and from its scan_in port when it is a constant.
+# chain runs as a snake of columns, down the first and up the next, from
+# the far side of its group toward its scan_out port. A chain starts from
+# what drives its scan_out port now, when that is logic (such as the
+# chains of the tiles), and from its scan_in port when it is a constant.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -101,12 +101,24 @@ foreach entry $::env(KPM_SCAN_CHAINS) {
     # Order the group as a snake of columns
     set span [expr {[lindex $group end 0] - [lindex $group 0 0]}]
     set columns [expr {max(2, 2 * int(round($span / (2.0 * $column_width))))}]
-    set order {}
+    set parts {}
     for {set column 0} {$column < $columns} {incr column} {
-      set part [lrange $group [expr {$column * [llength $group] / $columns}] \
+      lappend parts [lrange $group [expr {$column * [llength $group] / $columns}] \
         [expr {($column + 1) * [llength $group] / $columns - 1}]]
+    }
+
+    # Run toward the scan_out port, so that the chain ends beside it
+    set out_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    set middle [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
+    if {[$out_box xMin] < $middle} {
+      set parts [lreverse $parts]
+    }
+    set order {}
+    set column 0
+    foreach part $parts {
       set direction [expr {$column % 2 == 0 ? "-decreasing" : "-increasing"}]
       lappend order {*}[lsort -integer $direction -index 1 $part]
+      incr column
     }
 
     # Move the last flop that is no synchronizer stage to the end
