@@ -78,7 +78,8 @@
   "spec": "doc/specification.rst",
   "model": "model/kpm_model.py",
   "macros": [
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "kpm_tile"
   ],
   "platform": "asap7",
   "flow": {
