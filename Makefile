@@ -5,11 +5,11 @@ NUM_CORES ?= 8
 FLOW = $(MAKE) --no-print-directory -C flow NUM_CORES=$(NUM_CORES)
 CI_OUT = build/ci
 
-.PHONY: test model-check bench-tile bench-top flow-tile-ci early-top floorplan-check
+.PHONY: test model-check bench-tile bench-top flow-tile-ci early-top
 .PHONY: tile top signoff-tile signoff-top signoff docs
 
-# CI: model, benches, tile to global placement, early sign-off of both levels
-test: model-check bench-tile bench-top flow-tile-ci early-top floorplan-check
+# CI: model, benches, tile to global placement with its gates, early sign-off of both levels
+test: model-check bench-tile bench-top flow-tile-ci early-top
 
 model-check:
 	python3 model/gen_cases.py --check
@@ -23,12 +23,10 @@ bench-top:
 flow-tile-ci:
 	$(FLOW) tile-ci
 
+# The top reads the tile as its placed abstract
 early-top:
-	$(FLOW) top-synth
+	$(FLOW) tile-place tile-abstract top-synth
 	signoff run signoff/kpm_top.toml --early build/flow/results/asap7/kpm_top/base/1_2_yosys.v -j $(JOBS) --out $(CI_OUT)/top_early
-
-floorplan-check:
-	$(FLOW) tile-floorplan-check
 
 # Implementation
 tile:
