@@ -41,7 +41,8 @@ post-processing result written into a word     E + 15
 register (E + 18 for a message)
 =============================================  ===========
 
-The lane row halves are registered in the spine every cycle, so a lane
+Whole lane rows are registered in the spine every cycle, and each tile
+takes the half of its word that the step names after that register. A lane
 memory read must be issued in exactly the step whose operation uses it, and
 a word used by both slots is read twice. A word that serves several steps
 (a weight word serves 32 broadcast bytes) is held in its own register.

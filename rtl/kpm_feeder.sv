@@ -405,20 +405,23 @@ module kpm_feeder
     end
   end
 
-  // Register the half of each lane row that the tiles take this cycle
-  logic [7:0][8*LANES-1:0] lane_row;
+  // Register the whole lane row, then give each tile the half of this
+  // cycle. The half is chosen after the register, because the read data
+  // crosses the tile to reach the spine and has no time left for a select.
+  logic [7:0][255:0] lane_row;
+  logic [7:0]        lane_half;
+
+  always_ff @(posedge core_clk) begin
+    lane_row <= kv_rdata;
+  end
 
   for (genvar t = 0; t < TILES; t++) begin : g_lane_row
     always_ff @(posedge core_clk) begin
-      if (SLOTS > 1 && half_s[3]) begin
-        lane_row[t] <= kv_rdata[t][255 -: 8*LANES];
-      end else begin
-        lane_row[t] <= kv_rdata[t][8*LANES-1:0];
-      end
+      lane_half[t] <= SLOTS > 1 && half_s[3];
     end
-  end
 
-  assign lane_data = lane_row;
+    assign lane_data[t] = lane_half[t] ? lane_row[t][255 -: 8*LANES] : lane_row[t][8*LANES-1:0];
+  end
 
   // Select the broadcast byte
   logic [255:0] bcast_word;
