@@ -6,7 +6,7 @@ FLOW = $(MAKE) --no-print-directory -C flow NUM_CORES=$(NUM_CORES)
 CI_OUT = build/ci
 
 .PHONY: test model-check bench-tile bench-top flow-tile-ci early-top
-.PHONY: tile top signoff-tile signoff-top signoff docs
+.PHONY: tile top docs pictures
 
 # CI: model, benches, tile to global placement with its gates, early sign-off of both levels
 test: model-check bench-tile bench-top flow-tile-ci early-top
@@ -38,3 +38,10 @@ top: tile
 docs:
 	mkdir -p build/docs
 	python3 -m docutils doc/specification.rst build/docs/specification.html
+
+# Placement pictures, drawn by scripts/picture.tcl
+pictures:
+	for level in kpm_tile kpm_top; do \
+	  KPM_ODB=build/flow/results/asap7/$$level/base/3_place.odb KPM_IMAGE=runs/pictures/$${level}_place.png \
+	    xvfb-run -a openroad -no_splash scripts/picture.tcl || exit 1; \
+	done

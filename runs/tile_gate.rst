@@ -59,7 +59,6 @@ On the two-slot RTL every step passed::
     PASS  sdc          20 of 20 items passed, 45 s
     SIGNOFF PARTIAL kpm_tile (not signed off): 5 passed
 
-The stages took 306 s from synthesis to global placement on 8 threads
-(synthesis 102 s, floorplan 52 s, global placement 136 s), and the three
-gates and the early run about 2 minutes more, so the target about 8
-minutes in all.
+From a clean start the whole target took 7 minutes 59 seconds on 8
+threads: synthesis 120 s, floorplan 59 s, global placement 178 s, and
+the three gates, the floorplan check and the early run the rest.

@@ -1,43 +1,46 @@
 Tile placement
 ==============
 
-Two placements of ``kpm_tile`` at 16 lanes, the first on the one-slot RTL
-and the second on the two-slot RTL that the 16-lane contract brought. Both
-ran ``make -C flow tile-place`` from synthesis, with timing at the slow
-(SS, 0.63 V, 100 C) and fast corners, the flow constraints
-(``constraints/kpm_tile.flow.sdc``), setup repair after global placement
-and ideal clocks. The figures are from ``kpm_place.rpt``, which
-``flow/scripts/report_place.tcl`` writes at the end of placement.
+Three placements of ``kpm_tile`` at 16 lanes: the first on the one-slot
+RTL, the second on the two-slot RTL that the 16-lane contract brought, and
+the last after the flow constraints gave ``scan_en`` and ``test_mode`` the
+shift mode's budget and the chains were run toward their ``scan_out``
+ports. All ran ``make -C flow tile-place`` from synthesis on 8 threads,
+with timing at the slow (SS, 0.63 V, 100 C) and fast corners, the flow
+constraints (``constraints/kpm_tile.flow.sdc``), setup repair after
+global placement and ideal clocks. The figures are from
+``kpm_place.rpt``, which ``flow/scripts/report_place.tcl`` writes at the
+end of placement.
 
 Results
 -------
 
-==========================  ================  ================
-Figure                      one slot          two slots
-==========================  ================  ================
-outline (um)                130.896 x 65.340  135.216 x 67.500
-starting utilization        61.7%             62.4%
-cells after placement       43,563            45,277
-utilization after repair    63.0%             63.1%
-setup WNS, slow             -3.2 ps           -5.3 ps
-setup TNS, slow             -29.0 ps          -19.7 ps
-accumulate loop, worst      +230.6 ps         +191.0 ps
-worst hold, fast (no fix)   -0.5 ps           -0.5 ps
-SLVT share                  20.1%             18.6%
-run time, synthesis to DP   9 min 43 s        8 min 44 s
-==========================  ================  ================
+==========================  ================  ================  ================
+Figure                      one slot          two slots         final
+==========================  ================  ================  ================
+outline (um)                130.896 x 65.340  135.216 x 67.500  135.216 x 67.500
+starting utilization        61.7%             62.4%             62.4%
+cells after placement       43,563            45,277            45,199
+utilization after repair    63.0%             63.1%             63.0%
+setup WNS, slow             -3.2 ps           -5.3 ps           -3.5 ps
+setup TNS, slow             -29.0 ps          -19.7 ps          -17.3 ps
+accumulate loop, worst      +230.6 ps         +191.0 ps         +192.4 ps
+worst hold, fast (no fix)   -0.5 ps           -0.5 ps           -0.5 ps
+SLVT share                  20.1%             18.6%             18.6%
+run time, synthesis to DP   9 min 43 s        8 min 44 s        9 min 36 s
+==========================  ================  ================  ================
 
-The accumulate loop meets setup in every lane by at least 191 ps, with no
-exception. The slack by lane of the second run is::
+The accumulate loop meets setup in every lane by at least 192 ps, with no
+exception. The slack by lane of the final run is::
 
-    accumulate loop slack by lane: 323.1 220.6 265.8 241.9 301.2 191.0 241.3
-    199.8 214.8 280.7 277.9 206.6 251.6 243.2 205.2 273.2
+    accumulate loop slack by lane: 329.1 225.7 280.4 244.1 298.3 192.4 236.2
+    195.8 219.7 276.3 263.7 201.1 250.7 246.9 209.1 292.8
 
 Worst path
 ----------
 
 The few failing endpoints are ``term`` registers of a lane, and the path
-is the exponent lookup, not the accumulate loop::
+is the exponent lookup, not the accumulate loop (second run)::
 
     Startpoint: rmax_s2[17]$_DFF_P_
     Endpoint: g_lane[12].u_lane/term[3]$_SDFF_PP0_

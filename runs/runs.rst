@@ -1,0 +1,23 @@
+Flow runs
+=========
+
+Every run that decided something, newest last in each level. Timing is
+at the slow corner (setup) and the fast corner (hold, before any hold
+repair), with placement parasitics and ideal clocks. No run has reached
+global routing yet, so there is no overflow or DRC count.
+
+=============================  ==================  =========  =========  =======  ========  =====  =================================
+Run                            Stage reached       WNS (ps)   TNS (ps)   Hold     Overflow  DRC    Area
+=============================  ==================  =========  =========  =======  ========  =====  =================================
+tile, LANES 32 (tile_lanes)    synthesis           n/a        n/a        n/a      n/a       n/a    84,405 cells, 9,582 um2
+tile, LANES 16 (tile_lanes)    synthesis           n/a        n/a        n/a      n/a       n/a    42,436 cells, 4,830 um2
+tile, one slot (tile_place)    detailed placement  -3.2       -29.0      -0.5     not run   n/a    5,139 um2, 63.0% of 130.9 x 65.3
+tile, gate (tile_gate)         stopped in stitch   n/a        n/a        n/a      n/a       n/a    384 flops with a tied clock
+tile, two slots (tile_place)   detailed placement  -5.3       -19.7      -0.5     not run   n/a    5,499 um2, 63.1% of 135.2 x 67.5
+tile, final (tile_place)       detailed placement  -3.5       -17.3      -0.5     not run   n/a    5,492 um2, 63.0% of 135.2 x 67.5
+tile, gate (tile_gate)         global placement    passed     passed     n/a      n/a       n/a    SIGNOFF PARTIAL, 5 of 5 passed
+top, macros (top_floorplan)    macro placement     n/a        n/a        n/a      n/a       n/a    MPL-0065
+top, grid (top_floorplan)      power grid          n/a        n/a        n/a      n/a       n/a    PDN-0179
+top, constraints (top_floor.)  macro placement     n/a        n/a        n/a      n/a       n/a    STA-0562
+top, first (top_place)         detailed placement  -28.0      -39.9      +0.9     not run   n/a    14,137 um2, 23.0% of the spine
+=============================  ==================  =========  =========  =======  ========  =====  =================================

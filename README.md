@@ -10,7 +10,7 @@ mutual-maximum check, and sends up to 64 matches in confidence order on a
 copies of one hardened tile, `kpm_tile` (16 multiply lanes with two slots
 each), and 18 `fakeram7_256x256` memories.
 
-![kpm_tile after placement](runs/kpm_tile_place.png)
+![kpm_top after placement: tiles about the spine, memory bands north and south](runs/pictures/kpm_top_place.png)
 
 ## Status
 
