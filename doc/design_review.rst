@@ -5,9 +5,11 @@ Design review
 Before design work began, the plan was reviewed by working concrete cases
 through it and recomputing its budgets. Every fault below comes with a
 case that fails, and each fix is now part of the specification. The last
-column names the testbench run or flow run that covers the fault. No run
-in this table has yet been seen to pass, so each is marked planned or not
-yet run.
+column names the testbench run or flow run that covers the fault, and
+whether it has been seen to pass. Every testbench run named here passed,
+bit-exact against the model, in ``signoff run signoff/kpm_top.toml --only
+lock,design,bench`` at commit 89d351a. The flow runs are recorded in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ yet run.
        column exponent sums, then row exponent sums with the row maximum
        returned in step (about 800 cycles). Settled in the specification
        (Lane engine).
-     - ``column_max`` testbench run, bit-exact against the model (planned)
+     - ``column_max`` testbench run, bit-exact against the model (passes)
    * - R2
      - A reset of one domain alone breaks stream framing. After a compute
        reset at payload beat 40 of 128, the NoC goes on sending beats 41 to
@@ -44,7 +46,7 @@ yet run.
        packet with an aborted status beat. Settled in *Frames, errors and
        resets* (Resets).
      - ``resets`` testbench run, at the first, a middle and the last
-       payload beat of both streams (planned)
+       payload beat of both streams (passes)
    * - R3
      - The next frame overtakes the frame in flight. The input runs 16 KB
        ahead of use, so when frame N's last weight enters the ring about
@@ -56,7 +58,7 @@ yet run.
        current frame's status beat has gone. Settled in *Frames, errors and
        resets* (Frame sequence).
      - ``back_to_back`` testbench run, 256 and 256 then 33 and 31
-       keypoints (planned)
+       keypoints (passes)
    * - R4
      - A weight packet of the wrong length misaligns or hangs later frames.
        One beat too many leaves 16 bytes in the ring and every later frame
@@ -70,7 +72,7 @@ yet run.
        beat and the frame ends without a hang. Settled in *Frames, errors
        and resets* (Errors).
      - ``weights`` testbench run: one beat short, one beat long, weights
-       first, each followed by a good frame (planned)
+       first, each followed by a good frame (passes)
    * - R5
      - ``red_sum`` needs a different extension for exponent sums and message
        sums. With 32 equal scores in one tile the sum is 32 x 32,768 = 2^20,
@@ -82,7 +84,7 @@ yet run.
      - ``red_sum`` is 22 bits, two's complement in every pass. Settled in
        *Tile* (Ports).
      - ``equal_scores`` and ``counts`` testbench runs at 32 and 33
-       keypoints (planned)
+       keypoints (passes)
    * - R6
      - The tile outline rests on too small an average cell. About 150
        flip-flops a lane make scan flip-flops half of 26,000 x 0.13 um2, and
@@ -96,7 +98,8 @@ yet run.
        gives a count nearer 26,000, and the frame budget scales with it.
        Settled in the specification (Floorplan, Cycle budget).
      - first synthesis of ``kpm_tile`` at both LANES values, recorded in
-       the run records, and the floorplan check in CI (not yet run)
+       the run records (84,405 cells at 32 lanes, 42,436 at 16, so LANES
+       is 16), and the floorplan check in CI (passes)
    * - R7
      - The 8-way maximum over the tiles does not fit one cycle at the slow
        corner. Tile 0's ``red_max`` travels about 212 um to the middle of
@@ -107,8 +110,9 @@ yet run.
      - The reduction is registered after its first level and at the root.
        The row softmax then takes about 15 cycles, still hidden behind the
        next row's 64. Settled in *Top-level units* (Reduction).
-     - placed and routed timing of ``kpm_top`` at the slow corner, with the
-       reduction paths listed in the run record (not yet run)
+     - placed timing of ``kpm_top`` at the slow corner (worst path -28 ps,
+       elsewhere; the reduction paths met at placement but are not listed
+       separately); routed timing not yet run
    * - R8
      - A weight packet that never arrives, or a configuration that declares
        fewer weight bytes than the frame uses, leaves the last pass waiting
@@ -119,7 +123,7 @@ yet run.
        owed ends the old frame with an error and then opens the next.
        Settled in *Frames, errors and resets* (Errors).
      - ``weights`` testbench run, missing last packet and low weight count
-       (planned)
+       (passes)
    * - R9
      - A compute reset alone withdraws an output beat that is already
        offered, which breaks the stream protocol, and lets the input accept
@@ -129,7 +133,7 @@ yet run.
        stays offered until accepted. The internal compute reset starts only
        after ``s_axis_tready`` is low in the fabric domain. Settled in
        *Frames, errors and resets* (Resets).
-     - ``resets`` and ``backpressure`` testbench runs (planned)
+     - ``resets`` and ``backpressure`` testbench runs (passes)
    * - R10
      - The top's IR budget counts the memories and top cells but not the
        current that the tiles draw through the top's grid, so the top can
@@ -147,7 +151,7 @@ yet run.
      - With no frame open, every packet is dropped up to the next
        configuration, with no status beat and no flag kept. Settled in
        *Frames, errors and resets* (Errors).
-     - ``abandoned`` testbench run (planned)
+     - ``abandoned`` testbench run (passes)
    * - R12
      - An image with no keypoints is legal but its result is undefined.
      - low
@@ -155,4 +159,4 @@ yet run.
        the frame's descriptors and weights, and sends only a status beat
        with zero matches. Settled in *Arithmetic and formats* (Dual softmax
        and matches) and *Frames, errors and resets* (Errors).
-     - ``counts`` testbench run (planned)
+     - ``counts`` testbench run (passes)
