@@ -1,9 +1,12 @@
 include = "signoff/kpm_tile.limits.toml"
 design = "designs/kpm_tile.json"
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/kpm_tile/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kpm_tile/base/6_final.odb"
+odb = "build/flow/results/asap7/kpm_tile/base/$stage.odb"
 gds = "build/flow/results/asap7/kpm_tile/base/6_final.gds"
 
 [[mode]]

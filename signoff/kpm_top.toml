@@ -2,9 +2,12 @@ include = "signoff/kpm_top.limits.toml"
 design = "designs/kpm_top.json"
 patience = 4
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/kpm_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kpm_top/base/6_final.odb"
+odb = "build/flow/results/asap7/kpm_top/base/$stage.odb"
 gds = "build/flow/results/asap7/kpm_top/base/6_final.gds"
 
 [[mode]]
@@ -23,10 +26,39 @@ model = ["models/fakeram7_256x256.sv"]
 name = "kpm_tile"
 lef = "build/flow/results/asap7/kpm_tile/base/kpm_tile.lef"
 gds = "build/flow/results/asap7/kpm_tile/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/kpm_tile/base/kpm_tile_slow.lib", fast = "build/flow/results/asap7/kpm_tile/base/kpm_tile_fast.lib" }
+lib = { slow = "build/flow/results/asap7/kpm_tile/base/kpm_tile_slow.lib", typical = "build/flow/results/asap7/kpm_tile/base/kpm_tile_typical.lib", fast = "build/flow/results/asap7/kpm_tile/base/kpm_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
+
+# Clock-domain crossings: the two FIFOs and the reset sequencing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axis_in.u_fifo.write_gray", "u_axis_in.u_fifo.write_binary[3]", "u_axis_in.u_fifo.read_gray", "u_axis_out.u_fifo.write_gray", "u_axis_out.u_fifo.write_binary[3]", "u_axis_out.u_fifo.read_gray"]
+gated_by = ["u_axis_in.state[0]", "u_axis_in.state[1]", "u_axis_in.core_reset_n"]
+reason = "Gray-coded FIFO pointers; synthesis merges the top bit of the Gray code with the equal top bit of the binary count. The reset handshake clears each FIFO end and its pointer synchronizer: the fabric side by its state, the compute side by the compute reset register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axis_in.u_fifo.memory", "u_axis_out.u_fifo.memory"]
+reason = "FIFO words, written before the write pointer that covers them is synchronized into the reading domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axis_in.core_up", "u_axis_in.state[1]"]
+reason = "reset handshake levels between the domains: the fabric side's hold request and the compute side's acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each asserted into its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_axis_in.u_core_reset_sync.data_out"]
+modes = ["func"]
+reason = "the synchronized compute reset request clears the handshake synchronizer that carries it into the fabric domain"
