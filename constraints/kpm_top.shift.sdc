@@ -66,13 +66,23 @@ set_false_path -hold -from $reset_ports
 # synchronizer or starts at the storage of one of the two FIFOs, whose
 # entries are read only after their Gray pointer has passed the
 # synchronizer. Each is bound to one core period and has no hold check.
-# The synchronizer bound names both clocks, so that the synchronous reset
-# of a first stage keeps its own checks.
-set sync_inputs [get_pins -hierarchical *_sync/first*/D]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -through $sync_inputs -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks fabric_clk] -through $sync_inputs -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks fabric_clk]
-set_false_path -hold -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks fabric_clk]
+# The synchronizers are listed by the clock that samples them, so that the
+# synchronous reset of a first stage keeps its own checks.
+set core_sync_inputs [get_pins -hierarchical {
+  u_axis_in/u_hold_sync/first*/D
+  u_axis_in/u_fifo/u_write_pointer_sync/first*/D
+  u_axis_out/u_fifo/u_read_pointer_sync/first*/D
+}]
+set fabric_sync_inputs [get_pins -hierarchical {
+  u_axis_in/u_request_sync/first*/D
+  u_axis_in/u_up_sync/first*/D
+  u_axis_in/u_fifo/u_read_pointer_sync/first*/D
+  u_axis_out/u_fifo/u_write_pointer_sync/first*/D
+}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to $core_sync_inputs
+set_false_path -hold -from [get_clocks fabric_clk] -to $core_sync_inputs
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_sync_inputs
+set_false_path -hold -from [get_clocks core_clk] -to $fabric_sync_inputs
 set fifo_input_storage [get_cells -hierarchical u_axis_in/u_fifo/memory*]
 set fifo_output_storage [get_cells -hierarchical u_axis_out/u_fifo/memory*]
 set_max_delay 1000 -ignore_clock_latency -from $fifo_input_storage -to [get_clocks core_clk]

@@ -20,4 +20,6 @@ top, macros (top_floorplan)    macro placement     n/a        n/a        n/a    
 top, grid (top_floorplan)      power grid          n/a        n/a        n/a      n/a       n/a    PDN-0179
 top, constraints (top_floor.)  macro placement     n/a        n/a        n/a      n/a       n/a    STA-0562
 top, first (top_place)         detailed placement  -28.0      -39.9      +0.9     not run   n/a    14,137 um2, 23.0% of the spine
+top, final (top_place)         detailed placement  +4.6       0          +15.1    not run   n/a    14,318 um2, 23.3% of the spine
+top, early (top_place)         global placement    n/a        n/a        n/a      n/a       n/a    sdc fails: ports without limits
 =============================  ==================  =========  =========  =======  ========  =====  =================================
