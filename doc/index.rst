@@ -23,6 +23,12 @@ Document                                               Contents
                                                        and the runs that cover them
 `Reference model and test cases <model.html>`_         the Python model, the test cases and
                                                        the model's decisions on the contract
+`Memory map and pass schedule <schedule.html>`_        every memory in every phase, the pass
+                                                       list and its cycle counts
+`Stream interfaces <interface_streams.html>`_          FIFOs, reset handshake and its bounds,
+                                                       packet-open bits, match selector
+`Scan and reset <verification_scan_reset.html>`_       the scan shift and four-state reset
+                                                       simulations
 =====================================================  =========================================
 
 To build the pages, run docutils on each source, for example::

@@ -18,6 +18,44 @@ sdc = ["constraints/kpm_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/kpm_top.shift.sdc"]
 
+# Port budgets beyond the locked functional ones
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 1.150]
+output_ns = [0.0, 1.250]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 1.150]
+output_ns = [0.0, 1.250]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.sv"]
