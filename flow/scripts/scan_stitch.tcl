@@ -162,7 +162,16 @@ foreach entry $::env(KPM_SCAN_CHAINS) {
     }
 
     # Drive scan_out from the last flop through a new buffer
+    # A tie that drove the port before is removed with its net, since
+    # write_verilog would still drive the port from the old net's name.
+    set old_net [$out_port getNet]
     $out_port disconnect
+    if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$driver getInst]
+    }
+    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
     set out_net [odb::dbNet_create $block "scan_chain_${chain}_tail"]
     $out_port connect $out_net
     set buffer [place_port_buffer $block $buffer_master "scan_out_buffer_$chain" $out_port]

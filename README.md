@@ -25,21 +25,22 @@ from the RTL; neither has a clock tree, routing, GDS or a whole
 | Frame pair at most 720,000 compute cycles at 32 lanes, 1,440,000 at 16 | 1,218,580 at 16 lanes (`FIGURE frame_cycles`, workload run); the locked goal is the 32-lane figure (listed in `signoff/pending`) | top bench, commit 89d351a |
 | LANES from the first synthesis, nearer 26,000 cells | 84,405 cells at 32, 42,436 at 16: LANES = 16 | `runs/tile_lanes.rst` |
 | Tile: 2:1 at 62%, pins on one long edge, M1 to M6 | 135.216 x 67.500 um, 62.4%, all pins on the north edge in lane order | `runs/tile_place.rst`, `scripts/check_floorplan.tcl` |
-| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile WNS -3.5 ps, TNS -17.3 ps; top WNS +4.6 ps, TNS 0; at detailed placement, ideal clocks | `runs/tile_place.rst`, `runs/top_place.rst` |
-| Accumulate loop meets setup in every lane, no exception | worst +192.4 ps over 16 lanes (placed) | `runs/tile_place.rst` |
+| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile WNS -2.8 ps, TNS -22.7 ps; top WNS +4.6 ps, TNS 0; at detailed placement, ideal clocks | `runs/tile_scan.rst`, `runs/top_place.rst` |
+| Accumulate loop meets setup in every lane, no exception | worst +193.5 ps over 16 lanes (placed) | `runs/tile_scan.rst` |
 | SLVT at most 35% of cells | tile 18.6%, top 11.4% | `runs/tile_place.rst`, `runs/top_place.rst` |
 | Top: 1.3:1, streams on the west edge, channels at most 10 um | 584.064 x 449.280 um, channels 8.64 um, all ports west | `runs/top_floorplan.rst` |
 | Score read to column-sum register at most 7 cycles | 6 by the schedule; the tile's 4 asserted in the tile bench | `doc/schedule.rst`, `tb/kpm_tile_tb.sv` |
 | Planned size 26,000 cells a tile, 18,000 at the top (bars 78,000 and 54,000) | tile 44,653, top 93,170 after synthesis: the top is over its bar | `runs/tile_lanes.rst`, `runs/top_place.rst` |
 | Hold at FF, 8 ps uncertainty | not repaired yet (worst -0.5 ps in the tile before repair) | `runs/tile_place.rst` |
 | IR drop 1% tile, 2% top | not run | |
-| Scan shift through every chain | tile chains traced (874 and 875 flops); the shift simulation fails: tie cells still drive `scan_out` after stitching | `doc/verification_scan_reset.rst` |
+| Scan shift through every chain | tile: 4 chains of 874 and 875 flops pass, and a cut chain fails as it must; top not run | `runs/tile_scan.rst` |
 | No unknown control output after reset (four-state) | passes on the tile and the top RTL | `tests/reset4` |
-| Mutants and coverage | tile: both pass; top: not yet in CI | `signoff --only mutants,coverage` |
+| Mutants and coverage | tile: both pass, mutants in CI; top: not in CI (one draw takes over 50 minutes) | `signoff --only mutants,coverage` |
 | Sign-off | not run as a whole at either level | |
 
 The tile's placement figures come from its RTL as committed in 2e791dd,
-unchanged since, and the top's from the RTL of commit 89d351a. Both rest
+unchanged since, placed with the scan stitch of the commit that adds
+`runs/tile_scan.rst`, and the top's from the RTL of commit 89d351a. Both rest
 on ideal clocks and placement parasitics, and the top's on the memories'
 typical-only timing view with a 10% derate, so they are estimates.
 
