@@ -45,6 +45,13 @@ on ideal clocks and placement parasitics, and the top's on the memories'
 typical-only timing view with a 10% derate, so they are estimates.
 
 
+Open work, in order: clock trees, routing and GDS at both levels with the
+tile's routed views, a whole `signoff` run at each level, flat timing
+across the hierarchy, IR drop, the top's scan shift simulation and
+coverage, then RTL freeze. The top is over its size bar (93,170 cells
+against 54,000), and the top's bench runs are too long for its mutants to
+run in CI.
+
 ## Using the repository
 
 You need the tools of the `chip` machine: OpenROAD-flow-scripts in
