@@ -35,7 +35,7 @@ from the RTL; neither has a clock tree, routing, GDS or a whole
 | IR drop 1% tile, 2% top | not run | |
 | Scan shift through every chain | tile: 4 chains of 874 and 875 flops pass, and a cut chain fails as it must; top not run | `runs/tile_scan.rst` |
 | No unknown control output after reset (four-state) | passes on the tile and the top RTL | `tests/reset4` |
-| Mutants and coverage | tile: both pass, mutants in CI; top: not in CI (one draw takes over 50 minutes) | `signoff --only mutants,coverage` |
+| Mutants and coverage | tile: both pass, mutants in CI; top: not in CI (one draw had not finished after 80 minutes) | `signoff --only mutants,coverage` |
 | Sign-off | not run as a whole at either level | |
 
 The tile's placement figures come from its RTL as committed in 2e791dd,
