@@ -6,7 +6,7 @@ FLOW = $(MAKE) --no-print-directory -C flow NUM_CORES=$(NUM_CORES)
 CI_OUT = build/ci
 
 .PHONY: test model-check bench-tile bench-top flow-tile-ci early-top
-.PHONY: tile top docs pictures
+.PHONY: tile top signoff-tile signoff-top flat scan reset4 all docs pictures
 
 # CI: model, benches, tile to global placement with its gates, early sign-off of both levels
 test: model-check bench-tile bench-top flow-tile-ci early-top
@@ -15,7 +15,7 @@ model-check:
 	python3 model/gen_cases.py --check
 
 bench-tile:
-	signoff run signoff/kpm_tile.toml --only lock,design,bench,mutants -j $(JOBS) --out $(CI_OUT)/tile_function
+	signoff run signoff/kpm_tile.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(CI_OUT)/tile_function
 
 bench-top:
 	signoff run signoff/kpm_top.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/top_function
@@ -28,12 +28,38 @@ early-top:
 	$(FLOW) tile-place tile-abstract top-synth
 	signoff run signoff/kpm_top.toml --early build/flow/results/asap7/kpm_top/base/1_2_yosys.v -j $(JOBS) --out $(CI_OUT)/top_early
 
-# Implementation
+# Implementation, each level to its GDS, with the tile's routed views
 tile:
-	$(FLOW) tile-place tile-abstract
+	$(FLOW) tile-place tile-cts tile-route tile-final tile-report tile-views
 
 top: tile
-	$(FLOW) top-place
+	$(FLOW) top-place top-cts top-route top-final top-report
+
+# Whole sign-off runs, the tile first
+signoff-tile:
+	signoff run signoff/kpm_tile.toml -j $(NUM_CORES)
+
+signoff-top:
+	signoff run signoff/kpm_top.toml -j $(NUM_CORES)
+
+# Own checks on the final layouts
+flat:
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    tests/sta/run_flat.sh $$mode $$corner || exit 1; \
+	  done; \
+	done
+
+scan:
+	tests/scan/run_scan.sh kpm_tile 6_final
+	tests/scan/run_scan.sh kpm_top 6_final
+
+reset4:
+	tests/reset4/run_reset4.sh kpm_tile
+	tests/reset4/run_reset4.sh kpm_top
+
+# Everything, from the committed files
+all: tile top signoff-tile signoff-top flat scan reset4
 
 docs:
 	mkdir -p build/docs

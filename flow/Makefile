@@ -51,9 +51,13 @@ tile-ci:
 	  $(OPENROAD) scripts/check_floorplan.tcl
 	cd $(KPM_ROOT) && signoff run signoff/kpm_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb
 
+# Write the tile's views, one corner a session, from the placed tile (for
+# the top's early checks) or from the routed one (for the top's layout)
+TILE_VIEW_SOURCE ?= 3_place.odb
+
 tile-abstract:
 	for corner in slow fast typical; do \
-	  $(TILE) run CORNERS=$$corner KPM_VIEW_SOURCE=3_place.odb RUN_LOG_NAME_STEM=views_$$corner \
+	  $(TILE) run CORNERS=$$corner KPM_VIEW_SOURCE=$(TILE_VIEW_SOURCE) RUN_LOG_NAME_STEM=views_$$corner \
 	    RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/write_views.tcl || exit 1; \
 	done
 
@@ -72,3 +76,30 @@ top-check:
 
 tile-clean:
 	$(TILE) clean_synth clean_floorplan clean_place
+
+tile-cts:
+	$(TILE) cts
+
+tile-route:
+	$(TILE) route
+
+tile-final:
+	$(TILE) finish
+
+tile-views:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-abstract TILE_VIEW_SOURCE=6_final.odb
+
+top-cts:
+	$(TOP) cts
+
+top-route:
+	$(TOP) route
+
+top-final:
+	$(TOP) finish
+
+tile-report:
+	$(TILE) run RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=kpm_final
+
+top-report:
+	$(TOP) run RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=kpm_final

@@ -185,6 +185,32 @@ foreach bterm [$block getBTerms] {
   }
 }
 check {$high == 0} "$high signal pins above [dict get $expected layer]"
+
+# Check the routed signal wires, where the database has them
+set routed_nets 0
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_SEGMENT $odb::dbWireDecoder_PATH \
+        $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_JUNCTION]} {
+      set routing_level [[$decoder getLayer] getRoutingLevel]
+      if {$routing_level > $top_signal} {
+        incr high_wires
+      }
+    }
+  }
+}
+if {$routed_nets > 0} {
+  check {$high_wires == 0} "$high_wires signal wire segments of $routed_nets routed nets above [dict get $expected layer]"
+} else {
+  puts "  note  no routed signal wires in this database; wire layers not checked"
+}
 set supply_layers {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {

@@ -1,4 +1,4 @@
-include = "signoff/kpm_top.limits.toml"
+include = ["signoff/kpm_top.limits.toml", "signoff/kpm_top.sources.toml"]
 design = "designs/kpm_top.json"
 patience = 4
 

@@ -44,3 +44,14 @@ export POST_DETAIL_PLACE_TCL = $(KPM_ROOT)/flow/scripts/report_place.tcl
 export KPM_ACC_PATTERN = *.u_lane/acc[*
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+
+# Clock tree
+export PRE_CTS_TCL = $(KPM_ROOT)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(KPM_ROOT)/flow/scripts/cts_post.tcl
+export KPM_SDC = $(KPM_ROOT)/constraints/kpm_tile.flow.sdc
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export SKIP_REPORT_METRICS = 1

@@ -57,7 +57,21 @@ export POST_GLOBAL_PLACE_TCL = $(KPM_ROOT)/flow/scripts/scan_stitch.tcl
 export KPM_SCAN_CHAINS = core_clk:0,1,2,3 fabric_clk:4
 export POST_RESIZE_TCL = $(KPM_ROOT)/flow/scripts/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(KPM_ROOT)/flow/scripts/report_place.tcl
-# Repair the worst 5% of the failing endpoints, to bound the run time while
-# the feeder paths miss by more than a nanosecond.
-export TNS_END_PERCENT = 5
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
 export SKIP_LAST_GASP = 1
+
+# Clock tree
+export PRE_CTS_TCL = $(KPM_ROOT)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(KPM_ROOT)/flow/scripts/cts_post.tcl
+export KPM_SDC = $(KPM_ROOT)/constraints/kpm_top.flow.sdc
+export KPM_DETACH_CLOCK_MASTERS = fakeram7_256x256
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export SKIP_REPORT_METRICS = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(KPM_ROOT)/flow/scripts/final_pre.tcl

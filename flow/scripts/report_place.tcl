@@ -4,7 +4,7 @@
 # kpm_place.rpt, and the worst paths when setup misses by more than 50 ps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set report_file $::env(REPORTS_DIR)/kpm_place.rpt
+set report_file $::env(REPORTS_DIR)/[expr {[info exists ::env(KPM_REPORT_NAME)] ? $::env(KPM_REPORT_NAME) : "kpm_place.rpt"}]
 set report [open $report_file w]
 
 proc report_line {channel text} {
@@ -23,7 +23,13 @@ proc worst_slack {args} {
 }
 
 # Report setup at the slow corner and hold at the fast corner
-estimate_parasitics -placement
+# A routed database brings its extracted parasitics and a built tree.
+if {[info exists ::env(KPM_SPEF)]} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(KPM_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set wns [expr {min(0.0, [worst_slack -path_delay max -scenes slow])}]
 set worst_hold [worst_slack -path_delay min -scenes fast]
 set tns 0.0

@@ -13,13 +13,25 @@ puts "Writing the $corner view of [file tail $source_odb]"
 # Read the flow constraints without the port drivers
 # write_timing_model counts an input's driving cell into every arc from it,
 # which would make the top read hold about 25 ps better than it is.
+# With a built tree the port budgets count from the mean clock arrival.
+set routed [expr {[file rootname $::env(KPM_VIEW_SOURCE)] ne "3_place"}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 rename set_driving_cell kpm_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
 rename kpm_set_driving_cell set_driving_cell
+
+# Take the extracted wires of a routed tile, else estimate them
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing model and, once, the abstract
 write_timing_model -scene $corner -library_name kpm_tile_$corner -cell_name kpm_tile \

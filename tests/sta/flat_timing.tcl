@@ -1,0 +1,121 @@
+# Flat timing across the hierarchy
+
+# Times the routed top with every tile copy read as its own routed netlist
+# and extracted parasitics, in one mode at one corner. The netlists and
+# SPEF files are those that the sign-off runs of both levels wrote.
+set mode $::env(KPM_MODE)
+set corner $::env(KPM_CORNER)
+set tile_out $::env(KPM_TILE_OUT)
+set top_out $::env(KPM_TOP_OUT)
+set report_dir $::env(KPM_REPORT_DIR)
+set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
+set corner_tag [dict get {slow SS fast FF typical TT} $corner]
+puts "flat timing: mode $mode, corner $corner"
+
+# Stop on any missing input
+proc need {path} {
+  if {![file exists $path]} {
+    puts "flat timing: FAIL, missing $path"
+    exit 1
+  }
+  return $path
+}
+
+# Read the cell and memory libraries of the corner
+foreach vt {LVT SLVT} {
+  foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_*.lib*] {
+    if {[string match *FAKE* $lib]} {
+      continue
+    }
+    read_liberty $lib
+  }
+}
+read_liberty [need $lib_dir/fakeram7_256x256.lib]
+
+# Link the top over the tile's own netlist
+read_verilog [need $tile_out/layout/final.v]
+read_verilog [need $top_out/layout/final.v]
+link_design kpm_top
+
+# Read the parasitics of the top and of each tile copy
+read_spef [need $top_out/parasitics/$corner.spef]
+set tiles [get_cells -filter "ref_name == kpm_tile" *]
+if {[llength $tiles] != 8} {
+  puts "flat timing: FAIL, found [llength $tiles] tiles"
+  exit 1
+}
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] [need $tile_out/parasitics/$corner.spef]
+}
+
+# Read the mode's constraints with the tree built
+set ::clock_tree_built 1
+set ::env(KPM_CONSTRAINTS) [file normalize constraints]
+read_sdc [need constraints/kpm_top.$mode.sdc]
+set_propagated_clock [all_clocks]
+
+# Report the worst paths of both kinds
+set setup_paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+set hold_paths [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
+if {[llength $setup_paths] == 0 || [llength $hold_paths] == 0} {
+  puts "flat timing: FAIL, no timed path"
+  exit 1
+}
+set setup_wns [get_property [lindex $setup_paths 0] slack]
+set hold_wns [get_property [lindex $hold_paths 0] slack]
+set setup_tns [total_negative_slack -max]
+set hold_tns [total_negative_slack -min]
+set report [open $report_dir/flat_${mode}_${corner}.rpt w]
+puts $report [format "setup WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
+puts $report [format "hold WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
+close $report
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
+  >> $report_dir/flat_${mode}_${corner}.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
+  >> $report_dir/flat_${mode}_${corner}.rpt
+
+# Report the clock arrival at each group of sinks
+# Groups: the top's own registers, the memories' clock pins, and the
+# registers of each tile copy. Skew is the spread within and across them.
+set groups [dict create]
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] eq "fakeram7_256x256"} {
+    set group memories
+  } elseif {[regexp {^(u_tile[0-7])/} $name -> tile]} {
+    set group $tile
+  } else {
+    set group top
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    continue
+  }
+  dict lappend groups $group $arrival
+}
+set all {}
+set report [open $report_dir/flat_${mode}_${corner}.latency w]
+foreach group [lsort [dict keys $groups]] {
+  set values [dict get $groups $group]
+  lappend all {*}$values
+  set line [format "%-9s %6d sinks, insertion %.1f to %.1f ps, spread %.1f ps" $group [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  puts $report $line
+  puts "flat timing: $line"
+}
+set line [format "all       %6d sinks, insertion %.1f to %.1f ps, spread %.1f ps" [llength $all] \
+  [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+  [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+puts $report $line
+close $report
+
+# Judge the mode and corner
+puts [format "flat timing: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
+  $setup_wns $setup_tns $hold_wns $hold_tns]
+if {$setup_wns < 0 || $hold_wns < 0} {
+  puts "flat timing: FAIL ($mode, $corner)"
+  exit 1
+}
+puts "flat timing: PASS ($mode, $corner)"
