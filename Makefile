@@ -17,20 +17,24 @@ model-check:
 bench-tile:
 	signoff run signoff/kpm_tile.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(CI_OUT)/tile_function
 
+# The top's mutants rerun seven runs of 13.4 million cycles in all for each
+# survivor, so they get more cores than the other checks.
+TOP_MUTANT_JOBS ?= 8
+
 bench-top:
-	signoff run signoff/kpm_top.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/top_function
+	signoff run signoff/kpm_top.toml --only lock,design,bench,coverage,mutants -j $(TOP_MUTANT_JOBS) --out $(CI_OUT)/top_function
 
 flow-tile-ci:
 	$(FLOW) tile-ci
 
 # The top reads the tile as its placed abstract
 early-top:
-	$(FLOW) tile-place tile-abstract top-synth
+	$(FLOW) tile-place tile-abstract top-synth KPM_TILE_VARIANT=base
 	signoff run signoff/kpm_top.toml --early build/flow/results/asap7/kpm_top/base/1_2_yosys.v -j $(JOBS) --out $(CI_OUT)/top_early
 
 # Implementation, each level to its GDS, with the tile's routed views
 tile:
-	$(FLOW) tile-place tile-cts tile-route tile-final tile-report tile-views
+	$(FLOW) tile-place tile-cts tile-route tile-final tile-report tile-eco tile-views
 
 top: tile
 	$(FLOW) top-place top-cts top-route top-final top-report

@@ -62,17 +62,12 @@
     "seconds": 300,
     "plusargs": [
       "+test=workload",
+      "+test=back_to_back",
       "+test=resets +reset=core +seed=1",
       "+test=resets +reset=fabric +seed=2",
       "+test=resets +reset=both +seed=3",
-      "+test=back_to_back",
-      "+test=weights +group=1",
-      "+test=weights +group=2",
-      "+test=equal_scores",
-      "+test=column_max",
-      "+test=counts",
-      "+test=backpressure +seed=4",
-      "+test=abandoned"
+      "+test=weights +group=1 +seed=4",
+      "+test=weights +group=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -233,8 +233,26 @@ def case_workload():
     return good_packets(standard_frame(1001, 256, 256, "workload"))
 
 
+# Columns in tiles 3 and 6 and the rows of image A copied into them
+PROBE_COLUMNS = {101: 64, 194: 65}
+
+
+def probed_frame(seed):
+    """Full frame in which two columns hold exact copies of unmatched keypoints.
+
+    In a random frame most columns stay outside the 64 matches that leave
+    the block, so a wrong column maximum there is never seen. An exact copy
+    of a keypoint that has no other partner gives a clear match, which puts
+    the column's maximum and its row into the output.
+    """
+    frame = standard_frame(seed, 256, 256)
+    for column, row in PROBE_COLUMNS.items():
+        frame.desc_b[column] = frame.desc_a[row]
+    return frame
+
+
 def case_back_to_back():
-    return (good_packets(standard_frame(1101, 256, 256))
+    return (good_packets(probed_frame(1101))
             + good_packets(standard_frame(1102, 33, 31)))
 
 
@@ -244,28 +262,29 @@ SATURATING_SHIFTS = (11, 10, 0, 10)
 
 
 def case_counts():
+    """Counts around one tile, a spare frame for the reset runs, and empty images."""
     frames = []
-    for number, (na, nb) in enumerate([(1, 33), (31, 32), (32, 31), (33, 1)]):
-        if number == 1:
+    for number, (na, nb) in enumerate([(1, 33), (33, 1), (32, 31), (31, 32)]):
+        if number == 2:
             frame = standard_frame(1200 + number, na, nb, "layer 2 scores saturated",
                                    SATURATING_TARGETS, SATURATING_SHIFTS)
         else:
             frame = standard_frame(1200 + number, na, nb)
         frames += good_packets(frame)
+    for number, (na, nb) in enumerate([(0, 100), (100, 0), (0, 0)]):
+        frames += good_packets(standard_frame(1300 + number, na, nb, "zero count"))
     return frames
 
 
-def case_zero_counts():
-    frames = []
-    for number, (na, nb) in enumerate([(0, 100), (100, 0), (0, 0)]):
-        frames += good_packets(standard_frame(1300 + number, na, nb, "zero count"))
-    return frames + good_packets(standard_frame(1303, 33, 31))
-
-
 def error_case(seed, note, expected, change):
+    """Frame broken by change, which returns the packets and the failing packet.
+
+    Only one packet follows the failing one, because the block drops the
+    rest of the frame alike and the stream time would add nothing.
+    """
     bad = standard_frame(seed, 33, 31)
-    packets = change(bad, bad.packets())
-    return [(note, packets, expected)] + good_packets(standard_frame(seed + 1, 33, 31))
+    packets, failing = change(bad, bad.packets())
+    return [(note, packets[:failing + 2], expected)]
 
 
 def weight_index(packets, number):
@@ -276,33 +295,34 @@ def weight_index(packets, number):
 def drop_last_beat(frame, packets):
     index = weight_index(packets, 10)
     packets[index] = packets[index][:-1]
-    return packets
+    return packets, index
 
 
 def add_beat(frame, packets):
     index = weight_index(packets, 10)
     packets[index] = packets[index] + [0x0123456789ABCDEF_FEDCBA9876543210]
-    return packets
+    return packets, index
 
 
 def weights_first(frame, packets):
     first = weight_index(packets, 0)
-    return packets[:1] + packets[first:] + packets[1:first]
+    return packets[:1] + packets[first:] + packets[1:first], 1
 
 
-def drop_last_packet(frame, packets):
-    return packets[:-1]
+def drop_late_packets(frame, packets):
+    index = weight_index(packets, 11)
+    return packets[:index], index
 
 
 def low_weight_count(frame, packets):
     frame.config.weight_count = km.WEIGHT_BYTES - 32
     packets[0] = [packets[0][0], frame.config.encode()]
-    return packets
+    return packets, 0
 
 
 def short_descriptor(frame, packets):
     packets[2] = packets[2][:65]
-    return packets
+    return packets, 2
 
 
 def case_weights_short():
@@ -318,16 +338,48 @@ def case_weights_first():
 
 
 def case_missing_weights():
-    return error_case(1430, "last weight packet missing", flag(km.ERR_UNEXPECTED), drop_last_packet)
-
-
-def case_low_weight_count():
-    return error_case(1440, "weight count 317,216", flag(km.ERR_CONFIG), low_weight_count)
+    """A frame that stops after weight packet 10, ended by a bad configuration."""
+    missing = error_case(1430, "weight packets 11 and later missing", flag(km.ERR_UNEXPECTED),
+                         drop_late_packets)
+    return missing + error_case(1440, "weight count 317,216", flag(km.ERR_CONFIG), low_weight_count)
 
 
 def case_abandoned():
-    return error_case(1450, "descriptor block A1 short, rest of frame dropped",
+    return error_case(1450, "descriptor block A1 short, next packet dropped",
                       flag(km.ERR_SHORT), short_descriptor)
+
+
+# Malformed packets, each in a frame of one keypoint per image
+UNKNOWN_TYPE = 7
+OWED_BEATS = km.WEIGHT_BYTES // km.BEAT_BYTES
+
+
+def case_packets():
+    """Header and length rules of the parser that no other case reaches."""
+    frame = standard_frame(1460, 1, 1)
+    config, desc_a, desc_b = frame.packets()[:3]
+    filler = desc_a[1]
+    bad_counts = (config[1] & ~0xFFFF) | 300
+    return [
+        ("configuration header length 2", [[km.header(km.PKT_CONFIG, 0, 2)] + config[1:] * 2],
+         flag(km.ERR_CONFIG)),
+        ("configuration header alone", [config[:1]], flag(km.ERR_SHORT)),
+        ("configuration one beat long with nA 300",
+         [[config[0], bad_counts, bad_counts]], flag(km.ERR_LONG) | flag(km.ERR_CONFIG)),
+        ("descriptor block A1 before A0",
+         [config, [km.header(km.PKT_DESC_A, 1, km.DESCRIPTOR_BEATS)] + desc_a[1:]], flag(km.ERR_UNEXPECTED)),
+        ("descriptor header alone", [config, desc_a[:1]], flag(km.ERR_SHORT)),
+        ("empty weight packet, then a weight header over the bytes owed",
+         [config, desc_a, desc_b, [km.header(km.PKT_WEIGHTS, 0, 0)],
+          [km.header(km.PKT_WEIGHTS, 0, OWED_BEATS + 1), filler]], flag(km.ERR_UNEXPECTED)),
+        ("weight header of length 0 with a payload beat",
+         [config, desc_a, desc_b, [km.header(km.PKT_WEIGHTS, 0, 0), filler]], flag(km.ERR_LONG)),
+        ("weight header alone", [config, desc_a, desc_b, [km.header(km.PKT_WEIGHTS, 0, 256)]],
+         flag(km.ERR_SHORT)),
+        ("unknown packet type, then three packets with no frame open",
+         [config, [km.header(UNKNOWN_TYPE, 0, 1), filler], [km.header(UNKNOWN_TYPE, 0, 0)], desc_a,
+          [km.header(km.PKT_WEIGHTS, 0, 1), filler]], flag(km.ERR_UNEXPECTED)),
+    ]
 
 
 def case_equal_scores():
@@ -347,13 +399,12 @@ CASES = {
     "workload": case_workload,
     "back_to_back": case_back_to_back,
     "counts": case_counts,
-    "zero_counts": case_zero_counts,
     "weights_short": case_weights_short,
     "weights_long": case_weights_long,
     "weights_first": case_weights_first,
     "missing_weights": case_missing_weights,
-    "low_weight_count": case_low_weight_count,
     "abandoned": case_abandoned,
+    "packets": case_packets,
     "equal_scores": case_equal_scores,
     "equal_confidences": case_equal_confidences,
     "column_max": case_column_max,
@@ -374,10 +425,15 @@ def check_workload(results):
 
 def check_back_to_back(results):
     assert len(results[0].trace["final_candidates"]) > km.MAX_MATCHES
+    scores = results[0].trace["final_S"]
+    matched = {col: (conf, row) for conf, row, col in results[0].matches}
+    for column, row in PROBE_COLUMNS.items():
+        assert column in matched and matched[column][1] == row, f"column {column} not matched to row {row}"
+        print(f"  column {column}: matched to row {row}, maximum {scores[:, column].max()}")
 
 
 def check_counts(results):
-    scores = np.concatenate([results[1].trace[f"layer2_{image}_S"].ravel() for image in "AB"])
+    scores = np.concatenate([results[2].trace[f"layer2_{image}_S"].ravel() for image in "AB"])
     share = np.mean(np.abs(scores) >= 32767)
     print(f"  layer 2 scores at the sat16 limits: {100 * share:.1f}%")
     assert 0.05 < share < 0.5

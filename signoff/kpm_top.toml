@@ -67,7 +67,7 @@ gds = "build/flow/results/asap7/kpm_tile/base/6_final.gds"
 lib = { slow = "build/flow/results/asap7/kpm_tile/base/kpm_tile_slow.lib", typical = "build/flow/results/asap7/kpm_tile/base/kpm_tile_typical.lib", fast = "build/flow/results/asap7/kpm_tile/base/kpm_tile_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"

@@ -7,7 +7,7 @@ module kpm_top_tb;
 
   localparam real FABRIC_PERIOD_NS = 2.5;
   localparam int RESET_CYCLES = 16;
-  localparam int IN_WORDS = 200000;
+  localparam int IN_WORDS = 400000;
   localparam int OUT_WORDS = 4096;
   localparam int MAX_PRINTED = 10;
   localparam longint STALL_CYCLES = 200000;
@@ -468,6 +468,52 @@ module kpm_top_tb;
     $display("queued case %s frames %0d to %0d", case_name, first, last);
   endtask
 
+  // Play one frame with its weights held back until the passes wait on an
+  // empty ring. Its output is held with nine match beats left, which fill
+  // the output register and the eight FIFO entries, so that the status
+  // beat waits for room.
+  task automatic play_stalled_frame(string name, int frame, int pause);
+    int beat;
+    int held;
+    bit packet_start;
+    load_case(name);
+    for (beat = packet_first[frame]; beat < packet_first[frame + 1]; beat++) begin
+      expect_queue.push_back(output_beat(beat));
+      expect_note.push_back($sformatf("case %s frame %0d beat %0d", case_name, frame, beat - packet_first[frame]));
+    end
+    held = packet_first[frame + 1] - packet_first[frame] - 10;
+    hold_after = (held > 0) ? held : 0;
+    hold_output = 1'b1;
+
+    // send the configuration and descriptors
+    beat = frame_first[frame];
+    packet_start = 1'b1;
+    while (beat < frame_first[frame + 1] && !(packet_start && in_words[2 * beat + 1][7:0] == 8'd4)) begin
+      send_queue.push_back(input_beat(beat));
+      packet_start = in_words[2 * beat][0];
+      beat++;
+    end
+    while (send_queue.size() > 0 || s_axis_tvalid) begin
+      @(posedge fabric_clk);
+    end
+
+    // send the weights late
+    $display("stalled frame: weights of case %s frame %0d held back for %0d fabric cycles", name, frame, pause);
+    wait_fabric(pause);
+    while (beat < frame_first[frame + 1]) begin
+      send_queue.push_back(input_beat(beat));
+      beat++;
+    end
+
+    // release the output once it has stopped
+    while (received_in_packet < hold_after || m_axis_tvalid !== 1'b1) begin
+      @(posedge fabric_clk);
+    end
+    wait_fabric(200);
+    $display("stalled frame: output released after beat %0d", received_in_packet);
+    hold_output = 1'b0;
+  endtask
+
   task automatic play_case(string name);
     load_case(name);
     play_frames(0, frame_first.size() - 2);
@@ -495,7 +541,7 @@ module kpm_top_tb;
   // The NoC side follows the fabric reset: it loses its offered beat and
   // starts again at a packet boundary, and it offers a beat in the first
   // cycle after the reset ends.
-  task automatic pulse_reset(bit core, bit fabric, int packets, string where);
+  task automatic pulse_reset(bit core, bit fabric, int packets, int next_slot, string where);
     string names;
     wait_fabric(scenario_random(3));
     #(real'(scenario_random(2500)) / 1000.0);
@@ -529,6 +575,9 @@ module kpm_top_tb;
       cut_allowed = (m_axis_tvalid ? 1 : 0) + 1;
     end
     trim_sender(core && !fabric, packets);
+    if (next_slot >= 0) begin
+      send_kept(next_slot, 1'b1, "good frame after the resets");
+    end
 
     #(RESET_CYCLES * fabric_period_ns);
     core_rst_n = 1'b1;
@@ -572,12 +621,12 @@ module kpm_top_tb;
     send_queue = kept;
   endtask
 
-  // Good frames kept for the reset run
-  logic [128:0] frame_in [2][$];
-  logic [64:0] frame_out [2][$];
+  // Frames kept for the reset run, taken from the loaded case
+  localparam int SLOTS = 4;
+  logic [128:0] frame_in [SLOTS][$];
+  logic [64:0] frame_out [SLOTS][$];
 
-  task automatic keep_frame(int slot, string name, int frame);
-    load_case(name);
+  task automatic keep_frame(int slot, int frame);
     frame_in[slot].delete();
     frame_out[slot].delete();
     for (int beat = frame_first[frame]; beat < frame_first[frame + 1]; beat++) begin
@@ -638,26 +687,26 @@ module kpm_top_tb;
     while (beats_offered <= target) begin
       @(posedge fabric_clk);
     end
-    pulse_reset(core, fabric, 1, $sformatf("at the %s payload beat (%0d) of input packet %0d", position, payload, packet));
+    pulse_reset(core, fabric, 1, -1, $sformatf("at the %s payload beat (%0d) of input packet %0d", position, payload, packet));
     wait_done();
     wait_fabric(200);
   endtask
 
   // Reset while the output stream is inside a packet, with the next frame
   // waiting in the input FIFO and the input stream stopped inside a packet
-  task automatic reset_in_output(bit core, bit fabric, int slot, string position);
+  task automatic reset_in_output(bit core, bit fabric, int slot, int next_slot, string position);
     int beats;
     beats = frame_out[slot].size();
     hold_after = (position == "first") ? 0 : (position == "middle") ? beats / 2 : beats - 1;
     hold_output = 1'b1;
     gap_percent = scenario_random(40);
     send_kept(slot, 1'b1, $sformatf("frame cut at its %s output beat", position));
-    send_kept(1 - slot, 1'b0, "");
+    send_kept(next_slot, 1'b0, "");
     while (received_in_packet < hold_after || m_axis_tvalid !== 1'b1) begin
       @(posedge fabric_clk);
     end
     wait_fabric(10 + scenario_random(20));
-    pulse_reset(core, fabric, 1, $sformatf("at output beat %0d of %0d (%s), input at beat %0d",
+    pulse_reset(core, fabric, 1, -1, $sformatf("at output beat %0d of %0d (%s), input at beat %0d",
       hold_after, beats, position, beats_accepted));
     wait_done();
     if (cut_open) begin
@@ -667,28 +716,56 @@ module kpm_top_tb;
     wait_fabric(200);
   endtask
 
+  // Reset with both streams idle between packets, and the good frame's
+  // first beat offered in the first cycle after the reset
+  task automatic reset_between_packets(bit core, bit fabric, int slot);
+    pulse_reset(core, fabric, 0, slot, "with both streams between packets");
+    wait_done();
+  endtask
+
+  // Frames of the counts case for each reset: the frame cut at its first
+  // output beat, the empty frame cut at its status beat, and the good frame
+  localparam int FIRST_CUT = 0;
+  localparam int SPARE = 1;
+  localparam int STATUS_CUT = 2;
+  localparam int GOOD = 3;
+
   task automatic run_resets();
     bit core;
     bit fabric;
     core = reset_kind == "core" || reset_kind == "both";
     fabric = reset_kind == "fabric" || reset_kind == "both";
-    keep_frame(0, "column_max", 0);
-    keep_frame(1, "weights_first", 1);
+    load_case("counts");
+    keep_frame(SPARE, 3);
+    if (reset_kind == "core") begin
+      keep_frame(FIRST_CUT, 1);
+      keep_frame(STATUS_CUT, 4);
+      keep_frame(GOOD, 0);
+    end
+    else if (reset_kind == "fabric") begin
+      keep_frame(FIRST_CUT, 0);
+      keep_frame(STATUS_CUT, 5);
+      keep_frame(GOOD, 1);
+    end
+    else begin
+      keep_frame(FIRST_CUT, 0);
+      keep_frame(STATUS_CUT, 6);
+      keep_frame(GOOD, 2);
+    end
 
     // input side: descriptor block A0, descriptor block B0, weight packet 0
-    reset_in_input(core, fabric, 0, 1, "first");
-    reset_in_input(core, fabric, 1, 3, "middle");
-    reset_in_input(core, fabric, 0, 4, "last");
+    reset_in_input(core, fabric, SPARE, 1, "first");
+    reset_in_input(core, fabric, SPARE, 2, "middle");
+    reset_in_input(core, fabric, SPARE, 3, "last");
 
     // output side, each on a frame that runs to its output
-    reset_in_output(core, fabric, 0, "first");
-    reset_in_output(core, fabric, 1, "middle");
-    reset_in_output(core, fabric, 0, "last");
+    reset_in_output(core, fabric, FIRST_CUT, SPARE, "first");
+    reset_in_output(core, fabric, SPARE, FIRST_CUT, "middle");
+    reset_in_output(core, fabric, STATUS_CUT, SPARE, "last");
 
-    // a good frame afterwards
+    // a good frame right after a reset at a packet boundary
     $display("resets: good frame after the resets");
-    send_kept(1, 1'b1, "good frame after the resets");
-    wait_done();
+    reset_between_packets(core, fabric, GOOD);
   endtask
 
   // Main sequence
@@ -735,41 +812,31 @@ module kpm_top_tb;
         wait_done();
       end
       "weights": begin
-        if (group != 2) begin
+        // each fault followed by a good frame of equal scores, under
+        // input gaps and output backpressure
+        if (group == 1) begin
+          gap_percent = 20 + scenario_random(50);
+          ready_percent = 20 + scenario_random(60);
+          $display("weights: %0d%% input gaps, m_axis_tready high %0d%% of cycles", gap_percent, ready_percent);
           play_case("weights_short");
+          load_case("equal_scores");
+          play_frames(0, 0);
           play_case("weights_long");
+          load_case("equal_scores");
+          play_frames(1, 1);
           play_case("weights_first");
+          play_case("equal_confidences");
         end
-        if (group != 1) begin
+        // frames that end early and empty images, then a stalled frame
+        else begin
           play_case("missing_weights");
-          play_case("low_weight_count");
+          play_case("abandoned");
+          play_case("packets");
+          load_case("counts");
+          play_frames(4, 6);
+          wait_done();
+          play_stalled_frame("column_max", 0, 2000);
         end
-        wait_done();
-      end
-      "equal_scores": begin
-        play_case("equal_scores");
-        play_case("equal_confidences");
-        wait_done();
-      end
-      "column_max": begin
-        play_case("column_max");
-        wait_done();
-      end
-      "counts": begin
-        load_case("zero_counts");
-        play_frames(0, 2);
-        play_case("counts");
-        wait_done();
-      end
-      "backpressure": begin
-        gap_percent = 20 + scenario_random(50);
-        ready_percent = 20 + scenario_random(60);
-        $display("backpressure: %0d%% input gaps, m_axis_tready high %0d%% of cycles", gap_percent, ready_percent);
-        play_case("equal_confidences");
-        wait_done();
-      end
-      "abandoned": begin
-        play_case("abandoned");
         wait_done();
       end
       default: begin
