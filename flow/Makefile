@@ -14,7 +14,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 TILE = $(ORFS) DESIGN_CONFIG=$(KPM_ROOT)/flow/kpm_tile/config.mk
-TOP = $(ORFS) DESIGN_CONFIG=$(KPM_ROOT)/flow/kpm_top/config.mk
+# The top reads the tile's views from the ECO'd tile, or from the placed
+# tile where CI stops at placement (KPM_TILE_VARIANT=base)
+KPM_TILE_VARIANT ?= eco
+TOP = $(ORFS) DESIGN_CONFIG=$(KPM_ROOT)/flow/kpm_top/config.mk KPM_TILE_VARIANT=$(KPM_TILE_VARIANT)
 TILE_RESULTS = $(WORK_HOME)/results/asap7/kpm_tile/base
 TOP_RESULTS = $(WORK_HOME)/results/asap7/kpm_top/base
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
@@ -55,9 +58,12 @@ tile-ci:
 # the top's early checks) or from the routed one (for the top's layout)
 TILE_VIEW_SOURCE ?= 3_place.odb
 
+TILE_VIEW_VARIANT ?= base
+
 tile-abstract:
 	for corner in slow fast typical; do \
-	  $(TILE) run CORNERS=$$corner KPM_VIEW_SOURCE=$(TILE_VIEW_SOURCE) RUN_LOG_NAME_STEM=views_$$corner \
+	  $(TILE) run FLOW_VARIANT=$(TILE_VIEW_VARIANT) CORNERS=$$corner KPM_VIEW_SOURCE=$(TILE_VIEW_SOURCE) \
+	    RUN_LOG_NAME_STEM=views_$$corner \
 	    RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/write_views.tcl || exit 1; \
 	done
 
@@ -87,7 +93,7 @@ tile-final:
 	$(TILE) finish
 
 tile-views:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-abstract TILE_VIEW_SOURCE=6_final.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-abstract TILE_VIEW_SOURCE=6_final.odb TILE_VIEW_VARIANT=eco
 
 top-cts:
 	$(TOP) cts
@@ -103,3 +109,10 @@ tile-report:
 
 top-report:
 	$(TOP) run RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=kpm_final
+
+# ECO on the routed tile: swap cells of the failing paths to SLVT, then
+# write the final report and GDS of the eco variant
+tile-eco:
+	$(TILE) run FLOW_VARIANT=eco RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt \
+	  KPM_ECO_SOURCE=$(TILE_RESULTS) KPM_ECO_SDC=$(KPM_ROOT)/constraints/kpm_tile.func.sdc KPM_ECO_MARGIN=5
+	$(TILE) FLOW_VARIANT=eco do-6_report do-gds

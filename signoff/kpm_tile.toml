@@ -3,11 +3,12 @@ design = "designs/kpm_tile.json"
 
 [vars]
 stage = "6_final"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/kpm_tile/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kpm_tile/base/$stage.odb"
-gds = "build/flow/results/asap7/kpm_tile/base/6_final.gds"
+odb = "build/flow/results/asap7/kpm_tile/$variant/$stage.odb"
+gds = "build/flow/results/asap7/kpm_tile/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,3 +30,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["red_idx[4]"]
+reason = "red_idx is five bits wide so that the tile's ports serve LANES = 32 too; at 16 lanes the maximum's lane index is below 16 and its top bit is 0"

@@ -5,7 +5,8 @@ export DESIGN_NAME = kpm_top
 export DESIGN_NICKNAME = kpm_top
 
 # Tile and memory views
-TILE_VIEWS = $(WORK_HOME)/results/asap7/kpm_tile/base
+KPM_TILE_VARIANT ?= eco
+TILE_VIEWS = $(WORK_HOME)/results/asap7/kpm_tile/$(KPM_TILE_VARIANT)
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/kpm_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/kpm_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 
