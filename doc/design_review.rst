@@ -6,10 +6,12 @@ Before design work began, the plan was reviewed by working concrete cases
 through it and recomputing its budgets. Every fault below comes with a
 case that fails, and each fix is now part of the specification. The last
 column names the testbench run or flow run that covers the fault, and
-whether it has been seen to pass. Every testbench run named here passed,
-bit-exact against the model, in ``signoff run signoff/kpm_top.toml --only
-lock,design,bench`` at commit 89d351a. The flow runs are recorded in
-``runs/``.
+whether it has been seen to pass. Testbench runs carry the names that
+``signoff`` gives them from their plusargs, and the cases that they play
+are those of ``tests/cases/``. Every testbench run named here passes,
+bit-exact against the model, under ``signoff run signoff/kpm_top.toml
+--only lock,design,bench`` in the current state of the repository. The
+flow runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +34,8 @@ lock,design,bench`` at commit 89d351a. The flow runs are recorded in
        column exponent sums, then row exponent sums with the row maximum
        returned in step (about 800 cycles). Settled in the specification
        (Lane engine).
-     - ``column_max`` testbench run, bit-exact against the model (passes)
+     - ``test=weights,group=2``, whose last frame is the ``column_max``
+       case, with S(0,2) = 0 and the maximum of column 2 in row 21 (passes)
    * - R2
      - A reset of one domain alone breaks stream framing. After a compute
        reset at payload beat 40 of 128, the NoC goes on sending beats 41 to
@@ -45,8 +48,11 @@ lock,design,bench`` at commit 89d351a. The flow runs are recorded in
        input drops beats up to ``s_axis_tlast`` and the output closes its
        packet with an aborted status beat. Settled in *Frames, errors and
        resets* (Resets).
-     - ``resets`` testbench run, at the first, a middle and the last
-       payload beat of both streams (passes)
+     - ``test=resets,reset=core,seed=1``, ``test=resets,reset=fabric,seed=2``
+       and ``test=resets,reset=both,seed=3``. Each run resets at the first, a
+       middle and the last payload beat of an input packet and at the first,
+       a middle and the last beat of an output packet, then runs a good
+       frame (passes)
    * - R3
      - The next frame overtakes the frame in flight. The input runs 16 KB
        ahead of use, so when frame N's last weight enters the ring about
@@ -57,8 +63,8 @@ lock,design,bench`` at commit 89d351a. The flow runs are recorded in
      - The next configuration waits at the head of the input FIFO until the
        current frame's status beat has gone. Settled in *Frames, errors and
        resets* (Frame sequence).
-     - ``back_to_back`` testbench run, 256 and 256 then 33 and 31
-       keypoints (passes)
+     - ``test=back_to_back``, 256 and 256 then 33 and 31 keypoints
+       (passes)
    * - R4
      - A weight packet of the wrong length misaligns or hangs later frames.
        One beat too many leaves 16 bytes in the ring and every later frame
@@ -71,8 +77,9 @@ lock,design,bench`` at commit 89d351a. The flow runs are recorded in
        weights are taken only while owed, errors are reported in the status
        beat and the frame ends without a hang. Settled in *Frames, errors
        and resets* (Errors).
-     - ``weights`` testbench run: one beat short, one beat long, weights
-       first, each followed by a good frame (passes)
+     - ``test=weights,group=1,seed=4``: one beat short, one beat long and
+       weights first, each followed by a good frame, under input gaps and
+       output backpressure (passes)
    * - R5
      - ``red_sum`` needs a different extension for exponent sums and message
        sums. With 32 equal scores in one tile the sum is 32 x 32,768 = 2^20,
@@ -83,8 +90,9 @@ lock,design,bench`` at commit 89d351a. The flow runs are recorded in
      - medium
      - ``red_sum`` is 22 bits, two's complement in every pass. Settled in
        *Tile* (Ports).
-     - ``equal_scores`` and ``counts`` testbench runs at 32 and 33
-       keypoints (passes)
+     - ``test=weights,group=1,seed=4``, whose first two good frames are
+       the ``equal_scores`` case, with equal scores over 32 and 33 keys of
+       image B (passes)
    * - R6
      - The tile outline rests on too small an average cell. About 150
        flip-flops a lane make scan flip-flops half of 26,000 x 0.13 um2, and
@@ -110,9 +118,10 @@ lock,design,bench`` at commit 89d351a. The flow runs are recorded in
      - The reduction is registered after its first level and at the root.
        The row softmax then takes about 15 cycles, still hidden behind the
        next row's 64. Settled in *Top-level units* (Reduction).
-     - placed timing of ``kpm_top`` at the slow corner (worst path -28 ps,
-       elsewhere; the reduction paths met at placement but are not listed
-       separately); routed timing not yet run
+     - placed timing of ``kpm_top`` at the slow corner, recorded in the
+       run records (worst slack +4.6 ps, at ``scan_out[3]``). The reduction
+       paths met timing at placement but are not listed separately. Routed
+       timing is not yet run
    * - R8
      - A weight packet that never arrives, or a configuration that declares
        fewer weight bytes than the frame uses, leaves the last pass waiting
@@ -122,7 +131,9 @@ lock,design,bench`` at commit 89d351a. The flow runs are recorded in
        configuration that arrives while descriptors or weights are still
        owed ends the old frame with an error and then opens the next.
        Settled in *Frames, errors and resets* (Errors).
-     - ``weights`` testbench run, missing last packet and low weight count
+     - ``test=weights,group=2``, which plays the ``missing_weights`` case.
+       Its frame stops after weight packet 10 and is ended by a
+       configuration with a weight count of 317,216, which is rejected
        (passes)
    * - R9
      - A compute reset alone withdraws an output beat that is already
@@ -133,7 +144,9 @@ lock,design,bench`` at commit 89d351a. The flow runs are recorded in
        stays offered until accepted. The internal compute reset starts only
        after ``s_axis_tready`` is low in the fabric domain. Settled in
        *Frames, errors and resets* (Resets).
-     - ``resets`` and ``backpressure`` testbench runs (passes)
+     - ``test=resets,reset=core,seed=1``, which holds ``m_axis_tready``
+       low on an offered beat through a compute reset, and
+       ``test=weights,group=1,seed=4`` with output backpressure (passes)
    * - R10
      - The top's IR budget counts the memories and top cells but not the
        current that the tiles draw through the top's grid, so the top can
@@ -151,7 +164,9 @@ lock,design,bench`` at commit 89d351a. The flow runs are recorded in
      - With no frame open, every packet is dropped up to the next
        configuration, with no status beat and no flag kept. Settled in
        *Frames, errors and resets* (Errors).
-     - ``abandoned`` testbench run (passes)
+     - ``test=weights,group=2``, with the ``abandoned`` case and an
+       unknown packet type followed by three packets with no frame open
+       (passes)
    * - R12
      - An image with no keypoints is legal but its result is undefined.
      - low
@@ -159,4 +174,6 @@ lock,design,bench`` at commit 89d351a. The flow runs are recorded in
        the frame's descriptors and weights, and sends only a status beat
        with zero matches. Settled in *Arithmetic and formats* (Dual softmax
        and matches) and *Frames, errors and resets* (Errors).
-     - ``counts`` testbench run (passes)
+     - ``test=weights,group=2``, with frames of 0+100, 100+0 and 0+0
+       keypoints, and the empty frame that each ``test=resets`` run cuts at
+       its status beat (passes)

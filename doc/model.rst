@@ -11,7 +11,8 @@ for the frames that follow.
 
 The test cases in ``tests/cases/`` are written by ``model/gen_cases.py``
 from fixed seeds. Each case is one stimulus file with the output expected
-from it, and one testbench run can take any case.
+from it. A testbench run can play whole cases, or single frames of a case,
+in any order.
 
 Running
 -------
@@ -33,7 +34,7 @@ Command                                     Action
 ``--check`` prints ``PASS`` and exits with status 0 only when no unit check
 fails, every case keeps the properties that it was built for, and every file
 is unchanged. Regenerate the cases and commit them whenever the model or the
-generator changes. The whole set takes about 2 s.
+generator changes. The whole set takes about 1 s.
 
 From Python, ``run_stream(beats)`` takes ``(data, last)`` pairs and returns
 the model with its ``output`` beats and one result per status beat.
@@ -56,44 +57,66 @@ File            Contents
                 and a note
 ==============  ===================================================================
 
-The status beats in ``out.hex`` number the frames from 0, so every case
-must start after a fabric reset. The rows of a descriptor block beyond the
-image's count carry random bytes, which the block must ignore.
+The status beats in ``out.hex`` number the frames of the case from 0. A
+testbench that plays cases one after another, or single frames of a case,
+must check the frame number of each status beat against its own count of
+status beats since the last fabric reset, and compare the rest of the beat
+with ``out.hex``. The rows of a descriptor block beyond the image's count
+carry random bytes, which the block must ignore.
 
 Cases
 -----
 
-=====================  ===============  =============================================
-Case                   Frames (nA+nB)   Purpose
-=====================  ===============  =============================================
-``workload``           256+256          sustained run, 201 candidates for 64 places
-``back_to_back``       256+256, 33+31   next configuration held behind a frame
-``counts``             1+33, 31+32,     counts at and around one tile; the 31+32
-                       32+31, 33+1      frame saturates the layer 2 scores at sat16
-``zero_counts``        0+100, 100+0,    frames that compute nothing, then a good
-                       0+0, 33+31       frame
-``weights_short``      33+31, 33+31     weight packet 10 one beat short
-``weights_long``       33+31, 33+31     weight packet 10 one beat long
-``weights_first``      33+31, 33+31     weights sent before the descriptors
-``missing_weights``    33+31, 33+31     last weight packet missing, so the next
-                                        configuration ends the frame
-``low_weight_count``   33+31, 33+31     weight count 317,216 in the configuration
-``abandoned``          33+31, 33+31     descriptor block A1 short, after which the
-                                        rest of the frame is dropped with no frame
-                                        open
-``equal_scores``       33+32, 31+33     every keypoint of image B alike, so that
-                                        every row over image B holds equal scores,
-                                        within tile 0 at 32 and across tiles at 33
-``equal_confidences``  96+204           92 candidates at three confidences, with
-                                        the 64-entry limit inside a run of equal
-                                        values and two equal column maxima
-``column_max``         33+31            a matched column with S(0,j) = 0 and its
-                                        maximum in a later row
-=====================  ===============  =============================================
+=====================  ================  ============================================
+Case                   Frames (nA+nB)    Purpose
+=====================  ================  ============================================
+``workload``           256+256           sustained run, 201 candidates for 64 places
+``back_to_back``       256+256, 33+31    next configuration held behind a frame.
+                                         Columns 101 and 194 of the first frame
+                                         copy rows 64 and 65 of image A exactly, so
+                                         that both columns are among the 64 matches
+``counts``             1+33, 33+1,       counts at and around one tile, then three
+                       32+31, 31+32,     frames that compute nothing. The 32+31
+                       0+100, 100+0,     frame saturates the layer 2 scores at
+                       0+0               sat16
+``weights_short``      33+31             weight packet 10 one beat short
+``weights_long``       33+31             weight packet 10 one beat long
+``weights_first``      33+31             weights sent before the descriptors
+``missing_weights``    33+31, 33+31      weight packets 11 and later missing, so the
+                                         next configuration ends the frame. That
+                                         configuration declares 317,216 weight bytes
+                                         and is rejected
+``abandoned``          33+31             descriptor block A1 short, after which the
+                                         next packet is dropped with no frame open
+``packets``            0+0, 0+0, 300+1,  one frame for each header and length rule
+                       then 1+1 six      that no other case reaches: a configuration
+                       times             header of length 2, a configuration header
+                                         alone, a configuration one beat long with
+                                         nA 300, descriptor block A1 before A0, a
+                                         descriptor header alone, an empty weight
+                                         packet followed by one longer than the
+                                         bytes owed, a weight header of length 0
+                                         with a payload beat, a weight header
+                                         alone, and an unknown packet type followed
+                                         by packets with no frame open
+``equal_scores``       33+32, 31+33      every keypoint of image B alike, so that
+                                         every row over image B holds equal scores,
+                                         within tile 0 at 32 and across tiles at 33
+``equal_confidences``  96+204            92 candidates at three confidences, with
+                                         the 64-entry limit inside a run of equal
+                                         values and two equal column maxima
+``column_max``         33+31             a matched column (column 2) with S(0,j) = 0
+                                         and its maximum in a later row (row 21)
+=====================  ================  ============================================
 
-Every erroneous frame is followed by a good frame, and every good frame
-costs about 300,000 simulated cycles, so the cases keep to small frames
-outside ``workload`` and ``back_to_back``.
+The frame counts are those of the status beats, so a configuration that is
+not read shows 0+0. An error frame stops shortly after its failing packet
+(one packet after it outside ``packets``), because the block drops the
+rest of a failed frame alike. The testbench takes the good frames that
+follow the errors from the other cases. A frame that computes costs about
+700,000 simulated cycles even at a few keypoints, and 1.2 million at
+256+256, so the cases keep to small frames outside ``workload``,
+``back_to_back`` and ``equal_confidences``.
 
 Stimulus
 --------
