@@ -62,9 +62,9 @@ model = ["models/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "kpm_tile"
-lef = "build/flow/results/asap7/kpm_tile/base/kpm_tile.lef"
-gds = "build/flow/results/asap7/kpm_tile/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/kpm_tile/base/kpm_tile_slow.lib", typical = "build/flow/results/asap7/kpm_tile/base/kpm_tile_typical.lib", fast = "build/flow/results/asap7/kpm_tile/base/kpm_tile_fast.lib" }
+lef = "build/flow/results/asap7/kpm_tile/eco/kpm_tile.lef"
+gds = "build/flow/results/asap7/kpm_tile/eco/6_final.gds"
+lib = { slow = "build/flow/results/asap7/kpm_tile/eco/kpm_tile_slow.lib", typical = "build/flow/results/asap7/kpm_tile/eco/kpm_tile_typical.lib", fast = "build/flow/results/asap7/kpm_tile/eco/kpm_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

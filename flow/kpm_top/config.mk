@@ -71,6 +71,7 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(KPM_ROOT)/flow/kpm_top/grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_REPORT_METRICS = 1
 

@@ -106,5 +106,16 @@ dict for {index inst} $tiles {
   $inst setPlacementStatus FIRM
 }
 
+# Keep the top's signal wires off the tiles' M6
+# The tile's view leaves its M6 wiring out of the obstructions, so that the
+# global router keeps M7 open over the tiles. Supply wires may enter, to
+# reach the tiles' M6 pins.
+set m6 [[$block getTech] findLayer M6]
+dict for {index inst} $tiles {
+  set box [$inst getBBox]
+  set obstruction [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  $obstruction setExceptPGNetsObstruction
+}
+
 puts [format "Macro placement: 8 tiles, 18 memories, %d rows removed, spine from %.1f to %.1f um" \
   $removed [expr {$spine_bottom / double($dbu)}] [expr {$spine_top / double($dbu)}]]

@@ -38,4 +38,20 @@ write_timing_model -scene $corner -library_name kpm_tile_$corner -cell_name kpm_
   $::env(RESULTS_DIR)/kpm_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/kpm_tile.lef
+
+  # Leave M6 out of the obstructions
+  # The global router blocks the layer above a block's highest obstruction,
+  # which would close M7, the one layer on which the memory buses cross a
+  # tile row. The top places an M6 routing obstruction of its own over each
+  # tile (flow/kpm_top/macros.tcl), and the M6 supply pins stay in the view.
+  set channel [open $::env(RESULTS_DIR)/kpm_tile.lef]
+  set text [read $channel]
+  close $channel
+  set count [regsub {\n    LAYER M6 ;\n     RECT [^\n]*} $text {} text]
+  if {$count != 1} {
+    error "write_views: found $count M6 obstructions in the abstract, expected 1"
+  }
+  set channel [open $::env(RESULTS_DIR)/kpm_tile.lef w]
+  puts -nonewline $channel $text
+  close $channel
 }
