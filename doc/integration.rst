@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``kpm_top`` is a hard block of about 490 x 377 um with every signal pin on
+``kpm_top`` is a hard block of 584.064 x 449.280 um with every signal pin on
 its west edge. It connects to the vision NoC through one 128-bit input
 stream and one 64-bit output stream on ``fabric_clk``. Its compute runs on
 its own ``core_clk``. Ports, protocols and outcomes are specified in the
@@ -76,8 +76,8 @@ Floorplan and pins
 ==================  ==========================================================
 Item                Value
 ==================  ==========================================================
-Outline             about 490 x 377 um, 1.3:1 (the plan's estimate, set from
-                    the tile's first synthesis)
+Outline             584.064 x 449.280 um, 1.3:1 (from the tile's measured
+                    outline)
 Pins                all on the west edge, grouped at the west end of the
                     spine near mid-height: input stream, output stream,
                     clocks and resets, scan

@@ -447,9 +447,20 @@ row leave 81 um for the spine. The lane memory buses (256 bits read and
 256 bits write) run north and south on M7 over their own tile, which
 routes only up to M6, to the lane-row and write-assembly registers in the
 spine under that tile's pin span. The 523 signal pins of a lane memory
-take about 30% of the 1,750 M7 tracks over a tile. The streams, the FIFOs and the packet parser sit
+take about 30% of the 1,750 M7 tracks over a tile, and all 18 memories
+together send 4,707 nets across each tile row. The streams, the FIFOs and the packet parser sit
 at the spine's west end, next to the stream pins, and the match selector
 sits at its east end. All top ports are on the west edge.
+
+The measured outline is 584.064 x 449.280 um, from the tile's measured
+outline of 135.216 x 67.500 um, channels of 8.64 um and margins of
+8.64 um.
+
+M7 over the tiles must stay open to the top's global router, which closes
+the layer above a block's highest obstruction. The tile's view therefore
+obstructs M1 to M5 only, and the top places an M6 routing obstruction
+over each tile that supply wires may enter, so that no top signal wire
+meets the tile's own M6 wiring.
 
 Power
 =====

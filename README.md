@@ -14,43 +14,45 @@ each), and 18 `fakeram7_256x256` memories.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size
-from the RTL; neither has a clock tree, routing, GDS or a whole
-`signoff` run yet. The RTL is not frozen. Every known miss is listed in
-`signoff/pending`.
+The design is **not signed off**. `kpm_tile` is routed and signed off
+(`SIGNOFF PASS` with the flow of commit 750b5bb). `kpm_top` is TOP_STATUS.
+**RTL freeze** is declared on the RTL of commit 89d351a (unchanged since):
+from here on an RTL change needs a reason from a report, a review or a
+failing test. Every known miss is listed in `signoff/pending`.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Function: every output bit equals the reference model | all 12 top runs and 5 tile runs pass bit for bit | `signoff --only lock,design,bench` on both levels, commit 89d351a |
-| Frame pair at most 720,000 compute cycles at 32 lanes, 1,440,000 at 16 | 1,218,580 at 16 lanes (`FIGURE frame_cycles`, workload run); the locked goal is the 32-lane figure (listed in `signoff/pending`) | top bench, commit 89d351a |
+| Function: every output bit equals the reference model | all 7 top runs and 5 tile runs pass bit for bit | `signoff --only lock,design,bench` on both levels, commit 5d47856 |
+| Frame pair at most 720,000 compute cycles at 32 lanes, 1,440,000 at 16 | 1,218,580 at 16 lanes (`FIGURE frame_cycles`, workload run); the locked goal is the 32-lane figure (listed in `signoff/pending`) | top bench, commit 5d47856 |
 | LANES from the first synthesis, nearer 26,000 cells | 84,405 cells at 32, 42,436 at 16: LANES = 16 | `runs/tile_lanes.rst` |
-| Tile: 2:1 at 62%, pins on one long edge, M1 to M6 | 135.216 x 67.500 um, 62.4%, all pins on the north edge in lane order | `runs/tile_place.rst`, `scripts/check_floorplan.tcl` |
-| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile WNS -2.8 ps, TNS -22.7 ps; top WNS +4.6 ps, TNS 0; at detailed placement, ideal clocks | `runs/tile_scan.rst`, `runs/top_place.rst` |
-| Accumulate loop meets setup in every lane, no exception | worst +193.5 ps over 16 lanes (placed) | `runs/tile_scan.rst` |
-| SLVT at most 35% of cells | tile 18.6%, top 11.4% | `runs/tile_place.rst`, `runs/top_place.rst` |
-| Top: 1.3:1, streams on the west edge, channels at most 10 um | 584.064 x 449.280 um, channels 8.64 um, all ports west | `runs/top_floorplan.rst` |
+| Tile: 2:1 at 62%, pins on one long edge, M1 to M6 | 135.216 x 67.500 um (9,127 um2), 62.4% at the start and 67.4% routed, all pins on the north edge in lane order | `runs/tile_place.rst`, `runs/tile_route.rst` |
+| Top: 1.3:1, streams on the west edge, channels at most 10 um | 584.064 x 449.280 um (262,408 um2), channels 8.64 um, all ports west | `runs/top_floorplan.rst` |
+| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +3.6 ps (sign-off, routed, after the ECO); TOP_SETUP | `runs/tile_route.rst`, `runs/top_route.rst` |
+| Hold at FF, 8 ps uncertainty | tile +5.7 ps (sign-off); TOP_HOLD | `runs/tile_route.rst`, `runs/top_route.rst` |
+| Accumulate loop meets setup in every lane, no exception | worst +171.2 ps over 16 lanes (routed tile, OpenRCX) | `runs/tile_route.rst` |
+| SLVT at most 35% of cells | tile 22.5% (routed); top 11.4% (placed) | `runs/tile_route.rst`, `runs/top_place.rst` |
+| Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS (sign-off); top: TOP_CLOCK | `runs/tile_route.rst`, `runs/top_route.rst` |
+| IR drop 1% tile, 2% top | tile 0.40% (2.8 mV, sign-off); TOP_IR | `runs/tile_route.rst` |
 | Score read to column-sum register at most 7 cycles | 6 by the schedule; the tile's 4 asserted in the tile bench | `doc/schedule.rst`, `tb/kpm_tile_tb.sv` |
-| Planned size 26,000 cells a tile, 18,000 at the top (bars 78,000 and 54,000) | tile 44,653, top 93,170 after synthesis: the top is over its bar | `runs/tile_lanes.rst`, `runs/top_place.rst` |
-| Hold at FF, 8 ps uncertainty | not repaired yet (worst -0.5 ps in the tile before repair) | `runs/tile_place.rst` |
-| IR drop 1% tile, 2% top | not run | |
-| Scan shift through every chain | tile: 4 chains of 874 and 875 flops pass, and a cut chain fails as it must; top not run | `runs/tile_scan.rst` |
+| Planned size 26,000 cells a tile, 18,000 at the top (bars 78,000 and 54,000) | tile 44,653 (passes); top 93,170 after synthesis: over its bar | `runs/tile_lanes.rst`, `runs/top_size.rst` |
+| Scan shift through every chain | tile: 4 chains of 874 and 875 flops pass, a cut chain fails as it must; TOP_SCAN | `runs/tile_scan.rst` |
 | No unknown control output after reset (four-state) | passes on the tile and the top RTL | `tests/reset4` |
-| Mutants and coverage | tile: both pass, mutants in CI; top: not in CI (one draw had not finished after 80 minutes) | `signoff --only mutants,coverage` |
-| Sign-off | not run as a whole at either level | |
+| Coverage 90% of lines and branches | tile 100% and 100%; top 99.6% and 99.4% | `signoff --only coverage`, `runs/top_bench.rst` |
+| Mutants | tile 100%; top 29 of 30 and 16 of 20 in control (one draw, 50.6 min on 4 cores); both in CI | `runs/top_bench.rst` |
+| Sign-off | tile: SIGNOFF PASS; top: TOP_SIGNOFF | `runs/tile_route.rst`, `runs/top_signoff.rst` |
 
-The tile's placement figures come from its RTL as committed in 2e791dd,
-unchanged since, placed with the scan stitch of the commit that adds
-`runs/tile_scan.rst`, and the top's from the RTL of commit 89d351a. Both rest
-on ideal clocks and placement parasitics, and the top's on the memories'
-typical-only timing view with a 10% derate, so they are estimates.
+The tile's figures come from its RTL of commit 2e791dd and the flow of
+commit 750b5bb. The top's placement comes from the RTL of commit 89d351a
+on the placed tile's views, and its clock tree and routing from the
+routed tile's views (`runs/top_route.rst`). Figures that rest on the
+memories' typical-only timing view with a 10% derate are estimates.
 
-
-Open work, in order: clock trees, routing and GDS at both levels with the
-tile's routed views, a whole `signoff` run at each level, flat timing
-across the hierarchy, IR drop, the top's scan shift simulation and
-coverage, then RTL freeze. The top is over its size bar (93,170 cells
-against 54,000), and the top's bench runs are too long for its mutants to
-run in CI.
+Open work: TOP_OPEN The top is over its size bar (93,170 cells against
+54,000), which needs a change of the feeder's architecture
+(`runs/top_size.rst`). The top's clock tree clocks the feeder's gated
+registers about 300 ps after the tiles, which cost 16,165 hold buffers.
+The top's bench takes 234 s against the 40 s that `signoff` asks for, so
+CI runs for about an hour.
 
 ## Using the repository
 
@@ -78,7 +80,8 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `tests/scan/`, `tests/reset4/` | scan shift simulation, four-state reset simulation |
 | `constraints/` | SDC by level and mode (`func`, `shift`) and for the flow |
 | `flow/` | ORFS configurations and hooks of both levels |
-| `scripts/` | floorplan and scan check |
+| `scripts/` | floorplan and scan check, layout pictures, power feed points |
+| `tests/sta/` | flat timing across the hierarchy |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run records and pictures |
