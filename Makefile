@@ -75,3 +75,7 @@ pictures:
 	  KPM_ODB=build/flow/results/asap7/$$level/base/3_place.odb KPM_IMAGE=runs/pictures/$${level}_place.png \
 	    xvfb-run -a openroad -no_splash scripts/picture.tcl || exit 1; \
 	done
+	KPM_ODB=build/flow/results/asap7/kpm_tile/eco/6_final.odb KPM_IMAGE=runs/pictures/kpm_tile_final.png \
+	  xvfb-run -a openroad -no_splash scripts/picture.tcl
+	KPM_ODB=build/flow/results/asap7/kpm_top/base/6_final.odb KPM_IMAGE=runs/pictures/kpm_top_final.png \
+	  xvfb-run -a openroad -no_splash scripts/picture.tcl

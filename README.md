@@ -52,7 +52,8 @@ Open work: the top's routing, whole sign-off run, flat timing and scan shift sim
 (`runs/top_size.rst`). The top's clock tree clocks the feeder's gated
 registers about 300 ps after the tiles, which cost 16,165 hold buffers.
 The top's bench takes 234 s against the 40 s that `signoff` asks for, so
-CI runs for about an hour.
+CI runs for about 45 minutes (a clean clone with an empty HOME passed
+`.ci/run` in 44 minutes at commit eef3f24, beside a routing run).
 
 ## Using the repository
 
