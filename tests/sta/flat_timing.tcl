@@ -1,12 +1,9 @@
 # Flat timing across the hierarchy
 
 # Times the routed top with every tile copy read as its own routed netlist
-# and extracted parasitics, in one mode at one corner. The netlists and
-# SPEF files are those that the sign-off runs of both levels wrote.
+# and extracted parasitics, in one mode at one corner.
 set mode $::env(KPM_MODE)
 set corner $::env(KPM_CORNER)
-set tile_out $::env(KPM_TILE_OUT)
-set top_out $::env(KPM_TOP_OUT)
 set report_dir $::env(KPM_REPORT_DIR)
 set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
 set corner_tag [dict get {slow SS fast FF typical TT} $corner]
@@ -33,36 +30,49 @@ foreach vt {LVT SLVT} {
 read_liberty [need $lib_dir/fakeram7_256x256.lib]
 
 # Link the top over the tile's own netlist
-read_verilog [need $tile_out/layout/final.v]
-read_verilog [need $top_out/layout/final.v]
+read_verilog [need $::env(KPM_TILE_NETLIST)]
+read_verilog [need $::env(KPM_TOP_NETLIST)]
 link_design kpm_top
 
 # Read the parasitics of the top and of each tile copy
-read_spef [need $top_out/parasitics/$corner.spef]
-set tiles [get_cells -filter "ref_name == kpm_tile" *]
+read_spef [need $::env(KPM_TOP_SPEF)]
+set tiles {}
+foreach cell [get_cells u_tile*] {
+  if {[regexp {^u_tile[0-7]$} [get_full_name $cell]]} {
+    lappend tiles $cell
+  }
+}
 if {[llength $tiles] != 8} {
   puts "flat timing: FAIL, found [llength $tiles] tiles"
   exit 1
 }
 foreach tile $tiles {
-  read_spef -path [get_full_name $tile] [need $tile_out/parasitics/$corner.spef]
+  read_spef -path [get_full_name $tile] [need $::env(KPM_TILE_SPEF)]
 }
 
-# Read the mode's constraints with the tree built
-set ::clock_tree_built 1
+# Read the mode's constraints, then again with the tree built
+# The port budgets count from the mean clock arrival, which needs the
+# clocks defined and propagated first.
 set ::env(KPM_CONSTRAINTS) [file normalize constraints]
 read_sdc [need constraints/kpm_top.$mode.sdc]
 set_propagated_clock [all_clocks]
+report_checks -path_delay max -group_path_count 1 > /dev/null
+set ::clock_tree_built 1
+read_sdc constraints/kpm_top.$mode.sdc
+set_propagated_clock [all_clocks]
 
 # Report the worst paths of both kinds
-set setup_paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
-set hold_paths [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
-if {[llength $setup_paths] == 0 || [llength $hold_paths] == 0} {
-  puts "flat timing: FAIL, no timed path"
-  exit 1
+# A path end lives only until the next search, so its slack is read at once.
+proc worst_slack {kind} {
+  set paths [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    puts "flat timing: FAIL, no timed $kind path"
+    exit 1
+  }
+  return [get_property [lindex $paths 0] slack]
 }
-set setup_wns [get_property [lindex $setup_paths 0] slack]
-set hold_wns [get_property [lindex $hold_paths 0] slack]
+set setup_wns [worst_slack max]
+set hold_wns [worst_slack min]
 set setup_tns [total_negative_slack -max]
 set hold_tns [total_negative_slack -min]
 set report [open $report_dir/flat_${mode}_${corner}.rpt w]

@@ -13,11 +13,18 @@ work=$root/build/flat
 mkdir -p $work
 command -v sta >/dev/null || { echo "FLAT FAIL: sta not found"; exit 1; }
 
+# Take the final netlists and the extracted parasitics of both levels
+# The flow extracts one set of RC rules, which serves both corners.
+results=$root/build/flow/results/asap7
+export KPM_TILE_NETLIST=${KPM_TILE_NETLIST:-$results/kpm_tile/eco/6_final.v}
+export KPM_TILE_SPEF=${KPM_TILE_SPEF:-$results/kpm_tile/eco/6_final.spef}
+export KPM_TOP_NETLIST=${KPM_TOP_NETLIST:-$results/kpm_top/base/6_final.v}
+export KPM_TOP_SPEF=${KPM_TOP_SPEF:-$results/kpm_top/base/6_final.spef}
+
 # Time the top with every tile copy flat
 echo "Flat timing: $mode at $corner, log in $work/flat_${mode}_${corner}.log"
 cd $root
 KPM_MODE=$mode KPM_CORNER=$corner KPM_REPORT_DIR=$work \
-  KPM_TILE_OUT=${KPM_TILE_OUT:-build/signoff/kpm_tile} KPM_TOP_OUT=${KPM_TOP_OUT:-build/signoff/kpm_top} \
   timeout 3600 sta -no_init -no_splash -threads 4 -exit tests/sta/flat_timing.tcl >$work/flat_${mode}_${corner}.log 2>&1
 status=$?
 grep "^flat timing:" $work/flat_${mode}_${corner}.log
