@@ -2,9 +2,11 @@ Flow runs
 =========
 
 Every run that decided something, newest last in each level. Timing is
-at the slow corner (setup) and the fast corner (hold, before any hold
-repair), with placement parasitics and ideal clocks. No run has reached
-global routing yet, so there is no overflow or DRC count.
+at the slow corner (setup) and the fast corner (hold). Up to detailed
+placement it uses placement parasitics and ideal clocks, and hold is
+before any repair. From the clock tree on, clocks are propagated and hold
+is after repair; routed figures are from the sign-off run where one was
+made.
 
 =============================  ==================  =========  =========  =======  ========  =====  =================================
 Run                            Stage reached       WNS (ps)   TNS (ps)   Hold     Overflow  DRC    Area
@@ -22,4 +24,11 @@ top, constraints (top_floor.)  macro placement     n/a        n/a        n/a    
 top, first (top_place)         detailed placement  -28.0      -39.9      +0.9     not run   n/a    14,137 um2, 23.0% of the spine
 top, final (top_place)         detailed placement  +4.6       0          +15.1    not run   n/a    14,318 um2, 23.3% of the spine
 top, early (top_place)         global placement    n/a        n/a        n/a      n/a       n/a    sdc fails: ports without limits
+tile, clock tree (tile_route)  clock tree          -0.3       -0.4       +10.0    n/a       n/a    2,269 hold buffers
+tile, routed (tile_route)      detailed route      -2.2       -4.7       +5.5     0         0      48,663 cells, 66.9% of the rows
+tile, sign-off (tile_route)    sign-off            -2.2       -4.7       +5.7     0         0      SIGNOFF FAIL: setup/func/SS
+tile, ECO (tile_route)         sign-off            +3.6       0          +5.7     0         0      SIGNOFF PASS, 6 cells to SLVT
+top, clock tree (top_route)    clock tree          -6.0       -6.0       +10.0    n/a       n/a    16,165 hold buffers, 336 ps skew
+top, route 1 (top_route)       global route        n/a        n/a        n/a      31,736    n/a    stopped: M7 closed over tiles
+top, route 2 (top_route)       global route        +0.6       0          +10.0    0         n/a    2,730 hold buffers
 =============================  ==================  =========  =========  =======  ========  =====  =================================

@@ -83,3 +83,34 @@ ended with no overflow::
     M6             3471453        608459           17.53%             0 /  0 /  0
     M7             6300847       1488213           23.62%             0 /  0 /  0
     Total         27183024       5635727           20.73%             0 /  0 /  0
+
+Memory clocks behind a clock gate
+---------------------------------
+
+Before global routing, a trace of each memory's clock pin back to the
+clock port found the four query memories on leaf nets of the feeder's
+read gates (``clknet_leaf_6_u_feeder/g_read[0].read_clk`` and the like):
+the rejoin after the tree had taken the nearest clock buffer, gated or
+not, so those memories would have been clocked only while their read
+gate was open. The rejoin now takes the nearest of the 539 buffers whose
+path to the port has only buffers and inverters, and the clock-tree
+database was mended the same way. The same trace then gave every memory
+a free-running clock.
+
+Global routing with repair
+--------------------------
+
+With the tile views' fix and the mended memory clocks, global routing
+took 69 minutes on 8 threads, 57 of them in hold repair::
+
+    [INFO RSZ-0094] Found 200 endpoints with setup violations.
+        final |      49 |      97 |        0 |      0 |     2 |    -0.0% |    0.595 |        0.0 |        0.0 |      0 |
+    [INFO RSZ-0046] Found 1876 endpoints with hold violations.
+        final |       0 |    2730 |            0 |    +0.1% |  10.001 |   0.000 | u_reduce/saved_value[10]$_DFFE_PP_/SI
+    [INFO ANT-0002] Found 0 net violations.
+    Total         27183024       5640539           20.75%             0 /  0 /  0
+
+Setup ended at +0.6 ps and hold at the 10 ps margin with 2,730 more hold
+buffers, most of them on memory write data and scan inputs. Detailed
+routing, fill and the GDS follow; the whole sign-off run of the top, flat
+timing and the top's scan shift simulation wait for them.

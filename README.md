@@ -15,7 +15,7 @@ each), and 18 `fakeram7_256x256` memories.
 ## Status
 
 The design is **not signed off**. `kpm_tile` is routed and signed off
-(`SIGNOFF PASS` with the flow of commit 750b5bb). `kpm_top` is being routed.
+(`SIGNOFF PASS` with the flow of commit 750b5bb). `kpm_top` is routed globally with no overflow, and its detailed routing had not finished when these figures were written.
 **RTL freeze** is declared on the RTL of commit 89d351a (unchanged since):
 from here on an RTL change needs a reason from a report, a review or a
 failing test. Every known miss is listed in `signoff/pending`.
@@ -27,11 +27,11 @@ failing test. Every known miss is listed in `signoff/pending`.
 | LANES from the first synthesis, nearer 26,000 cells | 84,405 cells at 32, 42,436 at 16: LANES = 16 | `runs/tile_lanes.rst` |
 | Tile: 2:1 at 62%, pins on one long edge, M1 to M6 | 135.216 x 67.500 um (9,127 um2), 62.4% at the start and 67.4% routed, all pins on the north edge in lane order | `runs/tile_place.rst`, `runs/tile_route.rst` |
 | Top: 1.3:1, streams on the west edge, channels at most 10 um | 584.064 x 449.280 um (262,408 um2), channels 8.64 um, all ports west | `runs/top_floorplan.rst` |
-| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +3.6 ps (sign-off, routed, after the ECO); top not routed yet | `runs/tile_route.rst`, `runs/top_route.rst` |
-| Hold at FF, 8 ps uncertainty | tile +5.7 ps (sign-off); top not routed yet | `runs/tile_route.rst`, `runs/top_route.rst` |
+| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +3.6 ps (sign-off, routed, after the ECO); top +0.6 ps at global route (flow estimate) | `runs/tile_route.rst`, `runs/top_route.rst` |
+| Hold at FF, 8 ps uncertainty | tile +5.7 ps (sign-off); top +10.0 ps at global route after 2,730 hold buffers (flow estimate) | `runs/tile_route.rst`, `runs/top_route.rst` |
 | Accumulate loop meets setup in every lane, no exception | worst +171.2 ps over 16 lanes (routed tile, OpenRCX) | `runs/tile_route.rst` |
 | SLVT at most 35% of cells | tile 22.5% (routed); top 11.4% (placed) | `runs/tile_route.rst`, `runs/top_place.rst` |
-| Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS (sign-off); top: not measured yet | `runs/tile_route.rst`, `runs/top_route.rst` |
+| Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS (sign-off); top: 336 ps of setup skew after the tree (gated feeder registers against the tiles) | `runs/tile_route.rst`, `runs/top_route.rst` |
 | IR drop 1% tile, 2% top | tile 0.40% (2.8 mV, sign-off); top not run yet | `runs/tile_route.rst` |
 | Score read to column-sum register at most 7 cycles | 6 by the schedule; the tile's 4 asserted in the tile bench | `doc/schedule.rst`, `tb/kpm_tile_tb.sv` |
 | Planned size 26,000 cells a tile, 18,000 at the top (bars 78,000 and 54,000) | tile 44,653 (passes); top 93,170 after synthesis: over its bar | `runs/tile_lanes.rst`, `runs/top_size.rst` |
@@ -47,7 +47,7 @@ on the placed tile's views, and its clock tree and routing from the
 routed tile's views (`runs/top_route.rst`). Figures that rest on the
 memories' typical-only timing view with a 10% derate are estimates.
 
-Open work: the top's routing, whole sign-off run, flat timing and scan shift simulation. The top is over its size bar (93,170 cells against
+Open work: the top's detailed routing, its whole sign-off run, flat timing across the hierarchy and the top's scan shift simulation. The top is over its size bar (93,170 cells against
 54,000), which needs a change of the feeder's architecture
 (`runs/top_size.rst`). The top's clock tree clocks the feeder's gated
 registers about 300 ps after the tiles, which cost 16,165 hold buffers.
