@@ -5,3 +5,10 @@
 # (PSM-0021). The values are those of the extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Connect the supply pins of every cell
+# The rules are given again here, since cells added by the tree and by
+# repair, and a database read back from DEF, carry no supply connection.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect

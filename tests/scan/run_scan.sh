@@ -28,7 +28,7 @@ ls $kit/asap7sc7p5t_*.v >/dev/null 2>&1 || fail "no cell models in $kit"
 databases=("$level:$results/$level/base/$stage.odb")
 if [ "$level" = kpm_top ]; then
   tile_stage=${KPM_TILE_STAGE:-6_final}
-  databases+=("kpm_tile:$results/kpm_tile/base/$tile_stage.odb")
+  databases+=("kpm_tile:$results/kpm_tile/${KPM_TILE_VARIANT:-eco}/$tile_stage.odb")
 fi
 mkdir -p $work
 
