@@ -55,7 +55,7 @@ flat:
 	done
 
 scan:
-	tests/scan/run_scan.sh kpm_tile 6_final
+	KPM_VARIANT=eco tests/scan/run_scan.sh kpm_tile 6_final
 	tests/scan/run_scan.sh kpm_top 6_final
 
 reset4:

@@ -35,4 +35,14 @@ accumulate loop, worst   +192.4 ps   +193.5 ps
 SLVT share               18.6%       18.6%
 =======================  ==========  ==========
 
-The chains of the top and of the final netlists have not been simulated.
+``KPM_VARIANT=eco tests/scan/run_scan.sh kpm_tile 6_final`` flushed the
+chains of the routed and ECO'd tile, whose shift paths now carry hold
+buffers (488 buffers and inverters on chain 3)::
+
+    Scan shift: chain 0, 874 flops,     true, marker after 874 shifts, 0 wrong bits
+    Scan shift: chain 1, 875 flops, inverted, marker after 875 shifts, 0 wrong bits
+    Scan shift: chain 2, 875 flops, inverted, marker after 875 shifts, 0 wrong bits
+    Scan shift: chain 3, 875 flops, inverted, marker after 875 shifts, 0 wrong bits
+    SCAN PASS kpm_tile 6_final
+
+The top's chains are recorded in ``runs/top_route.rst``.

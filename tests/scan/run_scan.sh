@@ -25,7 +25,7 @@ for tool in openroad iverilog vvp python3 timeout; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
 ls $kit/asap7sc7p5t_*.v >/dev/null 2>&1 || fail "no cell models in $kit"
-databases=("$level:$results/$level/base/$stage.odb")
+databases=("$level:$results/$level/${KPM_VARIANT:-base}/$stage.odb")
 if [ "$level" = kpm_top ]; then
   tile_stage=${KPM_TILE_STAGE:-6_final}
   databases+=("kpm_tile:$results/kpm_tile/${KPM_TILE_VARIANT:-eco}/$tile_stage.odb")
