@@ -15,7 +15,7 @@ each), and 18 `fakeram7_256x256` memories.
 ## Status
 
 The design is **not signed off**. `kpm_tile` is routed and signed off
-(`SIGNOFF PASS` with the flow of commit 750b5bb). `kpm_top` is routed globally with no overflow, and its detailed routing had not finished when these figures were written.
+(`SIGNOFF PASS` with the flow of commit 750b5bb). `kpm_top` is routed globally with no overflow (`5_1_grt.odb`); its detailed routing, GDS and whole `signoff` run are not done.
 **RTL freeze** is declared on the RTL of commit 89d351a (unchanged since):
 from here on an RTL change needs a reason from a report, a review or a
 failing test. Every known miss is listed in `signoff/pending`.
@@ -35,7 +35,7 @@ failing test. Every known miss is listed in `signoff/pending`.
 | IR drop 1% tile, 2% top | tile 0.40% (2.8 mV, sign-off); top not run yet | `runs/tile_route.rst` |
 | Score read to column-sum register at most 7 cycles | 6 by the schedule; the tile's 4 asserted in the tile bench | `doc/schedule.rst`, `tb/kpm_tile_tb.sv` |
 | Planned size 26,000 cells a tile, 18,000 at the top (bars 78,000 and 54,000) | tile 44,653 (passes); top 93,170 after synthesis: over its bar | `runs/tile_lanes.rst`, `runs/top_size.rst` |
-| Scan shift through every chain | tile: 4 chains of 874 and 875 flops pass on the routed tile, a cut chain fails as it must; top: running on the global-route netlist (5 chains, 10,073 flops at most) | `runs/tile_scan.rst` |
+| Scan shift through every chain | tile: 4 chains of 874 and 875 flops pass on the routed tile, a cut chain fails as it must; top: traced on the global-route netlist (5 chains, 10,072 and 10,073 flops through 8 tile segments each, and 1,155 on the fabric clock), simulation not finished | `runs/tile_scan.rst` |
 | No unknown control output after reset (four-state) | passes on the tile and the top RTL | `tests/reset4` |
 | Coverage 90% of lines and branches | tile 100% and 100%; top 99.6% and 99.4% | `signoff --only coverage`, `runs/top_bench.rst` |
 | Mutants | tile 100%; top 29 of 30 and 16 of 20 in control (one draw, 50.6 min on 4 cores); both in CI | `runs/top_bench.rst` |
