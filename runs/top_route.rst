@@ -114,3 +114,31 @@ Setup ended at +0.6 ps and hold at the 10 ps margin with 2,730 more hold
 buffers, most of them on memory write data and scan inputs. Detailed
 routing, fill and the GDS follow; the whole sign-off run of the top, flat
 timing and the top's scan shift simulation wait for them.
+
+Own checks on the global-route database
+---------------------------------------
+
+``tests/sta/run_flat.sh`` was tried on a netlist written from the
+global-route database, with the tile's routed netlist and SPEF for each
+copy but no SPEF for the top, so its slacks mean nothing. It ran through
+and reported the clock arrival groups (fast corner, top wires without
+delay)::
+
+    flat timing: memories      18 sinks, insertion 82.1 to 212.3 ps, spread 130.2 ps
+    flat timing: top        13448 sinks, insertion 57.3 to 251.5 ps, spread 194.2 ps
+    flat timing: u_tile0     3499 sinks, insertion 184.4 to 215.1 ps, spread 30.7 ps
+
+Given a missing SPEF it fails as it must::
+
+    flat timing: FAIL, missing (a SPEF path that does not exist)
+    FLAT FAIL func slow
+
+``tests/scan/run_scan.sh kpm_top 5_1_grt`` traced the top's chains
+through the tiles' routed netlists::
+
+    chain 2: 10072 flops, 8 block segments, 1742 buffers and inverters, output true
+    chain 3: 10073 flops, 8 block segments, 1668 buffers and inverters, output inverted
+    chain 4: 1155 flops, 36 buffers and inverters, output inverted
+
+Its shift simulation in Icarus takes about 10,145 shifts of the whole top
+and had not finished when this record was written.
