@@ -111,9 +111,16 @@ took 69 minutes on 8 threads, 57 of them in hold repair::
     Total         27183024       5640539           20.75%             0 /  0 /  0
 
 Setup ended at +0.6 ps and hold at the 10 ps margin with 2,730 more hold
-buffers, most of them on memory write data and scan inputs. Detailed
-routing, fill and the GDS follow; the whole sign-off run of the top, flat
-timing and the top's scan shift simulation wait for them.
+buffers, most of them on memory write data and scan inputs.
+
+Detailed routing on 8 threads took about an hour for its first iteration
+and used 23 GB::
+
+    [INFO DRT-0199]   Number of violations = 45431.
+
+It was stopped in its second iteration, since it could not end within the
+time left for this run, so the top has no routed database, GDS, whole
+sign-off run or flat timing yet. It restarts from ``5_1_grt.odb``.
 
 Own checks on the global-route database
 ---------------------------------------
