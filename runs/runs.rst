@@ -31,5 +31,5 @@ tile, ECO (tile_route)         sign-off            +3.6       0          +5.7   
 top, clock tree (top_route)    clock tree          -6.0       -6.0       +10.0    n/a       n/a    16,165 hold buffers, 336 ps skew
 top, route 1 (top_route)       global route        n/a        n/a        n/a      31,736    n/a    stopped: M7 closed over tiles
 top, route 2 (top_route)       global route        +0.6       0          +10.0    0         n/a    2,730 hold buffers
-top, route 2 (top_route)       detailed route, it  n/a        n/a        n/a      0         45,431 stopped in iteration 1
+top, route 2 (top_route)       detailed route 0    n/a        n/a        n/a      0         45431  stopped in iteration 1
 =============================  ==================  =========  =========  =======  ========  =====  =================================
