@@ -55,3 +55,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_REPORT_METRICS = 1
+
+# Views
+# The timing model is written for the edge that the top gives the clock
+# pin: KPM_TILE_CLOCK_BUFFER beside the pin (flow/kpm_top/cts_post.tcl,
+# which must name the same cell) into the pin's 7.9 fF and a short wire,
+# from a tree slew of 40 ps at its input (flow/scripts/write_views.tcl).
+export KPM_TILE_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+export KPM_TILE_CLOCK_LOAD = 10
+export KPM_TILE_CLOCK_INPUT_SLEW = 40

@@ -49,13 +49,19 @@ puts "Clock gates placed at the center of their registers: $moved"
 # the tree. After the tree the buffer is kept from repair, which would
 # size or remove it. Left on the tree as a macro, the memory would be balanced to the
 # tiles' insertion delay and clocked about 200 ps early.
-set buffer_master [[ord::get_db] findMaster $::env(KPM_MEMORY_CLOCK_BUFFER)]
-set buffer_width [$buffer_master getWidth]
+# A level without memories (the tile) names no buffer.
 set halo [expr {round(1.5 * $micron)}]
 set buffered 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_256x256"} {
     continue
+  }
+  if {$buffered == 0} {
+    set buffer_master [[ord::get_db] findMaster $::env(KPM_MEMORY_CLOCK_BUFFER)]
+    if {$buffer_master eq "NULL"} {
+      error "Memory clock buffers: no cell $::env(KPM_MEMORY_CLOCK_BUFFER)"
+    }
+    set buffer_width [$buffer_master getWidth]
   }
   set clock_pin [$inst findITerm clk]
   set root [$clock_pin getNet]

@@ -25,6 +25,20 @@ read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
 rename kpm_set_driving_cell set_driving_cell
 
+# Give the clock pin the edge that the top gives it
+# The top drives each tile's clock pin from a buffer of its own beside the
+# pin (flow/kpm_top/cts_post.tcl). The model is written for that buffer's
+# output slew at this corner, into the tile's clock pin and a short wire
+# (KPM_TILE_CLOCK_LOAD, fF), from a tree slew at its input
+# (KPM_TILE_CLOCK_INPUT_SLEW, ps); without it the model would time every
+# arc from an ideal edge.
+set corner_libs $::env([string toupper $corner]_LIB_FILES)
+set clock_slew [exec python3 $::env(KPM_ROOT)/scripts/clock_pin_slew.py \
+  --lib {*}$corner_libs --cell $::env(KPM_TILE_CLOCK_BUFFER) \
+  --input-slew $::env(KPM_TILE_CLOCK_INPUT_SLEW) --load $::env(KPM_TILE_CLOCK_LOAD)]
+set_input_transition $clock_slew [get_ports core_clk]
+puts "Clock pin core_clk: $clock_slew ps from $::env(KPM_TILE_CLOCK_BUFFER) at $corner"
+
 # Take the extracted wires of a routed tile, else estimate them
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
@@ -94,9 +108,62 @@ proc kpm_trim_above_pins {lef layer} {
   puts [format "Abstract: %s obstruction ends at %.3f um, %d rectangles dropped" $layer $limit $dropped]
 }
 
+# Declare the supplies as supply pins
+# write_timing_model lists VDD and VSS as plain input pins, which no netlist
+# has. Each becomes a pg_pin on a voltage_map of the library's nominal
+# voltage, as in the standard-cell libraries.
+proc kpm_supply_pins {lib} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
+    error "write_views: $lib has no nom_voltage"
+  }
+  foreach {name type level} [list VDD primary_power $voltage VSS primary_ground 0] {
+    set start -1
+    set pattern [string map [list NAME $name] {\n([ \t]*)pin\s*\(\s*"?NAME"?\s*\)\s*\{}]
+    if {[regexp -indices $pattern $text found indent]} {
+      set start [lindex $found 0]
+    }
+    if {$start < 0} {
+      error "write_views: $lib has no pin $name"
+    }
+    set depth 0
+    set end -1
+    for {set i [string first "\{" $text $start]} {$i < [string length $text]} {incr i} {
+      set char [string index $text $i]
+      if {$char eq "\{"} {
+        incr depth
+      } elseif {$char eq "\}"} {
+        incr depth -1
+        if {$depth == 0} {
+          set end $i
+          break
+        }
+      }
+    }
+    if {$end < 0} {
+      error "write_views: unbalanced pin $name in $lib"
+    }
+    set pad [string range $text [lindex $indent 0] [lindex $indent 1]]
+    set group "\n${pad}pg_pin($name) \{\n${pad}  voltage_name : $name;\n${pad}  pg_type : $type;\n${pad}\}"
+    set text [string replace $text $start $end $group]
+    if {![regexp "voltage_map\\s*\\(\\s*$name\\s*," $text]} {
+      regexp -indices {nom_voltage\s*:[^;]*;} $text place
+      set after [lindex $place 1]
+      set text "[string range $text 0 $after]\n  voltage_map ($name, $level);[string range $text [expr {$after + 1}] end]"
+    }
+  }
+  set channel [open $lib w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "Timing model: VDD and VSS written as supply pins at $voltage V"
+}
+
 # Write the timing model and, once, the abstract
 write_timing_model -scene $corner -library_name kpm_tile_$corner -cell_name kpm_tile \
   $::env(RESULTS_DIR)/kpm_tile_$corner.lib
+kpm_supply_pins $::env(RESULTS_DIR)/kpm_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/kpm_tile.lef
   kpm_open_pins $::env(RESULTS_DIR)/kpm_tile.lef
