@@ -70,7 +70,10 @@ export SKIP_LAST_GASP = 1
 
 # Clock tree
 export PRE_CTS_TCL = $(KPM_ROOT)/flow/scripts/cts_pre.tcl
-export POST_CTS_TCL = $(KPM_ROOT)/flow/scripts/cts_post.tcl
+export POST_CTS_TCL = $(KPM_ROOT)/flow/kpm_top/cts_post.tcl
+# The tile's timing model is written for this buffer at its clock pin
+# (KPM_TILE_CLOCK_BUFFER in flow/kpm_tile/config.mk)
+export KPM_TILE_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 export KPM_SDC = $(KPM_ROOT)/constraints/kpm_top.flow.sdc
 export KPM_MEMORY_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
