@@ -25,6 +25,7 @@ proc worst_setup {} {
 
 # Swap the LVT cells of the failing paths, worst paths first
 set swapped 0
+set register_swaps 0
 puts [format "ECO: worst setup slack %.1f ps before" [worst_setup]]
 for {set round 1} {$round <= 8} {incr round} {
   set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
@@ -34,6 +35,7 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   set round_swaps 0
   foreach path $paths {
+    set path_swaps 0
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} {
@@ -50,6 +52,24 @@ for {set round 1} {$round <= 8} {incr round} {
       }
       replace_cell $inst [lindex $twin 0]
       incr round_swaps
+      incr path_swaps
+    }
+    # Once a path has no LVT cell left, its capturing register: the SLVT
+    # twin has the shorter setup time. Its clock-to-output shortens too, so
+    # hold is checked below.
+    # An output port has no register.
+    set endpoint [get_property $path endpoint]
+    if {$path_swaps == 0 && [get_property $endpoint is_port] == 0} {
+      set inst [get_cells -of_objects $endpoint]
+      set master [get_property $inst ref_name]
+      if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+        set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+        if {$twin ne ""} {
+          replace_cell $inst [lindex $twin 0]
+          incr round_swaps
+          incr register_swaps
+        }
+      }
     }
   }
   incr swapped $round_swaps
@@ -76,8 +96,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "ECO: %d cells swapped, SLVT share %.1f%% of %d cells" $swapped [expr {100.0 * $slvt / $logic}] $logic]
+puts "ECO: $register_swaps of them capturing registers"
 report_worst_slack -max
 report_worst_slack -min
+set hold [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0] slack]
+if {$hold < 0} {
+  error [format "ECO: hold slack %.1f ps after the swaps" $hold]
+}
 
 # Write the fill stage of the eco variant
 set eco_dir $::env(RESULTS_DIR)
