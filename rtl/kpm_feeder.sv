@@ -203,7 +203,10 @@ module kpm_feeder
   end
 
   // Drive the state, query and weight memories
-  logic [1:0] ds_source;
+  // Each state memory has its own copy of the write-data select: one
+  // select drives 256 multiplexers at each memory, and the four memories
+  // stand at the die's four corners.
+  logic [1:0] ds_source [HALF];
   logic       qm_high;
 
   always_ff @(posedge core_clk) begin
@@ -226,7 +229,9 @@ module kpm_feeder
 
   always_ff @(posedge core_clk) begin
     ds_addr <= cmd_ds_addr;
-    ds_source <= cmd_ds_source;
+    for (int m = 0; m < HALF; m++) begin
+      ds_source[m] <= cmd_ds_source;
+    end
     qm_addr <= cmd_qm_addr;
     qm_high <= cmd_qm_high;
     wm_addr <= cmd_wm_addr;
@@ -726,7 +731,7 @@ module kpm_feeder
     assign qm_wdata[m] = qm_high ? kv_wdata[m + HALF] : kv_wdata[m];
 
     always_comb begin
-      case (ds_source)
+      case (ds_source[m])
         FROM_LOW:  ds_wdata[m] = kv_wdata[m];
         FROM_HIGH: ds_wdata[m] = kv_wdata[m + HALF];
         FROM_PAIR: ds_wdata[m] = {pair_high, pair_low};
