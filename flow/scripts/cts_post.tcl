@@ -15,7 +15,12 @@ read_sdc $::env(KPM_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup and hold, then legalize
+# Repair the nets that the clock tree step stretched, then setup and hold
+# cts_pre.tcl moves each clock gate to the centre of its registers after
+# placement's repair, and the enable net then reaches it unbuffered: the
+# top's first tree of run d left 910 ps of slew on the enable of
+# u_feeder/g_word[3].u_word_gate, whose setup then missed by 66 ps.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
