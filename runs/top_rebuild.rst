@@ -239,3 +239,118 @@ the synthesis step and ``bias_phase`` kept. Its placement ended at
 -13.0 ps setup (TNS -81.2 ps) and -12.8 ps hold before repair, with
 104,254 cells (12.0% SLVT) on 12.3% of the rows. Its clock tree was
 running when this record was written.
+The build folder did not survive to the next session, so run c ended
+there, and both levels were built again from the committed files.
+
+Tile, built again
+-----------------
+
+``make tile NUM_CORES=8`` stopped at the tile's clock tree, because
+``cts_pre.tcl`` read the memory buffer's cell name before finding any
+memory, and the tile has none (commit 89a04ba fixes this). From there the
+tile took about 50 minutes to its GDS, 28 of them in detailed routing.
+The threshold-voltage ECO then stalled at -1.6 ps on
+``g_lane[8].u_lane/term[6]``, whose path was SLVT already except for its
+capturing register. The ECO now swaps such a register as well and fails
+if hold then misses (commit 9b65800): 8 cells, 4 of them registers, and
++1.6 ps setup and +4.8 ps hold in the flow. ``signoff run
+signoff/kpm_tile.toml -j 4`` then gave::
+
+    SIGNOFF PASS kpm_tile: 28 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults
+    setup_slack_ns=0.001621 hold_slack_ns=0.006857
+
+The tile's views now declare VDD and VSS as supply pins, and its timing
+model is written for the edge that the top gives its clock pin: a BUFx4f
+beside the pin, 34.4 ps at slow, 23.0 typical and 17.1 fast
+(``scripts/clock_pin_slew.py`` on the cell's tables, 40 ps in, 10 fF
+out). The top places that buffer after its tree
+(``flow/kpm_top/tile_clock.tcl``).
+
+Run d
+-----
+
+Run d is the top from synthesis on these tile views (commit cf78b1c). It
+placed at -13.8 ps setup (TNS -41.0 ps) and -14.6 ps hold before repair,
+with 104,202 cells, 12.0% of them SLVT. The worst writes were still those
+of the state memories (placement parasitics, ideal clocks, SS)::
+
+    u_ds3  write -13.8 ps   read +512.0 ps
+    u_ds2  write  +0.1 ps   read +488.0 ps
+    u_ds0  write +47.8 ps   read +523.8 ps
+    u_ds1  write +62.0 ps   read +463.8 ps
+
+Of the 400 worst write-data endpoints of the four state memories, 378
+start at one register, ``u_feeder/ds_source[0]``, the select of the
+256 multiplexers in front of each state memory. It reaches the four
+corners through a tree of 1,024 loads: on the way to ``u_ds3`` it crosses
+the die unbuffered for stretches of 86 to 120 ps each. The read paths of
+the same memories have more than 460 ps, so skewing their clocks would
+only trade hold buffers for setup. The feeder now keeps one copy of the
+select for each state memory, loaded in the same cycle (commit f545a74),
+and the top's lock, design, bench and coverage checks pass on it.
+
+Run d's clock tree missed setup by 66.2 ps (TNS -395.9 ps) and needed
+10,750 hold buffers. The worst path ended on the enable of the clock gate
+``u_feeder/g_word[3].u_word_gate``, with 910 ps of slew there: the clock
+gates are moved to the centre of their registers after placement's
+repair, and the enable net reached the moved gate unbuffered. The clock
+tree step now runs ``repair_design`` before ``repair_timing`` (commit
+ddda448). Arrivals at SS on placement parasitics:
+
+=====================================  =================  ===============
+Sinks                                  Range              Mean
+=====================================  =================  ===============
+Registers, both clocks (13,578)        161 to 850 ps      691 ps
+Memory clock pins (18)                 674 to 785 ps      744 ps
+Tile clock pins (8)                    467 to 517 ps      493 ps
+=====================================  =================  ===============
+
+The tile clock pins had 29.3 to 31.4 ps of slew at SS behind their
+buffers, against the 34.4 ps that the tile's model is written for. Run d
+was stopped in global routing once run e had its tree.
+
+Run e
+-----
+
+Run e is the top from synthesis with the select copies (commit f545a74)
+and, from the clock tree on, the design repair (commit ddda448). It
+placed at -15.4 ps setup (TNS -20.4 ps) and -14.8 ps hold before repair,
+with 100,088 cells, 15.6% of them SLVT. The state memories' writes now
+have +33.7 ps (``u_ds2``) to +121.4 ps at placement. After its clock
+tree, on placement parasitics, setup is met (WNS 0, TNS 0; worst
+core_clk path +3.8 ps, ``ds_source`` to ``u_ds1``), hold is met after
+10,110 buffers, and the tree step took under 5 minutes. Arrivals at SS:
+
+=====================================  =================  ===============
+Sinks                                  Range              Mean
+=====================================  =================  ===============
+Registers, both clocks (13,578)        150 to 746 ps      614 ps
+Memory clock pins (18)                 625 to 713 ps      675 ps
+Tile clock pins (8)                    381 to 468 ps      438 ps
+=====================================  =================  ===============
+
+The tiles' registers sit about 200 ps behind their clock pins, so the
+tiles are clocked about with the top's registers; the memories are about
+60 ps behind them, which is what the hold buffers on their write pins
+pay for.
+
+Run e: global routing
+---------------------
+
+Run e's first global route (commit ddda448, M7 derated by 10%) overflowed
+over the tile rows and did not converge: 14,840 units of overflow at the
+5th extra iteration, 10,858 at the 10th and 10,933 at the 15th. It was
+stopped at the 18th. Of the overflow at the 10th iteration, 9,753 units
+are vertical edges over the tiles, where M7 is the only free layer, with x
+between 150 and 360 um and y over both tile rows; the rest is small. In
+the placement, 2,658 nets cross the south tile row and 2,197 the north
+one, and the x ranges of their pins crowd between 125 and 400 um, at the
+pins of the middle memories (``u_kv1``, ``u_wm0``, ``u_kv2`` and their
+northern twins): up to 826 nets overlap in one 25 um column, where M7 has
+about 390 tracks. At about 118 gcell edges over a tile's height, the
+overflow amounts to some 80 nets too many.
+
+A placement spread over the whole spine (``PLACE_DENSITY_LB_ADDON=0.05``,
+run f, from run e's floorplan) ended at -1,870 ps setup with 159,384
+cells and was stopped.

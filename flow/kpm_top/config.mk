@@ -7,7 +7,10 @@ export DESIGN_NICKNAME = kpm_top
 # Tile and memory views
 KPM_TILE_VARIANT ?= eco
 TILE_VIEWS = $(WORK_HOME)/results/asap7/kpm_tile/$(KPM_TILE_VARIANT)
-export ADDITIONAL_LEFS = $(TILE_VIEWS)/kpm_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+# The flow reads the tile's view without its M6 obstruction, which the
+# floorplan puts back from the hand-off view (flow/kpm_top/macros.tcl)
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/kpm_tile.route.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export KPM_TILE_LEF = $(TILE_VIEWS)/kpm_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/kpm_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 

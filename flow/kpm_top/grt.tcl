@@ -1,11 +1,13 @@
 # Global routing adjustments
 
-# Derate M7 less than the other layers
+# Leave M7 underated
 # Over a tile only M7 is free, and every memory bus crosses a tile row on
-# it. M7 there has no cell pins to reach, so the stock 25% reserve for pin
-# access is not needed, and with it the tile rows overflowed.
+# it. M7 has no cell pins to reach, so the stock 25% reserve for pin
+# access is not needed. With it the tile rows overflowed; with 10% (run e)
+# about 10,900 gcell edges still overflowed over the middle tiles after 18
+# extra iterations, about 80 nets too many at the middle memories' pins.
 set_global_routing_layer_adjustment M2-M6 0.25
-set_global_routing_layer_adjustment M7 0.10
+set_global_routing_layer_adjustment M7 0.0
 
 # Keep M7 open over the tiles
 # The global router closes the top routing layer over a block whose view

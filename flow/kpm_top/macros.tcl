@@ -83,6 +83,54 @@ for {set index 0} {$index < 8} {incr index} {
   }
 }
 
+# Obstruct M6 over each tile as the tile's hand-off view does
+# The flow reads the tile's view without its M6 obstruction
+# (kpm_tile.route.lef, see flow/scripts/write_views.tcl), so that the
+# global router leaves M7 whole over the tiles. The same rectangles, read
+# from the hand-off view KPM_TILE_LEF, become routing obstructions here.
+proc kpm_tile_obstructions {lef layer} {
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  set obs [string range $text [string first "\n  OBS" $text] end]
+  set start [string first "\n    LAYER $layer ;" $obs]
+  if {$start < 0} {
+    error "Macro placement: no $layer obstruction in $lef"
+  }
+  set end [string first "\n    LAYER" $obs [expr {$start + 1}]]
+  if {$end < 0} {
+    set end [string first "\n  END" $obs]
+  }
+  set rects {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {RECT +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) ;} \
+    [string range $obs $start $end]] {
+    lappend rects [list $x0 $y0 $x1 $y1]
+  }
+  return $rects
+}
+set tile_layer [[[ord::get_db] getTech] findLayer M6]
+set tile_rects [kpm_tile_obstructions $::env(KPM_TILE_LEF) M6]
+set obstructions 0
+dict for {index inst} $tiles {
+  set box [$inst getBBox]
+  set mirrored [expr {[$inst getOrient] eq "MX"}]
+  foreach rect $tile_rects {
+    lassign $rect x0 y0 x1 y1
+    set x0 [expr {[$box xMin] + round($x0 * $dbu)}]
+    set x1 [expr {[$box xMin] + round($x1 * $dbu)}]
+    if {$mirrored} {
+      set bottom [expr {[$box yMax] - round($y1 * $dbu)}]
+      set top [expr {[$box yMax] - round($y0 * $dbu)}]
+    } else {
+      set bottom [expr {[$box yMin] + round($y0 * $dbu)}]
+      set top [expr {[$box yMin] + round($y1 * $dbu)}]
+    }
+    odb::dbObstruction_create $block $tile_layer $x0 $bottom $x1 $top
+    incr obstructions
+  }
+}
+puts "Macro placement: $obstructions M6 obstructions over the tiles, [llength $tile_rects] a tile"
+
 # Keep rows in the spine and at the memories
 # Each memory band keeps its rows: those in the pin clearance beside each
 # memory and those in the band gap between the memories and the tiles.
