@@ -354,8 +354,13 @@ from the block in these ways:
 * Its arcs from the reset pins are recovery checks against the clock pin,
   where the block's own constraints bound the resets to one period.
 * Its arcs into tile registers (``scan_in[3:0]``, and ``scan_en`` and
-  ``test_mode`` on ``core_clk``) come from the tile's own model and differ
-  from the flat timing by up to 37 ps (see the check below).
+  ``test_mode`` on ``core_clk``) come from the tile's own model. The views
+  of the first routed top differed there from the flat timing by up to
+  37 ps (see the check below), because the tile's model was written for a
+  sharp clock edge. The tile's model is now written for the edge of the
+  BUFx4f that stands beside each tile's clock pin (34.4 ps at slow, 23.0
+  at typical, 17.1 at fast), and the check has not yet been run on views
+  written that way.
 
 ``make views-check`` (``tests/views/run_views_check.sh``) checks:
 
@@ -378,13 +383,15 @@ run). ``make views-check-cases`` applies the bad inputs of
 fails on them.
 
 =================  ==========================================================
-Check              Result on the views of the current routed top
+Check              Result on the views of the first routed top
 =================  ==========================================================
 names, top         pass: 214 port bits alike in the netlists, LEF, the three
                    Liberty files, GDS and SPEF, 28 SDC port patterns, 8 tiles
                    and 18 memories placed
 names, tile        fail: the tile's Liberty files carry VDD and VSS as input
-                   pins, which the tile's netlist does not have
+                   pins, which the tile's netlist does not have; on the
+                   rebuilt tile's views (commit 3cc8495) the name check
+                   passes on the LEF, the three Liberty files, GDS and SPEF
 pins, top          pass: 214 signal pins on M4 at the west edge, 68 supply
                    shapes on M9, each equal to its GDS pin shape and label
 pins, tile         pass: 261 signal pins on M5 at the north edge, 25 supply
@@ -404,12 +411,16 @@ bad inputs         6 of 6 detected (``make views-check-cases``): a LEF pin on
                    by its check
 =================  ==========================================================
 
-The arcs into tile registers rest on the tile's own timing model, which is
-written with a sharp edge at the tile's clock pin. The top drives that pin
-with about 170 ps of slew at the slow corner, and the flat timing follows
-the clock into the tile. In the model the scan inputs therefore need up to
-18 ps less hold than the block does, so add that margin to their hold
-checks until the views are rebuilt.
+The results above are those of the views of the first routed top. There
+the arcs into tile registers rested on a tile model written with a sharp
+edge at the tile's clock pin, while the top drove that pin with about
+170 ps of slew at the slow corner, and the scan inputs needed up to 18 ps
+less hold in the model than in the block. The tile's views now declare
+VDD and VSS as supply pins and are written for the edge of the tile's
+clock buffer, which the top places beside each tile's clock pin; on the
+clock tree of rebuild run d those pins had 29.3 to 31.4 ps of slew at
+slow. Until the views of a routed rebuild are checked, add 18 ps to the
+hold checks of the scan inputs.
 
 What is not signed off
 ======================

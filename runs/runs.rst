@@ -41,4 +41,11 @@ top, rebuild b (top_rebuild)   detailed placement  -30.2      -138.0     -11.0  
 top, rebuild b (top_rebuild)   clock tree          -63.7      -347.8     +10.0    n/a       n/a    6,926 hold buffers
 top, rebuild b (top_rebuild)   global route        n/a        n/a        n/a      n/a       n/a    stopped: DRT-0073, view of synthesis
 top, rebuild c (top_rebuild)   detailed placement  -13.0      -81.2      -12.8    not run   n/a    14,331 um2, 12.3% of 116,517 um2 rows
+tile, rebuilt (top_rebuild)    sign-off            +1.6       0          +6.9     0         0      SIGNOFF PASS, 8 cells to SLVT
+top, rebuild d (top_rebuild)   detailed placement  -13.8      -41.0      -14.6    not run   n/a    104,202 cells, 12.0% SLVT
+top, rebuild d (top_rebuild)   clock tree          -66.2      -395.9     +10.0    n/a       n/a    10,750 hold buffers; gate enable
+top, rebuild e (top_rebuild)   detailed placement  -15.4      -20.4      -14.8    not run   n/a    100,088 cells, select copies
+top, rebuild e (top_rebuild)   clock tree          0          0          +10.0    n/a       n/a    10,110 hold buffers
+top, rebuild e (top_rebuild)   global route        n/a        n/a        n/a      10,933    n/a    stopped: M7 halved over tiles
+top, rebuild f (top_rebuild)   detailed placement  -1,870     n/a        -6.4     not run   n/a    stopped: spread placement
 =============================  ==================  =========  =========  =======  ========  =====  =================================
