@@ -354,3 +354,45 @@ overflow amounts to some 80 nets too many.
 A placement spread over the whole spine (``PLACE_DENSITY_LB_ADDON=0.05``,
 run f, from run e's floorplan) ended at -1,870 ps setup with 159,384
 cells and was stopped.
+
+M7 over the tiles
+-----------------
+
+Over a tile only M7 is free for the top, and the global router gave it
+half its tracks there: the overflowing edges over the tiles showed a
+capacity of 3 (M7 derated 10%) or 4 (underated) where a gcell holds 8 to 9
+M7 tracks, while the channels showed 28 to 30 over M3, M5 and M7. A
+resource count on run e's clock-tree database, read back from DEF with the
+same LEFs but for the tile's view, decided the cause::
+
+    tile view as written                 M7  6,153,627   M6  4,963,578
+    tile view without its M6 obstruction M7  7,109,831   M6  5,656,958
+
+Removing the top's M7 straps over the tiles added only 22,075. So the
+router halves M7 over a block whose view obstructs M6, although the
+detailed router sees every M7 track there. The top's flow now reads a copy
+of the tile's view without its M6 obstruction (``kpm_tile.route.lef``),
+and the top's floorplan puts the same 25 rectangles over each tile as
+routing obstructions (200 in all), so that the routers keep off the tile's
+M6 as before. The power grid came out the same, shape for shape (326,384
+vias, M1 to M9 alike). M7 is no longer derated either, since no cell pin
+needs room on it (commit 3cc8495).
+
+A global route of run e's tree with M7 underated and M2 to M6 derated by
+15% instead of 25%, with the old tile view, still had 462 units of
+overflow at its 15th extra iteration, and was stopped.
+
+Run h
+-----
+
+Run h takes run e's synthesis (commit 3cc8495; the netlist does not
+depend on the view's obstructions) and builds the database again from
+it with the new view. Its placement ended with setup met (WNS 0.0 ps,
+TNS 0.0 ps) and -11.3 ps hold before repair, with 100,149 cells, 15.7%
+of them SLVT. After the clock tree, on placement parasitics, setup was
+-0.96 ps and hold +10.0 ps after 10,796 hold buffers. Its global route
+counted 7,109,831 M7 resources, none derated, and its overflow fell from
+1,154 at the 5th extra iteration to 399 at the 10th, 146 at the 15th and
+104 at the 20th. What remains lies along the east edge of ``u_tile1``
+and of ``u_tile5`` (x 285.6 to 286.7 um), where the nets of the weight
+memories turn from M7 over the tile into the channel beside it.

@@ -14,60 +14,66 @@ each), and 18 `fakeram7_256x256` memories.
 
 ## Status
 
-The design is **not signed off**. `kpm_tile` is routed and signed off
-(`SIGNOFF PASS` with the flow of commit 750b5bb). `kpm_top` was routed,
-filled and streamed to GDS once (flow of commit c1a5d47, picture above),
-and that run's whole `signoff` run gave `SIGNOFF FAIL`
-(`runs/top_signoff.rst`). The top is now being rebuilt from synthesis with
-the fixes of those misses (`runs/top_rebuild.rst`): the RTL's flip-flops
-kept through synthesis, cell rows at each memory, a tile view that
-obstructs M1 to M6, a new power grid and a new clock tree. The rebuild has
-reached its clock tree twice and stopped at global routing's pin access
-on one tile pin, whose cause is found; a third run (run c), started
-from synthesis, placed at -13.0 ps setup and was building its clock tree
-when these figures were written. No figure of the rebuild is signed off. **RTL freeze**
-is declared on the RTL of commit 89d351a (unchanged since). Every known
-miss is listed in `signoff/pending`.
+The design is **not signed off**. `kpm_tile` is routed and signed off:
+rebuilt from the committed files on 2026-12-24 (flow of commit 9b65800),
+its whole `signoff` run gave `SIGNOFF PASS` with +1.6 ps setup and
++6.9 ps hold. `kpm_top` was routed, filled and streamed to GDS once
+(flow of commit c1a5d47, picture above), and that run's whole `signoff`
+run gave `SIGNOFF FAIL` (`runs/top_signoff.rst`). The top is being
+rebuilt from synthesis with the fixes of those misses
+(`runs/top_rebuild.rst`). The latest rebuild, run h (commit 3cc8495),
+placed with setup met, built its clock tree at -0.96 ps setup and
++10.0 ps hold on placement parasitics, and reached global routing with
+the tile rows routable for the first time; its global route had 104
+units of overflow left at the 20th extra iteration when these figures
+were written. No figure of the rebuild is routed or signed off.
+
+The RTL changed once since the freeze of commit 89d351a: commit f545a74
+gives each state memory its own copy of its write-data select, for
+timing; the benches, coverage and mutants pass on it. Every known miss is
+listed in `signoff/pending`.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Function: every output bit equals the reference model | all 7 top runs and 5 tile runs pass bit for bit | `signoff --only lock,design,bench`, CI at commit e9bdae7 |
+| Function: every output bit equals the reference model | all 7 top runs and 5 tile runs pass bit for bit | `signoff --only lock,design,bench`, CI at commit 3cc8495 |
 | Frame pair at most 1,440,000 compute cycles at 16 lanes | 1,218,580 (`FIGURE frame_cycles`, workload run) | top bench, commit 5d47856 |
 | Planned size: tile 26,000 cells, top about 90,000 (bars twice that) | tile 44,653; top 93,473 after synthesis with the kept flip-flops | `runs/tile_lanes.rst`, `runs/top_rebuild.rst` (commit 904945c) |
 | Tile: 2:1 at 62%, pins on one long edge, M1 to M6 | 135.216 x 67.500 um (9,127 um2), 62.4% at the start and 67.4% routed, all pins on the north edge in lane order | `runs/tile_place.rst`, `runs/tile_route.rst` |
 | Top: 1.3:1, streams on the west edge, channels at most 10 um | 584.064 x 449.280 um (262,408 um2), channels 8.64 um, all ports west; rows at each memory's pin side and in the band gaps, none in the tile rows | `runs/top_floorplan.rst`, `runs/top_rebuild.rst` |
-| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +3.6 ps (sign-off); top, first run: -70.1 ps (sign-off, 99 memory data pins); rebuild (run b) at its clock tree: -63.7 ps on memory write data at the die's corners, TNS -348 ps (placement estimate, commit 972ef95) | `runs/tile_route.rst`, `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
-| Hold at FF, 8 ps uncertainty | tile +5.7 ps (sign-off); top, first run: -15.1 ps (sign-off, 104 memory pins); rebuild (run b) at its clock tree: +10.0 ps after 6,926 hold buffers (16,165 in the first run) | as above |
-| Accumulate loop meets setup in every lane, no exception | worst +171.2 ps over 16 lanes (routed tile, `make check-acc-loop`) | `runs/tile_route.rst` |
-| SLVT at most 35% of cells | tile 22.5%, top 9.9% (first run, `make check-slvt`); rebuild 12.3% at placement | `runs/top_rebuild.rst` |
-| Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS (sign-off); top, first run (flat, FF): memories 60 ps from the registers against 30 (`make check-skew` fails); rebuild (run b) at its clock tree, SS: top registers 639 to 805 ps (mean 699), memories 672 to 766 ps, tile registers about 677 ps on average (pins 434 to 486 ps plus 213 inside) | `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
-| Clock slew at most 60 ps at TT | top, first run: 173 ps on 115 pins, caused by memory clock pins joined to register leaves; the rebuild drives each memory from its own buffer | `runs/top_rebuild.rst` |
+| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +1.6 ps (sign-off of the rebuilt tile, flow of commit 9b65800); top, first run: -70.1 ps (sign-off, 99 memory data pins); rebuild run h at its clock tree: -0.96 ps (placement estimate, commit 3cc8495; run b had -63.7 ps on the state memories' write data, fixed by commit f545a74) | `runs/tile_route.rst`, `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
+| Hold at FF, 8 ps uncertainty | tile +6.9 ps (sign-off of the rebuilt tile); top, first run: -15.1 ps (sign-off, 104 memory pins); rebuild run h at its clock tree: +10.0 ps after 10,796 hold buffers (16,165 in the first run), most of them at the memories' inputs | as above |
+| Accumulate loop meets setup in every lane, no exception | worst +172.4 ps over 16 lanes (rebuilt tile, `make check-acc-loop`) | `runs/top_rebuild.rst` |
+| SLVT at most 35% of cells | tile 23.3% of 48,900 cells (rebuilt tile after its ECO); top 9.9% (first run, `make check-slvt`); rebuild run h 15.7% at placement | `runs/top_rebuild.rst` |
+| Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS (sign-off); top, first run (flat, FF): memories 60 ps from the registers against 30 (`make check-skew` fails); rebuild run e at its clock tree, SS, placement parasitics: top registers of `core_clk` 580 to 746 ps (mean 656), memories 625 to 713 ps (mean 675), tile clock pins 381 to 468 ps with about 200 ps inside | `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
+| Clock slew at most 60 ps at TT | top, first run: 173 ps on 115 pins, caused by memory clock pins joined to register leaves; the rebuild drives each memory and each tile from its own buffer: at SS on placement parasitics, memory clock pins 61.6 ps (run e) and tile clock pins 29.3 to 31.4 ps (run d); not yet measured at TT | `runs/top_rebuild.rst` |
 | IR drop 1% tile, 2% top, 3% together | tile 0.40% (sign-off); top, first run: 22.8% and 22.1%; rebuilt grid on the rebuild's floorplan: 1.49% VDD and 1.38% VSS (OpenROAD's analysis, first run's currents, not yet routed) | `runs/top_rebuild.rst` |
 | Score read to column-sum register at most 7 cycles | 6 by the schedule; the tile's 4 asserted in the tile bench | `doc/schedule.rst`, `tb/kpm_tile_tb.sv` |
-| Scan shift through every chain | tile: 4 chains pass on the routed tile; top, first run: 5 chains pass on the final netlist (Verilator) and on the global-route netlist (Icarus) | `runs/tile_scan.rst`, `runs/top_scan.rst` |
+| Scan shift through every chain | tile: 4 chains pass on the rebuilt tile; top, first run: 5 chains pass on the final netlist (Verilator) and on the global-route netlist (Icarus) | `runs/tile_scan.rst`, `runs/top_scan.rst` |
 | No unknown control output after reset (four-state) | passes on the tile and the top RTL, and the fault case fails as it must (rerun at commit fb6e195) | `tests/reset4` |
 | Coverage 90% of lines and branches | tile 100% and 100%; top 99.6% and 99.4% | `runs/top_bench.rst` |
-| Mutants | tile 100%; top 30 of 30 and 16 of 20 in control (43.7 min on 4 cores); survivors proved or set aside | `runs/top_bench.rst` |
-| Sign-off | tile: SIGNOFF PASS; top, first run: SIGNOFF FAIL (rtl, routing, ir, drc, lvs, slack, clocks, electrical) | `runs/top_signoff.rst` |
+| Mutants | tile 100%; top 30 of 30 and 16 of 20 in control; survivors 91, 94, 100 and 109 proved in `runs/top_bench.rst`, 9 set aside by `signoff` (CI at commit 3cc8495) | `runs/top_bench.rst` |
+| Sign-off | tile: SIGNOFF PASS (rebuilt tile, 28 passed); top, first run: SIGNOFF FAIL (rtl, routing, ir, drc, lvs, slack, clocks, electrical) | `runs/top_signoff.rst` |
 
-The tile's figures come from its RTL of commit 2e791dd and the flow of
-commit 750b5bb. Figures that rest on the memories' typical-only timing
-view with a 10% derate are estimates.
+The rebuilt tile's figures come from its RTL of commit 2e791dd and the
+flow of commit 9b65800; the top's rebuild figures name their runs in
+`runs/top_rebuild.rst`. Figures that rest on the memories' typical-only
+timing view with a 10% derate are estimates.
 
-Open work: the rebuild's global and detailed routing and its whole
-sign-off run; memory write-data setup at the die's corners; the skew between the top's registers and the tiles at the
-clock tree; the rtl check's 35 differing registers (211 in the first
-run; every RTL register now has a partner); the top's timing model on 20 arcs into tile
-registers, which the tile's view writes with an ideal clock edge; the
-ECO stage of the top, whose timing must match sign-off. CI (`.ci/run`
-in a clean clone with an empty HOME) passed in 27.4 minutes at commit
-e9bdae7, and in 33.5 minutes at commit b1c8d87 beside a top run.
+Open work: the rebuild's global routing (run h), its detailed routing,
+finish and whole sign-off run; the skew between the top's registers, the
+memories and the tiles, to be judged flat at FF (`make check-skew`); the
+rtl check on the rebuild (passed at a floorplan of its own); the views of
+a routed rebuild and their check; the ECO stage of the top, whose timing
+must match sign-off; review point R16 (the tile's M6 fed at three M7
+pairs). CI (`.ci/run` in a clean clone with an empty HOME) passed in 19.7
+minutes at commit 3cc8495, beside a top run.
 
 ## Using the repository
 
 You need the tools of the `chip` machine: OpenROAD-flow-scripts in
 `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys (with `read_slang`),
-Verilator 5, Icarus Verilog, Python 3 with NumPy and docutils, and the
+Verilator 5, Icarus Verilog, Python 3 with NumPy and docutils, `xvfb-run`
+(Debian's xvfb, for `make pictures`), and the
 sign-off command `signoff`, which is the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off.
 
