@@ -221,9 +221,15 @@ specification alone.
      - Over a tile row up to 1,569 memory nets cross one tile, 74% of its
        2,112 M7 tracks, against the 30% that the plan gave.
      - medium
-     - M7 is derated by 10% only (``flow/kpm_top/grt.tcl``), and the
-       router's overflow at global routing decides.
-     - global route of the rebuild (not yet run)
+     - M7 is not derated (``flow/kpm_top/grt.tcl``). The global router
+       also halved M7 over a block whose view obstructs M6, so the top's
+       flow reads the tile's view without its M6 obstruction and puts the
+       same rectangles into its floorplan as routing obstructions
+       (``flow/kpm_top/macros.tcl``); M7 then counts 7.11 M resources
+       against 6.15 M.
+     - global routes of runs e and h (``runs/top_rebuild.rst``): run e
+       stopped at about 10,900 units of overflow, run h fell to 104 by its
+       20th extra iteration
    * - R16
      - The tile's M6 supply pins are fed only at the three M7 pairs, 43.2 um
        apart with 24.4 um overhangs, which an estimate puts at about 6.6 mV

@@ -6,7 +6,11 @@
 # access is not needed. With it the tile rows overflowed; with 10% (run e)
 # about 10,900 gcell edges still overflowed over the middle tiles after 18
 # extra iterations, about 80 nets too many at the middle memories' pins.
-set_global_routing_layer_adjustment M2-M6 0.25
+# M2 to M6 keep 15% for pin access. With the stock 25%, run h still had
+# 62 units of overflow after 30 extra iterations, all at the mouths of the
+# channels beside the weight memories' pins; with 15% the same tree
+# routed without overflow at the 21st.
+set_global_routing_layer_adjustment M2-M6 0.15
 set_global_routing_layer_adjustment M7 0.0
 
 # Keep M7 open over the tiles
