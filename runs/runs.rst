@@ -48,4 +48,8 @@ top, rebuild e (top_rebuild)   detailed placement  -15.4      -20.4      -14.8  
 top, rebuild e (top_rebuild)   clock tree          0          0          +10.0    n/a       n/a    10,110 hold buffers
 top, rebuild e (top_rebuild)   global route        n/a        n/a        n/a      10,933    n/a    stopped: M7 halved over tiles
 top, rebuild f (top_rebuild)   detailed placement  -1,870     n/a        -6.4     not run   n/a    stopped: spread placement
+top, rebuild h (top_rebuild)   detailed placement  0.0        0.0        -11.3    not run   n/a    100,149 cells, 15.7% SLVT
+top, rebuild h (top_rebuild)   clock tree          -1.0       -1.0       +10.0    n/a       n/a    10,796 hold buffers
+top, rebuild h (top_rebuild)   global route        n/a        n/a        n/a      62        n/a    stopped: GRT-0116, channel mouths
+top, rebuild i (top_rebuild)   global route        n/a        n/a        n/a      0         n/a    M2 to M6 at 15%, 21 iterations
 =============================  ==================  =========  =========  =======  ========  =====  =================================

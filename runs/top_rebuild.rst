@@ -396,3 +396,26 @@ counted 7,109,831 M7 resources, none derated, and its overflow fell from
 104 at the 20th. What remains lies along the east edge of ``u_tile1``
 and of ``u_tile5`` (x 285.6 to 286.7 um), where the nets of the weight
 memories turn from M7 over the tile into the channel beside it.
+Run h's global route stopped after its 30th extra iteration with 62 units
+left (GRT-0116).
+
+Run i
+-----
+
+Run i is run h's clock-tree database routed globally with M2 to M6
+derated by 15% instead of 25% (commit 9dc2d01). Its overflow fell from
+511 at the 5th extra iteration to 245 at the 10th, 36 at the 15th and 1
+at the 20th, and it ended without overflow after 21 extra iterations
+(28.7 minutes on 4 threads, 3,132,207 um of wire on 117,850 nets)::
+
+    Layer   Resource   Demand    Usage
+    M2      4465546    950269    21.28%
+    M3      5352079   1148601    21.46%
+    M4      4179619    688067    16.46%
+    M5      4701269    619834    13.18%
+    M6      3841707    666683    17.35%
+    M7      7109831    924154    13.00%
+    M8            0         0     0.00%
+
+Its repair on global-route parasitics and its detailed routing were
+running when this record was written.

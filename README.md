@@ -23,10 +23,12 @@ run gave `SIGNOFF FAIL` (`runs/top_signoff.rst`). The top is being
 rebuilt from synthesis with the fixes of those misses
 (`runs/top_rebuild.rst`). The latest rebuild, run h (commit 3cc8495),
 placed with setup met, built its clock tree at -0.96 ps setup and
-+10.0 ps hold on placement parasitics, and reached global routing with
-the tile rows routable for the first time; its global route had 104
-units of overflow left at the 20th extra iteration when these figures
-were written. No figure of the rebuild is routed or signed off.
++10.0 ps hold on placement parasitics, and its global route stopped at 62 units of overflow at the channel
+mouths beside the weight memories. With M2 to M6 derated by 15% (run i,
+commit 9dc2d01) the same tree routed globally without overflow, the
+first global route of the rebuild to do so; its repair and detailed
+routing were running when these figures were written. No figure of the
+rebuild is detail-routed or signed off.
 
 The RTL changed once since the freeze of commit 89d351a: commit f545a74
 gives each state memory its own copy of its write-data select, for
@@ -59,7 +61,7 @@ flow of commit 9b65800; the top's rebuild figures name their runs in
 `runs/top_rebuild.rst`. Figures that rest on the memories' typical-only
 timing view with a 10% derate are estimates.
 
-Open work: the rebuild's global routing (run h), its detailed routing,
+Open work: run i's repair on global-route parasitics, its detailed routing,
 finish and whole sign-off run; the skew between the top's registers, the
 memories and the tiles, to be judged flat at FF (`make check-skew`); the
 rtl check on the rebuild (passed at a floorplan of its own); the views of
