@@ -419,3 +419,12 @@ at the 20th, and it ended without overflow after 21 extra iterations
 
 Its repair on global-route parasitics and its detailed routing were
 running when this record was written.
+
+``signoff run signoff/kpm_top.toml -D stage=4_cts --only rtl -j 4`` on
+run h's clock-tree database (the one run i routes, commit 3e57084) took
+369 s. Every item of the check passed; it failed only because nothing
+failed under the pending row ``kpm_top:rtl``, which was then removed. Its
+notes: the comparison holds ``scan_en`` and ``test_mode`` at 0, leaves
+the five ``scan_out`` ports out, and 263 of 47,512 compare points rest on
+20,000 random cycles rather than a proof
+(``u_axis_out.m_axis_tdata[34]`` and others).
