@@ -64,7 +64,8 @@ timing view with a 10% derate are estimates.
 Open work: run i's repair on global-route parasitics, its detailed routing,
 finish and whole sign-off run; the skew between the top's registers, the
 memories and the tiles, to be judged flat at FF (`make check-skew`); the
-rtl check on the rebuild (passed at a floorplan of its own); the views of
+rtl check on the final rebuild (it passes on run h's clock-tree
+database, with 263 of 47,512 points on random cycles); the views of
 a routed rebuild and their check; the ECO stage of the top, whose timing
 must match sign-off; review point R16 (the tile's M6 fed at three M7
 pairs). CI (`.ci/run` in a clean clone with an empty HOME) passed in 19.7
