@@ -485,7 +485,14 @@ The tile's view obstructs M1 to M6 with only its pins open. The global
 router closes the top routing layer over a block that obstructs the layer
 below it, which would close M7 over every tile. The top's router therefore
 takes M8 into its layer range at no capacity, so that M7 is not its top
-layer, and no route can use M8.
+layer, and no route can use M8. The global router also halves M7 over a
+block whose view obstructs M6, although the detailed router sees every
+M7 track there. The top's flow therefore reads a copy of the tile's view
+without its M6 obstruction (``kpm_tile.route.lef``), and the top's
+floorplan puts the same 25 rectangles over each tile as routing
+obstructions; the hand-off view keeps them. M7 is not derated, since no
+cell pin needs room on it, and M2 to M6 keep 15% for pin access
+(``flow/kpm_top/grt.tcl``).
 
 Clock tree
 ----------
