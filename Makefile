@@ -37,7 +37,7 @@ tile:
 	$(FLOW) tile-place tile-cts tile-route tile-final tile-report tile-eco tile-views
 
 top: tile
-	$(FLOW) top-place top-cts top-route top-final top-report
+	$(FLOW) top-place top-cts top-route top-final top-report top-eco
 
 # Whole sign-off runs, the tile first
 signoff-tile:
@@ -56,7 +56,7 @@ flat:
 
 scan:
 	KPM_VARIANT=eco tests/scan/run_scan.sh kpm_tile 6_final
-	SCAN_SIMULATOR=verilator tests/scan/run_scan.sh kpm_top 6_final
+	KPM_VARIANT=eco SCAN_SIMULATOR=verilator tests/scan/run_scan.sh kpm_top 6_final
 
 reset4:
 	tests/reset4/run_reset4.sh kpm_tile
@@ -77,13 +77,13 @@ pictures:
 	done
 	KPM_ODB=build/flow/results/asap7/kpm_tile/eco/6_final.odb KPM_IMAGE=runs/pictures/kpm_tile_final.png \
 	  xvfb-run -a openroad -no_splash scripts/picture.tcl
-	KPM_ODB=build/flow/results/asap7/kpm_top/base/6_final.odb KPM_IMAGE=runs/pictures/kpm_top_final.png KPM_ROUTING=1 KPM_PIXELS=900 \
+	KPM_ODB=build/flow/results/asap7/kpm_top/eco/6_final.odb KPM_IMAGE=runs/pictures/kpm_top_final.png KPM_ROUTING=1 KPM_PIXELS=900 \
 	  xvfb-run -a openroad -no_splash scripts/picture.tcl
 
 # Hand-off views, from the routed top and the ECO'd tile
 VIEWS_OUT ?= build/views
 VIEWS = $(abspath $(VIEWS_OUT))
-VIEW_TOP = $(abspath build/flow/results/asap7/kpm_top/base)
+VIEW_TOP = $(abspath build/flow/results/asap7/kpm_top/eco)
 VIEW_TILE = $(abspath build/flow/results/asap7/kpm_tile/eco)
 
 .PHONY: views views-check views-check-cases
@@ -93,7 +93,7 @@ views:
 	mkdir -p $(VIEWS)/kpm_top $(VIEWS)/kpm_tile
 	ln -sf $(VIEW_TOP)/6_final.gds $(VIEWS)/kpm_top/kpm_top.gds
 	ln -sf $(VIEW_TOP)/6_final.spef $(VIEWS)/kpm_top/kpm_top.spef
-	cp -p $(VIEW_TOP)/1_2_yosys.v $(VIEWS)/kpm_top/kpm_top.synth.v
+	cp -p $(VIEW_TOP)/../base/1_2_yosys.v $(VIEWS)/kpm_top/kpm_top.synth.v
 	cp -p $(VIEW_TOP)/6_final.v $(VIEWS)/kpm_top/kpm_top.v
 	cp -p constraints/kpm_top.func.sdc constraints/kpm_top.shift.sdc $(VIEWS)/kpm_top/
 	ln -sf $(VIEW_TILE)/6_final.gds $(VIEWS)/kpm_tile/kpm_tile.gds
@@ -119,7 +119,7 @@ views-check-cases:
 CHECKS_OUT ?= build/checks
 CHECKS_DIR = $(abspath $(CHECKS_OUT))
 TILE_FINAL = build/flow/results/asap7/kpm_tile/eco
-TOP_FINAL = build/flow/results/asap7/kpm_top/base
+TOP_FINAL = build/flow/results/asap7/kpm_top/eco
 FLAT_RUNS = flat-func-slow flat-func-fast flat-shift-slow flat-shift-fast
 CHECK_STEPS = check-slvt check-acc-loop check-utilization $(FLAT_RUNS) check-skew check-ir check-top-final \
 	scan reset4

@@ -113,6 +113,14 @@ top-route:
 top-final:
 	$(TOP) finish
 
+# ECO on the routed top, timed with its own extraction: threshold-voltage
+# swaps for setup and hold, then the final report and GDS of the eco variant
+top-eco:
+	$(TOP) run FLOW_VARIANT=eco RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_top \
+	  KPM_ECO_SOURCE=$(TOP_RESULTS) KPM_ECO_SDC=$(KPM_ROOT)/constraints/kpm_top.func.sdc \
+	  KPM_ECO_SETUP_MARGIN=5 KPM_ECO_HOLD_MARGIN=5
+	$(TOP) FLOW_VARIANT=eco do-6_report do-gds
+
 tile-report:
 	$(TILE) run RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=kpm_final
 
@@ -128,7 +136,7 @@ tile-eco:
 
 # Top views, one corner a session, into a folder of their own
 VIEWS_OUT ?= $(KPM_ROOT)/build/views
-TOP_VIEW_RUN = $(TOP) run LOG_DIR=$(VIEWS_OUT)/logs REPORTS_DIR=$(VIEWS_OUT)/reports \
+TOP_VIEW_RUN = $(TOP) run FLOW_VARIANT=eco LOG_DIR=$(VIEWS_OUT)/logs REPORTS_DIR=$(VIEWS_OUT)/reports \
 	KPM_VIEWS_OUT=$(VIEWS_OUT)/kpm_top \
 	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TILE_VIEWS)/kpm_tile_typical.lib $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib'
 

@@ -4,11 +4,12 @@ patience = 4
 
 [vars]
 stage = "6_final"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/kpm_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kpm_top/base/$stage.odb"
-gds = "build/flow/results/asap7/kpm_top/base/6_final.gds"
+odb = "build/flow/results/asap7/kpm_top/$variant/$stage.odb"
+gds = "build/flow/results/asap7/kpm_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -18,8 +18,8 @@ command -v sta >/dev/null || { echo "FLAT FAIL: sta not found"; exit 1; }
 results=$root/build/flow/results/asap7
 export KPM_TILE_NETLIST=${KPM_TILE_NETLIST:-$results/kpm_tile/eco/6_final.v}
 export KPM_TILE_SPEF=${KPM_TILE_SPEF:-$results/kpm_tile/eco/6_final.spef}
-export KPM_TOP_NETLIST=${KPM_TOP_NETLIST:-$results/kpm_top/base/6_final.v}
-export KPM_TOP_SPEF=${KPM_TOP_SPEF:-$results/kpm_top/base/6_final.spef}
+export KPM_TOP_NETLIST=${KPM_TOP_NETLIST:-$results/kpm_top/eco/6_final.v}
+export KPM_TOP_SPEF=${KPM_TOP_SPEF:-$results/kpm_top/eco/6_final.spef}
 
 # Time the top with every tile copy flat
 echo "Flat timing: $mode at $corner, log in $work/flat_${mode}_${corner}.log"

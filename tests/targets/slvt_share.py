@@ -10,7 +10,7 @@ ROOT = Path(__file__).resolve().parents[2]
 RESULTS = ROOT / 'build/flow/results/asap7'
 LEVELS = {
     'kpm_tile': RESULTS / 'kpm_tile/eco/6_final.v',
-    'kpm_top': RESULTS / 'kpm_top/base/6_final.v',
+    'kpm_top': RESULTS / 'kpm_top/eco/6_final.v',
 }
 MACROS = {'kpm_tile', 'fakeram7_256x256'}
 KEYWORDS = {'module', 'endmodule', 'input', 'output', 'inout', 'wire', 'assign', 'reg', 'tri0', 'tri1', 'supply0',

@@ -6,7 +6,7 @@ set root [file normalize [file join [file dirname [info script]] ../..]]
 set results $root/build/flow/results/asap7
 set tile_odb [expr {[info exists ::env(KPM_TILE_ODB)] ? $::env(KPM_TILE_ODB) : "$results/kpm_tile/eco/6_final.odb"}]
 set synth_odb [expr {[info exists ::env(KPM_TILE_SYNTH_ODB)] ? $::env(KPM_TILE_SYNTH_ODB) : "$results/kpm_tile/base/1_synth.odb"}]
-set top_odb [expr {[info exists ::env(KPM_TOP_ODB)] ? $::env(KPM_TOP_ODB) : "$results/kpm_top/base/6_final.odb"}]
+set top_odb [expr {[info exists ::env(KPM_TOP_ODB)] ? $::env(KPM_TOP_ODB) : "$results/kpm_top/eco/6_final.odb"}]
 set failures 0
 
 proc fail {text} {

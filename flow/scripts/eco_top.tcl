@@ -1,0 +1,202 @@
+# Threshold-voltage ECO on the routed top, timed as sign-off times it
+
+# Reads the routed top flat, extracts its parasitics in this session and
+# times it with them. The flow's own SPEF, read into OpenROAD, lost the
+# pins under kept modules (STA-1648) and its slack differed from
+# sign-off's by 100 ps; a flat read of the extracted SPEF with its own
+# path divider names every pin.
+#
+# The ECO only swaps cells for their twins of another threshold voltage,
+# which share footprint and pins, so no cell moves and no wire changes:
+#   setup at the slow corner: LVT cells of failing paths to SLVT, then the
+#     capturing register of a path with no LVT cell left;
+#   hold at the fast corner: LVT cells of failing paths to RVT, each kept
+#     only while setup through it stays above its margin.
+# A repair that inserts cells needs a new detailed route, and OpenROAD's
+# detailed router routes a read-back database again from the start: on
+# the routed tile, 68 hold buffers took it to 475,846 markers in its
+# first pass and then to a crash. The result is the fill stage of the eco
+# variant, from which the flow's final report and GDS steps run as usual.
+#
+# KPM_ECO_SOURCE          results folder of the routed top (6_final.odb)
+# KPM_ECO_SDC             constraints of the functional mode
+# KPM_ECO_SETUP_MARGIN    setup margin, ps
+# KPM_ECO_HOLD_MARGIN     hold margin, ps
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set source_dir $::env(KPM_ECO_SOURCE)
+set eco_dir $::env(RESULTS_DIR)
+set setup_margin $::env(KPM_ECO_SETUP_MARGIN)
+set hold_margin $::env(KPM_ECO_HOLD_MARGIN)
+file mkdir $eco_dir
+
+read_db $source_dir/6_final.odb
+
+# The RVT twins: their layouts, and their timing at both corners
+read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if {[string match *_LVT_* [file tail $lib]]} {
+      set twin [file join [file dirname $lib] [string map {_LVT_ _RVT_} [file tail $lib]]]
+      if {![file exists $twin]} {
+        error "ECO: no RVT library $twin"
+      }
+      read_liberty -corner $corner $twin
+    }
+  }
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(KPM_ROOT)/flow/scripts/final_pre.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(KPM_ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# Extract and read the result flat
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $eco_dir/eco.spef
+write_spef $spef
+sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+read_spef $spef
+sta::set_path_divider /
+
+proc kpm_slack {delay scene args} {
+  set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack {*}$args]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+proc kpm_report {when} {
+  puts [format "ECO: %s: setup %.1f ps at slow, hold %.1f ps at fast" $when \
+    [kpm_slack max slow] [kpm_slack min fast]]
+}
+kpm_report "before"
+
+# Return the output pins and the endpoint of each path, read before any
+# swap: a swap invalidates the path objects of earlier queries, while pins
+# stay (a twin has the same pins).
+proc kpm_path_pins {paths} {
+  set result {}
+  foreach path $paths {
+    set outputs {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs $pin
+      }
+    }
+    set endpoint [get_property $path endpoint]
+    lappend result [list $outputs $endpoint [get_property $endpoint is_port]]
+  }
+  return $result
+}
+
+# Return the twin of a cell in another flavor, or ""
+proc kpm_twin {inst from to} {
+  set master [get_property $inst ref_name]
+  if {![regexp "^(.*)_ASAP7_75t_${from}\$" $master -> base]} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_${to}] 0]
+}
+
+# Setup: LVT to SLVT along the failing paths, worst first
+set setup_swaps 0
+set register_swaps 0
+for {set round 1} {$round <= 8} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 500 \
+    -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set round_swaps 0
+  foreach path [kpm_path_pins $paths] {
+    lassign $path outputs endpoint is_port
+    set path_swaps 0
+    foreach pin $outputs {
+      set inst [get_cells -of_objects $pin]
+      set twin [kpm_twin $inst L SL]
+      if {$twin ne ""} {
+        replace_cell $inst $twin
+        incr path_swaps
+      }
+    }
+    # A path with no LVT cell left: its capturing register, whose SLVT
+    # twin has the shorter setup time. An output port has none.
+    if {$path_swaps == 0 && !$is_port} {
+      set inst [get_cells -of_objects $endpoint]
+      set twin [kpm_twin $inst L SL]
+      if {$twin ne ""} {
+        replace_cell $inst $twin
+        incr path_swaps
+        incr register_swaps
+      }
+    }
+    incr round_swaps $path_swaps
+  }
+  incr setup_swaps $round_swaps
+  puts [format "ECO: setup round %d swapped %d cells to SLVT, setup %.1f ps" $round $round_swaps \
+    [kpm_slack max slow]]
+  if {$round_swaps == 0} {
+    break
+  }
+}
+
+# Hold: LVT to RVT along the failing paths, where setup allows
+set hold_swaps 0
+set hold_refused 0
+for {set round 1} {$round <= 8} {incr round} {
+  set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 2000 \
+    -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set round_swaps 0
+  foreach path [kpm_path_pins $paths] {
+    foreach pin [lindex $path 0] {
+      set inst [get_cells -of_objects $pin]
+      set twin [kpm_twin $inst L R]
+      if {$twin eq ""} {
+        continue
+      }
+      set master [get_property $inst ref_name]
+      replace_cell $inst $twin
+      if {[kpm_slack max slow -through $pin] < $setup_margin} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        incr hold_refused
+      } else {
+        incr round_swaps
+      }
+    }
+  }
+  incr hold_swaps $round_swaps
+  puts [format "ECO: hold round %d swapped %d cells to RVT, hold %.1f ps" $round $round_swaps \
+    [kpm_slack min fast]]
+  if {$round_swaps == 0} {
+    break
+  }
+}
+
+# Count the flavors
+set counts [dict create L 0 SL 0 R 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> flavor] &&
+      ![regexp {^(FILLER|TAPCELL|DECAP)} [[$inst getMaster] getName]]} {
+    dict incr counts $flavor
+  }
+}
+set logic [expr {[dict get $counts L] + [dict get $counts SL] + [dict get $counts R]}]
+puts [format "ECO: %d cells to SLVT (%d of them capturing registers), %d to RVT, %d kept by setup" \
+  $setup_swaps $register_swaps $hold_swaps $hold_refused]
+puts [format "ECO: SLVT share %.1f%%, RVT share %.1f%% of %d cells" \
+  [expr {100.0 * [dict get $counts SL] / $logic}] [expr {100.0 * [dict get $counts R] / $logic}] $logic]
+kpm_report "after"
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $eco_dir/6_1_fill.odb
+file copy -force $source_dir/6_final.sdc $eco_dir/6_1_fill.sdc
+file copy -force $source_dir/6_final.sdc $eco_dir/6_final.sdc
