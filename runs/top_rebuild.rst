@@ -417,8 +417,67 @@ at the 20th, and it ended without overflow after 21 extra iterations
     M7      7109831    924154    13.00%
     M8            0         0     0.00%
 
-Its repair on global-route parasitics and its detailed routing were
-running when this record was written.
+Its repair on global-route parasitics (the flow's own, in the same
+session) was stopped by the end of the session, before detailed routing,
+and its global-route database was not written. What its log shows:
+
+=====================================  ================================
+Step                                   Result
+=====================================  ================================
+Design repair (slew margin 20%)        1,484 slew violations; 2,063
+                                       buffers in 1,474 nets, 56 minutes
+Setup repair                           -199.0 ps before (481 endpoints,
+                                       worst ``u_ds3`` write data),
+                                       -50.7 ps after (TNS -2,300 ps,
+                                       75 endpoints, worst
+                                       ``u_post/u_recip/divisor_held[8]``)
+Hold repair                            -99.6 ps before (TNS -16,335 ps,
+                                       2,008 endpoints); after 200
+                                       iterations and 595 buffers still
+                                       -104.4 ps (TNS -10,324 ps) at
+                                       ``u_feeder/g_word[5].word[223]``
+                                       (scan input), stopped
+=====================================  ================================
+
+Run j: the cause of the hold misses
+-----------------------------------
+
+Run j routes run h's tree globally again, as run i did, but writes the
+database before any repair (``SKIP_INCREMENTAL_REPAIR=1``, 32.7 minutes
+on 8 threads, overflow 0 after 21 extra iterations), so that its paths
+can be read. On global-route parasitics, before repair, setup is
+-357.7 ps and hold -114.4 ps. The hold path that run i's repair could
+not close, from ``u_feeder/recip_ring[235]`` to the scan input of
+``u_feeder/g_word[5].word[223]``, has the same launch clock after the
+tree and after global route (369 and 389 ps at FF), but its capture
+clock went from 455 to 572 ps: one net of the gated word group's tree,
+from ``clkbuf_1_1__f_u_feeder/g_word[5].word_clk`` to 11 cluster buffers,
+grew from 51.6 fF to 70.3 fF, and the wire to one of them from 75 ps to
+169 ps at FF. The worst setup path before repair
+(``u_feeder/bcast_byte_s[0][10]`` to ``u_feeder/bcast_data[6]``) has an
+``OA211x2`` driving 31.5 fF over 368 ps, a long net that the design
+repair buffers.
+
+Of run h's 1,373 clock nets, 171 span more than 50 um, 47 more than
+100 um and one 214 um (half the perimeter of their pins' box, at global
+route). The tree builder clustered each gated group into leaves of 50 um
+and tied the clusters together with one net, with no buffer between
+them. At FF on global-route parasitics the arrivals spread as follows,
+against the tree step's own estimate:
+
+=====================================  =================  =================
+Sinks (FF, earliest arrival)           After the tree     Global route
+=====================================  =================  =================
+Free-running registers (7,377)         337 to 453, 370    356 to 503, 394
+Gated registers (4,352)                352 to 427, 373    374 to 503, 408
+Memory clock pins (18)                 371 to 409, 389    390 to 441, 418
+Tile clock pins (8)                    254 to 279, 267    268 to 310, 288
+=====================================  =================  =================
+
+(ps: range, then mean; the fabric clock's registers are left out.) The
+group means stay within 40 ps of each other, but each group spreads over
+up to 150 ps, and the spread grows from the tree's estimate to the
+route on the long nets.
 
 ``signoff run signoff/kpm_top.toml -D stage=4_cts --only rtl -j 4`` on
 run h's clock-tree database (the one run i routes, commit 3e57084) took

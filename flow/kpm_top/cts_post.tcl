@@ -1,5 +1,17 @@
 # Top, after the clock tree
 
+
+# Break the tree's long wires
+# The tree builder left 47 clock nets over 100 um, up to 214 um, such as
+# the level that feeds a gated word group's cluster buffers. Global route
+# lengthens such nets beyond the placement estimate: in run j one of them
+# took 169 ps at FF against 75 ps after the tree, and hold at the registers
+# behind it missed by 100 ps. With a buffer every KPM_CLOCK_MAX_WIRE um the
+# estimate and the route agree.
+if {[env_var_exists_and_non_empty KPM_CLOCK_MAX_WIRE]} {
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::env(KPM_CLOCK_MAX_WIRE)
+}
 # Buffer each tile's clock pin, then repair as at the tile
 source $::env(KPM_ROOT)/flow/kpm_top/tile_clock.tcl
 source $::env(KPM_ROOT)/flow/scripts/cts_post.tcl

@@ -83,7 +83,7 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | Command | What it does |
 |---|---|
 | `make test` | the CI test: model check, both levels' testbenches and mutants under `signoff --only`, the tile through global placement with its gates and checks, and the top's synthesis and floorplan with the floorplan check and early sign-off |
-| `make tile`, `make top` | the physical flow of each level to GDS, the tile's ECO and views included |
+| `make tile`, `make top` | the physical flow of each level to GDS, with each level's ECO (threshold-voltage swaps on the routed database; the top's timed by its own extraction, `flow/scripts/eco_top.tcl`) and the tile's views |
 | `make views` | the hand-off views of both levels into `build/views`; `make views-check` checks them and `make views-check-cases` shows each check failing on a bad input |
 | `make checks` | the project's own checks: SLVT share, accumulate loop, utilization, flat timing in both modes at both corners, skew, combined IR drop, floorplan and scan check, scan shift simulation and four-state reset simulation; `make checks-cases` runs the bad inputs |
 | `make signoff` | the whole rebuild from a clean checkout: both levels to GDS, the views, `signoff run` on both levels and `make checks` |
