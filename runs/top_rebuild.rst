@@ -487,3 +487,48 @@ notes: the comparison holds ``scan_en`` and ``test_mode`` at 0, leaves
 the five ``scan_out`` ports out, and 263 of 47,512 compare points rest on
 20,000 random cycles rather than a proof
 (``u_axis_out.m_axis_tdata[34]`` and others).
+
+Runs k and l: the tree's long nets buffered
+-------------------------------------------
+
+Runs k and l build the tree again from run h's placement (commit
+0c6a226). Both buffer every clock net longer than 60 um after the tree
+(``repair_clock_nets -max_wire_length 60``, before the tile clock
+buffers): 129 buffers in 84 nets in run k, 143 in 92 nets in run l. Run l
+also clusters the leaves at 12 sinks and 30 um and asks the tree builder
+to balance levels (``-balance_levels``), since the gated groups have one
+level more than the free-running registers. The resizer warns that a
+limit under 151 um adds wire delay; the limit is meant to make the route
+follow the estimate, not to speed the net up. Both then went through the
+flow's repair on global-route parasitics, as run i did.
+
+=====================================  ==============  ==============  ==============
+Figure                                 Run i (h tree)  Run k           Run l
+=====================================  ==============  ==============  ==============
+Tree: setup (placement parasitics)     -0.96 ps        -29.3 ps        -16.3 ps
+Tree: hold buffers                     10,796          10,289          11,154
+Global route: overflow, wire           0, 3,132,207    0, 3,153,792    0, 3,162,357
+Design repair at global route          2,063 buffers   2,262 buffers   2,282 buffers
+Setup before timing repair             -199.0 ps, 481  -177.1 ps, 256  -184.1 ps, 202
+Setup after timing repair              -50.7 ps        -49.2 ps        -59.2 ps
+  (TNS, endpoints)                     -2,300, 75      -1,822, 71      -1,843, 57
+Hold before its repair                 -99.6 ps        -77.8 ps        -75.7 ps
+  (endpoints, TNS)                     2,008, -16,335  1,361, -4,864   1,952, -8,103
+=====================================  ==============  ==============  ==============
+
+At the tree, on placement parasitics, the arrivals at FF (earliest) were:
+
+=====================================  =================  =================
+Sinks (FF, ps: range, mean)            Run k              Run l
+=====================================  =================  =================
+Free-running registers (7,377)         346 to 444, 379    338 to 444, 380
+Gated registers (4,352)                377 to 449, 401    370 to 441, 398
+Memory clock pins (18)                 394 to 439, 416    393 to 441, 416
+Tile clock pins (8)                    274 to 320, 293    267 to 320, 291
+=====================================  =================  =================
+
+Run k leaves a third of run i's hold TNS to repair at global route and
+was taken on; run l, no better, was stopped in its hold repair. The
+clock-net limit is now part of the top's configuration
+(``KPM_CLOCK_MAX_WIRE = 60``). The worst setup path after repair, in all
+three runs, ends in ``u_post/u_recip/divisor_held``.

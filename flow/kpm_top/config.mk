@@ -81,6 +81,8 @@ export KPM_SDC = $(KPM_ROOT)/constraints/kpm_top.flow.sdc
 export KPM_MEMORY_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+# Buffer the tree's nets longer than this, in um (flow/kpm_top/cts_post.tcl)
+export KPM_CLOCK_MAX_WIRE = 60
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(KPM_ROOT)/flow/kpm_top/grt.tcl

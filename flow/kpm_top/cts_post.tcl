@@ -6,8 +6,10 @@
 # the level that feeds a gated word group's cluster buffers. Global route
 # lengthens such nets beyond the placement estimate: in run j one of them
 # took 169 ps at FF against 75 ps after the tree, and hold at the registers
-# behind it missed by 100 ps. With a buffer every KPM_CLOCK_MAX_WIRE um the
-# estimate and the route agree.
+# behind it missed by 100 ps. With a buffer at least every
+# KPM_CLOCK_MAX_WIRE um (60, run k), hold before repair at global route
+# fell from -99.6 ps over 2,008 endpoints (TNS -16,335 ps, run i) to
+# -77.8 ps over 1,361 endpoints (TNS -4,864 ps).
 if {[env_var_exists_and_non_empty KPM_CLOCK_MAX_WIRE]} {
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length $::env(KPM_CLOCK_MAX_WIRE)
