@@ -11,7 +11,10 @@ whether it has been seen to pass. Testbench runs carry the names that
 are those of ``tests/cases/``. Every testbench run named here passes,
 bit-exact against the model, under ``signoff run signoff/kpm_top.toml
 --only lock,design,bench`` in the current state of the repository. The
-flow runs are recorded in ``runs/``.
+flow runs are recorded in ``runs/``. Cases R23 to R28 come from a
+later review of the top's clock tree change (every clock net over 60 um
+buffered, run k), worked against the requirements and the plan alone;
+some are open, and say so.
 
 .. list-table::
    :header-rows: 1
@@ -277,4 +280,65 @@ specification alone.
      - The rows keep 1 um from every macro edge (``MACRO_ROWS_HALO_X`` and
        ``_Y``), and rows are cut to whole rows by the floorplan.
      - floorplan check
-
+   * - R23
+     - Top clock tree with every clock net over 60 um buffered (run k): the
+       arrivals at FF still spread from 346 ps (free-running registers) to
+       449 ps (gated registers), so a feeder register at 346 ps into a
+       memory pin at 439 ps needs about 101 ps of data delay at FF. The
+       specification's target is 30 ps between group means and 15 ps in a
+       leaf cluster; each group alone spreads about 70 to 100 ps, and
+       about 12,000 hold buffers remain (10,289 after the tree, 1,759 at
+       global route).
+     - high
+     - Open. The group means lie within 37 ps (379, 401, 416 and about
+       400 ps with the tile's own insertion), the spread within groups is
+       not yet designed; a tree built from the data flow, with each
+       group's arrival window set, is still to be made.
+     - ``runs/top_rebuild.rst`` (runs k and l), open
+   * - R24
+     - The tree's arrivals are judged at FF on placement parasitics, while
+       one net of the old tree took 169 ps on global-route parasitics
+       against 75 ps estimated. Setup at SS on the memory-read stage and
+       the balance at SS are not shown.
+     - medium
+     - The arrivals are read again on global-route parasitics (run j),
+       and the routed top's flat timing in both modes at SS and FF
+       (``make flat``, ``make check-skew``) judges them.
+     - ``runs/top_rebuild.rst``; routed check open
+   * - R25
+     - The 60 um limit lies under the 151 um that the resizer gives as its
+       best buffer spacing, and ``repair_clock_nets`` does not rebalance
+       the tree: 84 nets got 129 buffers, about 37 of them under 100 um,
+       which adds delay on some branches only.
+     - medium
+     - The arrivals quoted are read after those buffers. Setup after the
+       tree fell from -0.96 ps (run h) to -29.3 ps, hold at global route
+       improved as in R23; a limit of 100 um or more is not yet tried.
+     - ``runs/top_rebuild.rst``, open
+   * - R26
+     - One clock gate drives leaf clusters up to 214 um apart, so the
+       gated group keeps a 72 ps spread (377 to 449 ps at FF).
+     - medium
+     - The buffers stand below the gate, so the gate's own clock pin and
+       its enable setup are unchanged. A gate for each leaf cluster is
+       not built; the spread stays open under R23.
+     - sign-off ``slack`` (gating checks), open
+   * - R27
+     - In ``shift`` a direct scan hop from a top register at 346 ps into a
+       tile's first scan flip-flop at up to about 427 ps has no logic
+       between them and needs about 89 ps of delay at FF; hold repair is
+       shown in ``func`` only.
+     - medium
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free,
+       so the flow repairs hold on the shift paths too (the scan inputs
+       are among its endpoints); sign-off checks hold in both modes.
+     - ``make flat`` (shift, FF) and the scan shift simulation, open on
+       the rebuild
+   * - R28
+     - The requirements and the plan give no skew, insertion or TT clock
+       slew figure against which the change could be judged.
+     - low
+     - No change to the plan: the specification (Clocking) derives the
+       skew target from the hold margins and holds clock slew to 60 ps at
+       TT.
+     - specification (Clocking)

@@ -52,4 +52,10 @@ top, rebuild h (top_rebuild)   detailed placement  0.0        0.0        -11.3  
 top, rebuild h (top_rebuild)   clock tree          -1.0       -1.0       +10.0    n/a       n/a    10,796 hold buffers
 top, rebuild h (top_rebuild)   global route        n/a        n/a        n/a      62        n/a    stopped: GRT-0116, channel mouths
 top, rebuild i (top_rebuild)   global route        n/a        n/a        n/a      0         n/a    M2 to M6 at 15%, 21 iterations
+top, rebuild i (top_rebuild)   global-route repair -50.7      -2,300     -104.4   0         n/a    stopped in hold repair
+top, rebuild j (top_rebuild)   global route        -357.7     n/a        -114.4   0         n/a    no repair: long clock nets
+top, rebuild k (top_rebuild)   clock tree          -29.3      -561.5     +10.0    n/a       n/a    10,289 hold buffers, nets <= 60 um
+top, rebuild k (top_rebuild)   global-route repair -49.2      -1,822     -77.8    0         n/a    hold before its repair: 1,361 ends
+top, rebuild l (top_rebuild)   clock tree          -16.3      -268.4     +10.0    n/a       n/a    11,154 hold buffers, leaves 30 um
+top, rebuild l (top_rebuild)   global-route repair -59.2      -1,843     -75.7    0         n/a    stopped in hold repair
 =============================  ==================  =========  =========  =======  ========  =====  =================================
