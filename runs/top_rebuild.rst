@@ -532,3 +532,39 @@ was taken on; run l, no better, was stopped in its hold repair. The
 clock-net limit is now part of the top's configuration
 (``KPM_CLOCK_MAX_WIRE = 60``). The worst setup path after repair, in all
 three runs, ends in ``u_post/u_recip/divisor_held``.
+
+Run k: repair at global route and detailed routing
+--------------------------------------------------
+
+Run k's hold repair at global route stayed at -55.6 ps on the scan input
+of ``u_feeder/g_word[1].word[222]`` for about 1,000 iterations while it
+kept adding buffers, then closed: hold +10.0 ps (the margin) after 1,759
+buffers. The stage took 100 minutes after the route (design repair
+57 minutes). Read again in a session of its own on global-route
+parasitics, the written database has setup -50.0 ps (TNS -2,155 ps) and
+hold -6.8 ps, the latter at ``u_wm0`` write data, whose clock arrives
+80 ps after the feeder register that drives it (407 against 487 ps at
+FF): the memories still pay for their late clock in hold buffers (R23).
+
+77 ``core_clk`` endpoints miss setup: 24 ``u_post/u_recip/divisor_held``,
+15 ``u_post/u_recip/quotient``, 5 ``remainder``, 8 each of
+``u_seq/u_pass/cmd_rmax_value`` and ``cmd_kv_addr``, 6
+``u_feeder/bcast_data`` and a few more. The worst starts at
+``u_seq/u_pass/cand_rarg[5]`` (clocked at 771 ps at SS), goes through a
+comparison in ``u_feeder`` and back into ``u_seq``: about 790 ps of
+logic, nearly all SLVT already, with 80 ps wires between the two units.
+A threshold-voltage ECO cannot close it; the placement of ``u_seq``
+against ``u_feeder`` is the next thing to read.
+
+Detailed routing of run k (``do-5_2_route``, 12 threads) started from
+this database at 10:21 and had 14,049 markers at 80% of its first
+iteration after 31 minutes and 33 GB; it was stopped by the end of the
+session, before its second iteration.
+
+A repair stage of its own, from a global route written without repair
+(run k's tree routed again with ``SKIP_INCREMENTAL_REPAIR=1``), was
+tried so that a stalled hold repair would no longer lose the route: its
+design repair took 19 minutes (2,267 buffers; setup -337.6 to
+-108.6 ps), but its setup repair stopped with GRT-0228 (an edge usage
+of 65,535 in the incremental route of the read-back database). It is
+not part of the flow.
