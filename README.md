@@ -21,14 +21,13 @@ its whole `signoff` run gave `SIGNOFF PASS` with +1.6 ps setup and
 (flow of commit c1a5d47, picture above), and that run's whole `signoff`
 run gave `SIGNOFF FAIL` (`runs/top_signoff.rst`). The top is being
 rebuilt from synthesis with the fixes of those misses
-(`runs/top_rebuild.rst`). The latest rebuild, run h (commit 3cc8495),
-placed with setup met, built its clock tree at -0.96 ps setup and
-+10.0 ps hold on placement parasitics, and its global route stopped at 62 units of overflow at the channel
-mouths beside the weight memories. With M2 to M6 derated by 15% (run i,
-commit 9dc2d01) the same tree routed globally without overflow, the
-first global route of the rebuild to do so; its repair and detailed
-routing were running when these figures were written. No figure of the
-rebuild is detail-routed or signed off.
+(`runs/top_rebuild.rst`). The latest rebuild, run k (commit 60b3cf2: run
+h's placement, with every clock net over 60 um buffered after the tree),
+routed globally without overflow and closed hold on global-route
+parasitics after 1,759 more buffers; setup there is -50.0 ps (77
+endpoints, worst from `u_seq/u_pass/cand_rarg` through `u_feeder`).
+Its detailed routing was stopped at 80% of its first iteration. No
+figure of the rebuild is detail-routed or signed off.
 
 The RTL changed once since the freeze of commit 89d351a: commit f545a74
 gives each state memory its own copy of its write-data select, for
@@ -61,15 +60,16 @@ flow of commit 9b65800; the top's rebuild figures name their runs in
 `runs/top_rebuild.rst`. Figures that rest on the memories' typical-only
 timing view with a 10% derate are estimates.
 
-Open work: run i's repair on global-route parasitics, its detailed routing,
-finish and whole sign-off run; the skew between the top's registers, the
-memories and the tiles, to be judged flat at FF (`make check-skew`); the
+Open work: run k's detailed routing, finish, ECO (`make top-eco` in
+`flow/`, written and tried on the tile only) and whole sign-off run; the
+setup misses at global route (`u_post/u_recip`, `u_seq/u_pass`); the
+spread of clock arrivals within each group (review point R23: about
+12,000 hold buffers, memories clocked up to 80 ps after the registers
+that write them); the skew judged flat at FF (`make check-skew`); the
 rtl check on the final rebuild (it passes on run h's clock-tree
-database, with 263 of 47,512 points on random cycles); the views of
-a routed rebuild and their check; the ECO stage of the top, whose timing
-must match sign-off; review point R16 (the tile's M6 fed at three M7
-pairs). CI (`.ci/run` in a clean clone with an empty HOME) passed in 19.7
-minutes at commit 3cc8495, beside a top run.
+database); the views of a routed rebuild and their check; review points
+R16 and R23 to R27. CI (`.ci/run` in a clean clone with an empty HOME)
+passed in 18.3 minutes at commit 734ebd0.
 
 ## Using the repository
 
