@@ -557,9 +557,31 @@ A threshold-voltage ECO cannot close it; the placement of ``u_seq``
 against ``u_feeder`` is the next thing to read.
 
 Detailed routing of run k (``do-5_2_route``, 12 threads) started from
-this database at 10:21 and had 14,049 markers at 80% of its first
-iteration after 31 minutes and 33 GB; it was stopped by the end of the
-session, before its second iteration.
+this database. Its log (read in full after the session) shows that it was
+not stopped: it went on, and its marker count fell with each iteration:
+
+==========  ========  ==========  ===========
+Iteration   Markers   Time        Memory (GB)
+==========  ========  ==========  ===========
+0           41,973    41 min      34.3 peak
+1           7,004     39 min      35.7 peak
+2           4,343     11 min      33.3
+3           406       6 min       31.9
+4 to 8      271, 211, 191, 172, 169       11 min in all
+9 to 13     168, 132, 117, 110, 81        23 min in all
+==========  ========  ==========  ===========
+
+The 14th iteration was the router's first "guides tiles" iteration. Its
+memory rose from 28.8 GB to 44.1 GB within its first 10%, and at 20% the
+router stopped with ``vector<bool>::_M_fill_insert`` (a C++ length
+error) after 2 h 14 min, with a peak of 47.8 GB on a machine of 47 GB.
+Nothing was written. The 81 markers after iteration 13 (the report of
+iteration 10 lists 132: 54 shorts, 36 end-of-line keep-outs, 19 metal
+spacings, 13 cut spacings, 10 end-of-line spacings) lie mostly in two
+clusters on M7, at x 223 to 229 um and y 278.2 um and 170.9 um, at the
+pin edges of ``u_tile1`` (y 170.94 um) and ``u_tile5`` (y 278.35 um)
+that face the spine, 71 to 77 um from the tiles' west sides, among the
+nets of the tiles' control and lane pins.
 
 A repair stage of its own, from a global route written without repair
 (run k's tree routed again with ``SKIP_INCREMENTAL_REPAIR=1``), was

@@ -72,7 +72,7 @@ export TNS_END_PERCENT = 100
 export SKIP_LAST_GASP = 1
 
 # Clock tree
-export PRE_CTS_TCL = $(KPM_ROOT)/flow/scripts/cts_pre.tcl
+export PRE_CTS_TCL = $(KPM_ROOT)/flow/kpm_top/cts_pre.tcl
 export POST_CTS_TCL = $(KPM_ROOT)/flow/kpm_top/cts_post.tcl
 # The tile's timing model is written for this buffer at its clock pin
 # (KPM_TILE_CLOCK_BUFFER in flow/kpm_tile/config.mk)

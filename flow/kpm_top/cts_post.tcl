@@ -15,5 +15,7 @@ if {[env_var_exists_and_non_empty KPM_CLOCK_MAX_WIRE]} {
   repair_clock_nets -max_wire_length $::env(KPM_CLOCK_MAX_WIRE)
 }
 # Buffer each tile's clock pin, then repair as at the tile
-source $::env(KPM_ROOT)/flow/kpm_top/tile_clock.tcl
+if {![env_var_exists_and_non_empty KPM_TILE_CLOCK_BEFORE_TREE]} {
+  source $::env(KPM_ROOT)/flow/kpm_top/tile_clock.tcl
+}
 source $::env(KPM_ROOT)/flow/scripts/cts_post.tcl

@@ -1,0 +1,13 @@
+# Top, before the clock tree: the common preparation (clock gates beside
+# their registers, a buffer at each memory clock pin), then a root buffer
+# for each region of sinks where KPM_CLOCK_REGIONS names the clock port
+source $::env(KPM_ROOT)/flow/scripts/cts_pre.tcl
+if {[env_var_exists_and_non_empty KPM_CLOCK_REGIONS]} {
+  source $::env(KPM_ROOT)/flow/kpm_top/clock_regions.tcl
+}
+# With KPM_TILE_CLOCK_BEFORE_TREE, the tiles' clock buffers stand before
+# the tree, so that the tree builder balances each tile through its buffer
+if {[env_var_exists_and_non_empty KPM_TILE_CLOCK_BEFORE_TREE]} {
+  source $::env(KPM_ROOT)/flow/kpm_top/tile_clock.tcl
+  detailed_placement
+}
