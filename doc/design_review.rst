@@ -13,8 +13,9 @@ bit-exact against the model, under ``signoff run signoff/kpm_top.toml
 --only lock,design,bench`` in the current state of the repository. The
 flow runs are recorded in ``runs/``. Cases R23 to R28 come from a
 later review of the top's clock tree change (every clock net over 60 um
-buffered, run k), worked against the requirements and the plan alone;
-some are open, and say so.
+buffered, run k), and R29 to R36 from a review of the split of the top's
+tree into region roots (run m), each worked against the requirements and
+the plan alone; some are open, and say so.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +343,80 @@ specification alone.
        skew target from the hold margins and holds clock slew to 60 ps at
        TT.
      - specification (Clocking)
+   * - R29
+     - Top clock tree split into region roots by height (spine, south
+       band, north band; run m): each lane memory sits on a band tree
+       while the feeder registers that read and write it are on the spine
+       tree and its tile on the root net, so those paths share little of
+       their 800 to 900 ps of insertion at SS. With 5% OCV on the parts
+       that are not shared, such a path loses about 80 ps of setup at SS,
+       twice the 40 ps setup uncertainty (estimate from the arrivals, not
+       timed).
+     - high
+     - Open. A split by tile column as well (12 region roots, run m3)
+       made setup after the tree worse, -179.4 ps over 1,017 endpoints
+       against -111.2 ps over 50 (run m), and was stopped. Paths between
+       memories, feeder and tiles are to be timed with the common path
+       reported.
+     - ``runs/top_rebuild.rst`` (runs m to m3), open
+   * - R30
+     - The region split raised every group's insertion by 80 to 130 ps
+       (feeder mean 742 to 832 ps at SS) without narrowing the spread in
+       any unit of the spine (feeder 170 to 168 ps); the region roots
+       stand at the die's middle while the clock enters on the west edge.
+     - high
+     - Open. The band leaves came within 34 ps of the spine's (70 ps in
+       run k); the added delay lies ahead of the region roots, where the
+       tree builder meets the deepest subtrees, those of the clock gates.
+     - ``runs/top_rebuild.rst``, open
+   * - R31
+     - 8,563 hold buffers remain after the split; the tile clock buffer is
+       added after the tree, so the tree builder balances a tile without
+       that buffer's delay.
+     - high
+     - The tile clock buffers can now stand before the tree
+       (``KPM_TILE_CLOCK_BEFORE_TREE``, run m2): tile clock pins 629 to
+       650 ps against 630 to 670 ps, 8,532 hold buffers. The count is
+       still far above a few thousand.
+     - ``runs/top_rebuild.rst``, open
+   * - R32
+     - A clock gate goes to the region of its registers' centre, so a
+       gated net still spans the spine or crosses a tile row (R26), and
+       the gated feeder registers are the latest sinks (946 ps).
+     - medium
+     - Open: a gate for each region or column (cloned before the tree)
+       is the next change; the gated and free registers are to be
+       reported apart.
+     - open
+   * - R33
+     - The split is judged at SS on placement parasitics only, after the
+       flow's repair; hold at FF, OCV and the route are not shown.
+     - medium
+     - Run m2 goes through global route with the flow's repair and is
+       read there on global-route parasitics; the routed judgement
+       remains open.
+     - ``runs/top_rebuild.rst``, open
+   * - R34
+     - Shift mode is not covered: a top register that drives a tile's
+       scan input can be clocked up to about 113 ps before the tile's
+       first scan flip-flop.
+     - medium
+     - As R27: the flow leaves ``scan_en`` and ``test_mode`` free, so
+       shift paths get hold repair; sign-off times both modes.
+     - sign-off ``slack`` (shift), open on the rebuild
+   * - R35
+     - The region roots' legalized positions, their protection from
+       repair and the clock slew of the split tree are not reported.
+     - low
+     - Open: the hook prints the requested position only.
+     - open
+   * - R36
+     - The hook's comment quoted run k's leaf arrivals from an estimate
+       with the platform's clock wire resistance, not the tree builder's
+       M5 estimate, and no skew or insertion budget was given.
+     - low
+     - The comment now quotes the M5 estimate (band means 748 and
+       755 ps against 680 ps in the spine). The budget is the
+       specification's (Clocking; R28): 30 ps between group means, 15 ps
+       within a leaf cluster.
+     - ``flow/kpm_top/clock_regions.tcl``

@@ -58,4 +58,8 @@ top, rebuild k (top_rebuild)   clock tree          -29.3      -561.5     +10.0  
 top, rebuild k (top_rebuild)   global-route repair -49.2      -1,822     -77.8    0         n/a    hold before its repair: 1,361 ends
 top, rebuild l (top_rebuild)   clock tree          -16.3      -268.4     +10.0    n/a       n/a    11,154 hold buffers, leaves 30 um
 top, rebuild l (top_rebuild)   global-route repair -59.2      -1,843     -75.7    0         n/a    stopped in hold repair
+top, rebuild k (top_rebuild)   detailed route      n/a        n/a        n/a      n/a       81     crashed in iteration 14 (47.8 GB)
+top, rebuild m (top_rebuild)   clock tree          0.0        0.0        +10.0    n/a       n/a    8,563 hold buffers; region roots
+top, rebuild m2 (top_rebuild)  clock tree          0.0        0.0        +10.0    n/a       n/a    8,532 hold buffers; tile buffers
+top, rebuild m3 (top_rebuild)  clock tree          -179.4     -28,755    n/a      n/a       n/a    stopped: 12 region roots
 =============================  ==================  =========  =========  =======  ========  =====  =================================

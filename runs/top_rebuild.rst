@@ -560,16 +560,16 @@ Detailed routing of run k (``do-5_2_route``, 12 threads) started from
 this database. Its log (read in full after the session) shows that it was
 not stopped: it went on, and its marker count fell with each iteration:
 
-==========  ========  ==========  ===========
-Iteration   Markers   Time        Memory (GB)
-==========  ========  ==========  ===========
-0           41,973    41 min      34.3 peak
-1           7,004     39 min      35.7 peak
-2           4,343     11 min      33.3
-3           406       6 min       31.9
-4 to 8      271, 211, 191, 172, 169       11 min in all
-9 to 13     168, 132, 117, 110, 81        23 min in all
-==========  ========  ==========  ===========
+==========  ========================  ==========  ===========
+Iteration   Markers                   Time        Memory (GB)
+==========  ========================  ==========  ===========
+0           41,973                    41 min      34.3 peak
+1           7,004                     39 min      35.7 peak
+2           4,343                     11 min      33.3
+3           406                       6 min       31.9
+4 to 8      271, 211, 191, 172, 169   11 min      28.8
+9 to 13     168, 132, 117, 110, 81    23 min      28.8
+==========  ========================  ==========  ===========
 
 The 14th iteration was the router's first "guides tiles" iteration. Its
 memory rose from 28.8 GB to 44.1 GB within its first 10%, and at 20% the
@@ -590,3 +590,60 @@ design repair took 19 minutes (2,267 buffers; setup -337.6 to
 -108.6 ps), but its setup repair stopped with GRT-0228 (an edge usage
 of 65,535 in the incremental route of the read-back database). It is
 not part of the flow.
+
+Runs m to m3: a root buffer per region of sinks
+-----------------------------------------------
+
+Runs m, m2 and m3 build the tree again from run k's placement (flow of
+commit 296b132 and its successor). In run k the tree's upper levels
+stand in the spine and the tile rows, and each memory band leaf hangs on
+a branch that crosses a tile row. ``flow/kpm_top/clock_regions.tcl``
+(``KPM_CLOCK_REGIONS=core_clk``) gives the spine, the south band and the
+north band a root buffer each (BUFx12f), moves every sink of the clock's
+root net to the buffer of its region, and leaves the tiles' clock pins on
+the root net: 5,721 sinks in the spine, 1,239 in the south band and
+1,142 in the north band. Run m2 also places the tiles' clock buffers
+before the tree (``KPM_TILE_CLOCK_BEFORE_TREE=1``), so that the tree
+builder balances each tile through its buffer. Run m3 cuts each region
+into four columns, one for each tile column (12 region roots).
+
+All figures are at the tree, on placement parasitics with clock wires
+estimated on M5 as the tree builder does, read with the same probe for
+every run; arrivals are the latest over the two corners loaded, which is
+SS.
+
+=====================================  ==============  ==============  ==============  ==============
+Figure                                 Run k           Run m           Run m2          Run m3
+=====================================  ==============  ==============  ==============  ==============
+Setup before the tree's repair         -114.2 ps, 121  -111.2 ps, 50   -111.2 ps, 50   -179.4 ps, 1,017
+  (TNS)                                -6,192.8        -1,032.4        -1,034.9        -28,755.2
+Setup after the tree's repair          -29.3 ps        0.0 ps          0.0 ps          stopped
+Hold buffers                           10,289          8,563           8,532           stopped
+Clock nets over 60 um buffered         129 in 84       110 in 64       110 in 64       n/a
+Leaves, spine (ps: range, mean)        648-714, 680    765-845, 807    765-845, 807
+Leaves, south band                     683-807, 755    795-892, 838    795-892, 838
+Leaves, north band                     673-793, 748    778-893, 841    778-893, 841
+``u_feeder`` registers                 648-818, 742    779-946, 832    779-946, 832
+``u_match`` registers                  648-715, 677    776-859, 807    776-859, 807
+``u_seq`` registers                    656-745, 687    766-841, 806    766-841, 806
+``u_post`` registers                   651-754, 691    780-875, 815    780-875, 815
+Memory clock pins                      723-811, 772    809-904, 852    809-904, 852
+Tile clock pins                        501-574, 533    630-670, 648    629-650, 643
+=====================================  ==============  ==============  ==============  ==============
+
+The split brought the band leaves to within 34 ps of the spine's mean
+(70 ps in run k), cut the setup misses before repair from 121 endpoints
+to 50 and the hold buffers by 17%. It did not narrow the spread inside
+any unit, and it clocked every group about 125 ps later: the region
+trees are shallower than run k's register tree, but the tree builder
+put delay ahead of each region root to meet its deepest subtrees, those
+below the clock gates, where the gated feeder registers arrive last
+(946 ps). The tile clock buffers placed before the tree changed the tile
+pins only (629 to 650 ps). Twelve regions made the paths between
+columns miss: run m3 was stopped in its setup repair.
+
+A review of the split against the requirements and the plan gave cases
+R29 to R36 of the design review: the split follows height rather than
+the data flow, the added insertion costs setup under OCV on paths that
+share little of it, and the clock gates' subtrees are the next thing to
+shorten. Run m2 was taken to global route to judge its hold there.

@@ -21,8 +21,13 @@
 # against each other and against the tiles' clock pins, which stay on the
 # root net, by their insertion delays.
 #
-# KPM_CLOCK_REGIONS       clock port whose root net is split, e.g. core_clk
-# KPM_CLOCK_REGION_BUFFER cell of the region root buffers
+# With KPM_CLOCK_REGION_COLUMNS above 1, each region is cut further into
+# that many columns of equal width (with 4, one column for each tile
+# column: the cuts fall within 4 um of the channels' middles).
+#
+# KPM_CLOCK_REGIONS        clock port whose root net is split, e.g. core_clk
+# KPM_CLOCK_REGION_BUFFER  cell of the region root buffers
+# KPM_CLOCK_REGION_COLUMNS columns a region (default 1)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set port [$block findBTerm $::env(KPM_CLOCK_REGIONS)]
@@ -55,10 +60,15 @@ if {$tile_low eq ""} {
 }
 set die [$block getDieArea]
 set x_mid [expr {([$die xMin] + [$die xMax]) / 2}]
+set columns 1
+if {[env_var_exists_and_non_empty KPM_CLOCK_REGION_COLUMNS]} {
+  set columns $::env(KPM_CLOCK_REGION_COLUMNS)
+}
+set column_width [expr {double([$die dx]) / $columns}]
 set y_mid [expr {([$die yMin] + [$die yMax]) / 2}]
 
 # Sort the root net's sinks into the regions by their centres
-set sinks [dict create south {} spine {} north {}]
+set sinks [dict create]
 set box_low [dict create]
 set box_high [dict create]
 foreach iterm [$root getITerms] {
@@ -74,6 +84,11 @@ foreach iterm [$root getITerms] {
     set region north
   } else {
     set region spine
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set column [expr {min($columns - 1, int(($x - [$die xMin]) / $column_width))}]
+  if {$columns > 1} {
+    append region _$column
   }
   dict lappend sinks $region $iterm
 }
@@ -92,10 +107,14 @@ dict for {region iterms} $sinks {
     incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   set y [expr {$sum_y / [llength $iterms]}]
-  if {$region eq "south"} {
+  if {[string match south* $region]} {
     set y [expr {$tile_low - 5 * $micron}]
-  } elseif {$region eq "north"} {
+  } elseif {[string match north* $region]} {
     set y [expr {$tile_high + 5 * $micron}]
+  }
+  set x $x_mid
+  if {[regexp {_([0-9]+)$} $region -> column]} {
+    set x [expr {round([$die xMin] + ($column + 0.5) * $column_width)}]
   }
   set name clock_region_$region
   set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
@@ -107,13 +126,13 @@ dict for {region iterms} $sinks {
     $iterm disconnect
     $iterm connect $net
   }
-  $buffer setLocation $x_mid $y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts [format "Clock region %s: %d sinks, root buffer at (%.1f, %.1f) um" $region [llength $iterms] \
-    [expr {double($x_mid) / $micron}] [expr {double($y) / $micron}]]
+    [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
   incr buffered
 }
-if {$buffered != 3} {
-  error "Clock regions: $buffered regions with sinks, expected 3"
+if {$buffered != 3 * $columns} {
+  error "Clock regions: $buffered regions with sinks, expected [expr {3 * $columns}]"
 }
 detailed_placement

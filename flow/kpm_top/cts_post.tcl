@@ -17,5 +17,11 @@ if {[env_var_exists_and_non_empty KPM_CLOCK_MAX_WIRE]} {
 # Buffer each tile's clock pin, then repair as at the tile
 if {![env_var_exists_and_non_empty KPM_TILE_CLOCK_BEFORE_TREE]} {
   source $::env(KPM_ROOT)/flow/kpm_top/tile_clock.tcl
+} else {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match tile_clock_*_buffer [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
 }
 source $::env(KPM_ROOT)/flow/scripts/cts_post.tcl

@@ -9,5 +9,12 @@ if {[env_var_exists_and_non_empty KPM_CLOCK_REGIONS]} {
 # the tree, so that the tree builder balances each tile through its buffer
 if {[env_var_exists_and_non_empty KPM_TILE_CLOCK_BEFORE_TREE]} {
   source $::env(KPM_ROOT)/flow/kpm_top/tile_clock.tcl
+  # The tree builder connects each buffer's input to a leaf: kept from
+  # repair only after the tree (cts_post.tcl)
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match tile_clock_*_buffer [$inst getName]]} {
+      $inst setDoNotTouch 0
+    }
+  }
   detailed_placement
 }
