@@ -8,58 +8,58 @@ before any repair. From the clock tree on, clocks are propagated and hold
 is after repair; routed figures are from the sign-off run where one was
 made.
 
-=============================  ==================  =========  =========  =======  ========  =====  =================================
-Run                            Stage reached       WNS (ps)   TNS (ps)   Hold     Overflow  DRC    Area
-=============================  ==================  =========  =========  =======  ========  =====  =================================
-tile, LANES 32 (tile_lanes)    synthesis           n/a        n/a        n/a      n/a       n/a    84,405 cells, 9,582 um2
-tile, LANES 16 (tile_lanes)    synthesis           n/a        n/a        n/a      n/a       n/a    42,436 cells, 4,830 um2
-tile, one slot (tile_place)    detailed placement  -3.2       -29.0      -0.5     not run   n/a    5,139 um2, 63.0% of 130.9 x 65.3
-tile, gate (tile_gate)         stopped in stitch   n/a        n/a        n/a      n/a       n/a    384 flops with a tied clock
-tile, two slots (tile_place)   detailed placement  -5.3       -19.7      -0.5     not run   n/a    5,499 um2, 63.1% of 135.2 x 67.5
-tile, final (tile_place)       detailed placement  -3.5       -17.3      -0.5     not run   n/a    5,492 um2, 63.0% of 135.2 x 67.5
-tile, gate (tile_gate)         global placement    passed     passed     n/a      n/a       n/a    SIGNOFF PARTIAL, 5 of 5 passed
-top, macros (top_floorplan)    macro placement     n/a        n/a        n/a      n/a       n/a    MPL-0065
-top, grid (top_floorplan)      power grid          n/a        n/a        n/a      n/a       n/a    PDN-0179
-top, constraints (top_floor.)  macro placement     n/a        n/a        n/a      n/a       n/a    STA-0562
-top, first (top_place)         detailed placement  -28.0      -39.9      +0.9     not run   n/a    14,137 um2, 23.0% of the spine
-top, final (top_place)         detailed placement  +4.6       0          +15.1    not run   n/a    14,318 um2, 23.3% of the spine
-top, early (top_place)         global placement    n/a        n/a        n/a      n/a       n/a    sdc fails: ports without limits
-tile, clock tree (tile_route)  clock tree          -0.3       -0.4       +10.0    n/a       n/a    2,269 hold buffers
-tile, routed (tile_route)      detailed route      -2.2       -4.7       +5.5     0         0      48,663 cells, 66.9% of the rows
-tile, sign-off (tile_route)    sign-off            -2.2       -4.7       +5.7     0         0      SIGNOFF FAIL: setup/func/SS
-tile, ECO (tile_route)         sign-off            +3.6       0          +5.7     0         0      SIGNOFF PASS, 6 cells to SLVT
-top, clock tree (top_route)    clock tree          -6.0       -6.0       +10.0    n/a       n/a    16,165 hold buffers, 336 ps skew
-top, route 1 (top_route)       global route        n/a        n/a        n/a      31,736    n/a    stopped: M7 closed over tiles
-top, route 2 (top_route)       global route        +0.6       0          +10.0    0         n/a    2,730 hold buffers
-top, route 2 (top_route)       detailed route 0    n/a        n/a        n/a      0         45431  stopped in iteration 1
-top, route 3 (top_signoff)     detailed route 30   n/a        n/a        n/a      0         5      8,754 s, net383 over u_qm2's tile
-top, sign-off (top_signoff)    sign-off            -70.1      n/a        -15.1    0         5      SIGNOFF FAIL: 8 checks, 2 open
-top, rebuild a (top_rebuild)   detailed placement  -35.6      -151.1     -11.1    not run   n/a    14,400 um2, 12.4% of 116,517 um2 rows
-top, rebuild a (top_rebuild)   clock tree          -85.9      -1,457     +10.0    n/a       n/a    11,994 hold buffers
-top, rebuild a (top_rebuild)   global route        n/a        n/a        n/a      n/a       n/a    stopped: DRT-0073 at two tile pins
-top, rebuild b (top_rebuild)   detailed placement  -30.2      -138.0     -11.0    not run   n/a    14,421 um2, 12.4% of 116,517 um2 rows
-top, rebuild b (top_rebuild)   clock tree          -63.7      -347.8     +10.0    n/a       n/a    6,926 hold buffers
-top, rebuild b (top_rebuild)   global route        n/a        n/a        n/a      n/a       n/a    stopped: DRT-0073, view of synthesis
-top, rebuild c (top_rebuild)   detailed placement  -13.0      -81.2      -12.8    not run   n/a    14,331 um2, 12.3% of 116,517 um2 rows
-tile, rebuilt (top_rebuild)    sign-off            +1.6       0          +6.9     0         0      SIGNOFF PASS, 8 cells to SLVT
-top, rebuild d (top_rebuild)   detailed placement  -13.8      -41.0      -14.6    not run   n/a    104,202 cells, 12.0% SLVT
-top, rebuild d (top_rebuild)   clock tree          -66.2      -395.9     +10.0    n/a       n/a    10,750 hold buffers; gate enable
-top, rebuild e (top_rebuild)   detailed placement  -15.4      -20.4      -14.8    not run   n/a    100,088 cells, select copies
-top, rebuild e (top_rebuild)   clock tree          0          0          +10.0    n/a       n/a    10,110 hold buffers
-top, rebuild e (top_rebuild)   global route        n/a        n/a        n/a      10,933    n/a    stopped: M7 halved over tiles
-top, rebuild f (top_rebuild)   detailed placement  -1,870     n/a        -6.4     not run   n/a    stopped: spread placement
-top, rebuild h (top_rebuild)   detailed placement  0.0        0.0        -11.3    not run   n/a    100,149 cells, 15.7% SLVT
-top, rebuild h (top_rebuild)   clock tree          -1.0       -1.0       +10.0    n/a       n/a    10,796 hold buffers
-top, rebuild h (top_rebuild)   global route        n/a        n/a        n/a      62        n/a    stopped: GRT-0116, channel mouths
-top, rebuild i (top_rebuild)   global route        n/a        n/a        n/a      0         n/a    M2 to M6 at 15%, 21 iterations
-top, rebuild i (top_rebuild)   global-route repair -50.7      -2,300     -104.4   0         n/a    stopped in hold repair
-top, rebuild j (top_rebuild)   global route        -357.7     n/a        -114.4   0         n/a    no repair: long clock nets
-top, rebuild k (top_rebuild)   clock tree          -29.3      -561.5     +10.0    n/a       n/a    10,289 hold buffers, nets <= 60 um
-top, rebuild k (top_rebuild)   global-route repair -49.2      -1,822     -77.8    0         n/a    hold before its repair: 1,361 ends
-top, rebuild l (top_rebuild)   clock tree          -16.3      -268.4     +10.0    n/a       n/a    11,154 hold buffers, leaves 30 um
-top, rebuild l (top_rebuild)   global-route repair -59.2      -1,843     -75.7    0         n/a    stopped in hold repair
-top, rebuild k (top_rebuild)   detailed route      n/a        n/a        n/a      n/a       81     crashed in iteration 14 (47.8 GB)
-top, rebuild m (top_rebuild)   clock tree          0.0        0.0        +10.0    n/a       n/a    8,563 hold buffers; region roots
-top, rebuild m2 (top_rebuild)  clock tree          0.0        0.0        +10.0    n/a       n/a    8,532 hold buffers; tile buffers
-top, rebuild m3 (top_rebuild)  clock tree          -179.4     -28,755    n/a      n/a       n/a    stopped: 12 region roots
-=============================  ==================  =========  =========  =======  ========  =====  =================================
+=============================  ===================  =========  =========  =======  ========  =====  =================================
+Run                            Stage reached        WNS (ps)   TNS (ps)   Hold     Overflow  DRC    Area
+=============================  ===================  =========  =========  =======  ========  =====  =================================
+tile, LANES 32 (tile_lanes)    synthesis            n/a        n/a        n/a      n/a       n/a    84,405 cells, 9,582 um2
+tile, LANES 16 (tile_lanes)    synthesis            n/a        n/a        n/a      n/a       n/a    42,436 cells, 4,830 um2
+tile, one slot (tile_place)    detailed placement   -3.2       -29.0      -0.5     not run   n/a    5,139 um2, 63.0% of 130.9 x 65.3
+tile, gate (tile_gate)         stopped in stitch    n/a        n/a        n/a      n/a       n/a    384 flops with a tied clock
+tile, two slots (tile_place)   detailed placement   -5.3       -19.7      -0.5     not run   n/a    5,499 um2, 63.1% of 135.2 x 67.5
+tile, final (tile_place)       detailed placement   -3.5       -17.3      -0.5     not run   n/a    5,492 um2, 63.0% of 135.2 x 67.5
+tile, gate (tile_gate)         global placement     passed     passed     n/a      n/a       n/a    SIGNOFF PARTIAL, 5 of 5 passed
+top, macros (top_floorplan)    macro placement      n/a        n/a        n/a      n/a       n/a    MPL-0065
+top, grid (top_floorplan)      power grid           n/a        n/a        n/a      n/a       n/a    PDN-0179
+top, constraints (top_floor.)  macro placement      n/a        n/a        n/a      n/a       n/a    STA-0562
+top, first (top_place)         detailed placement   -28.0      -39.9      +0.9     not run   n/a    14,137 um2, 23.0% of the spine
+top, final (top_place)         detailed placement   +4.6       0          +15.1    not run   n/a    14,318 um2, 23.3% of the spine
+top, early (top_place)         global placement     n/a        n/a        n/a      n/a       n/a    sdc fails: ports without limits
+tile, clock tree (tile_route)  clock tree           -0.3       -0.4       +10.0    n/a       n/a    2,269 hold buffers
+tile, routed (tile_route)      detailed route       -2.2       -4.7       +5.5     0         0      48,663 cells, 66.9% of the rows
+tile, sign-off (tile_route)    sign-off             -2.2       -4.7       +5.7     0         0      SIGNOFF FAIL: setup/func/SS
+tile, ECO (tile_route)         sign-off             +3.6       0          +5.7     0         0      SIGNOFF PASS, 6 cells to SLVT
+top, clock tree (top_route)    clock tree           -6.0       -6.0       +10.0    n/a       n/a    16,165 hold buffers, 336 ps skew
+top, route 1 (top_route)       global route         n/a        n/a        n/a      31,736    n/a    stopped: M7 closed over tiles
+top, route 2 (top_route)       global route         +0.6       0          +10.0    0         n/a    2,730 hold buffers
+top, route 2 (top_route)       detailed route 0     n/a        n/a        n/a      0         45431  stopped in iteration 1
+top, route 3 (top_signoff)     detailed route 30    n/a        n/a        n/a      0         5      8,754 s, net383 over u_qm2's tile
+top, sign-off (top_signoff)    sign-off             -70.1      n/a        -15.1    0         5      SIGNOFF FAIL: 8 checks, 2 open
+top, rebuild a (top_rebuild)   detailed placement   -35.6      -151.1     -11.1    not run   n/a    14,400 um2, 12.4% of 116,517 um2 rows
+top, rebuild a (top_rebuild)   clock tree           -85.9      -1,457     +10.0    n/a       n/a    11,994 hold buffers
+top, rebuild a (top_rebuild)   global route         n/a        n/a        n/a      n/a       n/a    stopped: DRT-0073 at two tile pins
+top, rebuild b (top_rebuild)   detailed placement   -30.2      -138.0     -11.0    not run   n/a    14,421 um2, 12.4% of 116,517 um2 rows
+top, rebuild b (top_rebuild)   clock tree           -63.7      -347.8     +10.0    n/a       n/a    6,926 hold buffers
+top, rebuild b (top_rebuild)   global route         n/a        n/a        n/a      n/a       n/a    stopped: DRT-0073, view of synthesis
+top, rebuild c (top_rebuild)   detailed placement   -13.0      -81.2      -12.8    not run   n/a    14,331 um2, 12.3% of 116,517 um2 rows
+tile, rebuilt (top_rebuild)    sign-off             +1.6       0          +6.9     0         0      SIGNOFF PASS, 8 cells to SLVT
+top, rebuild d (top_rebuild)   detailed placement   -13.8      -41.0      -14.6    not run   n/a    104,202 cells, 12.0% SLVT
+top, rebuild d (top_rebuild)   clock tree           -66.2      -395.9     +10.0    n/a       n/a    10,750 hold buffers; gate enable
+top, rebuild e (top_rebuild)   detailed placement   -15.4      -20.4      -14.8    not run   n/a    100,088 cells, select copies
+top, rebuild e (top_rebuild)   clock tree           0          0          +10.0    n/a       n/a    10,110 hold buffers
+top, rebuild e (top_rebuild)   global route         n/a        n/a        n/a      10,933    n/a    stopped: M7 halved over tiles
+top, rebuild f (top_rebuild)   detailed placement   -1,870     n/a        -6.4     not run   n/a    stopped: spread placement
+top, rebuild h (top_rebuild)   detailed placement   0.0        0.0        -11.3    not run   n/a    100,149 cells, 15.7% SLVT
+top, rebuild h (top_rebuild)   clock tree           -1.0       -1.0       +10.0    n/a       n/a    10,796 hold buffers
+top, rebuild h (top_rebuild)   global route         n/a        n/a        n/a      62        n/a    stopped: GRT-0116, channel mouths
+top, rebuild i (top_rebuild)   global route         n/a        n/a        n/a      0         n/a    M2 to M6 at 15%, 21 iterations
+top, rebuild i (top_rebuild)   global-route repair  -50.7      -2,300     -104.4   0         n/a    stopped in hold repair
+top, rebuild j (top_rebuild)   global route         -357.7     n/a        -114.4   0         n/a    no repair: long clock nets
+top, rebuild k (top_rebuild)   clock tree           -29.3      -561.5     +10.0    n/a       n/a    10,289 hold buffers, nets <= 60 um
+top, rebuild k (top_rebuild)   global-route repair  -49.2      -1,822     -77.8    0         n/a    hold before its repair: 1,361 ends
+top, rebuild l (top_rebuild)   clock tree           -16.3      -268.4     +10.0    n/a       n/a    11,154 hold buffers, leaves 30 um
+top, rebuild l (top_rebuild)   global-route repair  -59.2      -1,843     -75.7    0         n/a    stopped in hold repair
+top, rebuild k (top_rebuild)   detailed route       n/a        n/a        n/a      n/a       81     crashed in iteration 14 (47.8 GB)
+top, rebuild m (top_rebuild)   clock tree           0.0        0.0        +10.0    n/a       n/a    8,563 hold buffers; region roots
+top, rebuild m2 (top_rebuild)  clock tree           0.0        0.0        +10.0    n/a       n/a    8,532 hold buffers; tile buffers
+top, rebuild m3 (top_rebuild)  clock tree           -179.4     -28,755    n/a      n/a       n/a    stopped: 12 region roots
+=============================  ===================  =========  =========  =======  ========  =====  =================================
