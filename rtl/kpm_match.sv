@@ -105,7 +105,7 @@ module kpm_match (
       assign below_entry = entry[k+1];
     end
 
-    kpm_match_cell u_cell (
+    kpm_match_cell #(.HEAD(k == 0)) u_cell (
       .core_clk      (core_clk),
       .rst_n         (rst_n),
       .clear         (clear_list),
