@@ -647,3 +647,27 @@ R29 to R36 of the design review: the split follows height rather than
 the data flow, the added insertion costs setup under OCV on paths that
 share little of it, and the clock gates' subtrees are the next thing to
 shorten. Run m2 was taken to global route to judge its hold there.
+
+Slew at ``u_match`` cell 0: a constant net
+------------------------------------------
+
+The first whole run missed the slew limit on 42 pins of ``u_match``
+``g_cell[0]`` (343 ps against 320 ps at SS), and run m's tree still
+showed 324 ps there on placement parasitics. The pins are the 35 loads
+of one net, driven by a NAND2x1 whose other input is tied low: the
+gate that selects the entry above. Cell 0 is the head of the sorted list
+and its inputs from above are constants (``kpm_match``, ``g_head``), but
+synthesis keeps each cell as a module of its own and so cannot fold them.
+The net is then a constant, and the flow's design repair leaves it as it
+is: run again on run m's tree with ``set_max_transition 250``, it
+repaired 1,158 other nets and not this one (driver 319.4 ps, loads
+324.2 ps). Of all gates with a tied input in the top, it is the only one
+with more than 8 loads.
+
+The head cell now folds the constants itself (``kpm_match_cell``,
+parameter ``HEAD``), so the gate is gone from cell 0. The match list
+before and after the change was proved equivalent by Yosys
+(``tests/equiv/match_head.sh``: 15,410 equivalence cells proven, none
+left), and the same proof fails with 132 unproven cells when the head
+cell is broken (``--bad``). The change takes effect at the next
+synthesis of the top; run k and runs m to m3 were built before it.
