@@ -1,7 +1,12 @@
 # Top, before the clock tree: the common preparation (clock gates beside
-# their registers, a buffer at each memory clock pin), then a root buffer
-# for each region of sinks where KPM_CLOCK_REGIONS names the clock port
+# their registers, a buffer at each memory clock pin), then a clock gate
+# for each compact group of registers where KPM_CLOCK_GATE_SPAN is set, and
+# a root buffer for each region of sinks where KPM_CLOCK_REGIONS names the
+# clock port
 source $::env(KPM_ROOT)/flow/scripts/cts_pre.tcl
+if {[env_var_exists_and_non_empty KPM_CLOCK_GATE_SPAN]} {
+  source $::env(KPM_ROOT)/flow/kpm_top/clock_gates.tcl
+}
 if {[env_var_exists_and_non_empty KPM_CLOCK_REGIONS]} {
   source $::env(KPM_ROOT)/flow/kpm_top/clock_regions.tcl
 }
