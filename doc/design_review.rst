@@ -384,17 +384,20 @@ specification alone.
        gated net still spans the spine or crosses a tile row (R26), and
        the gated feeder registers are the latest sinks (946 ps).
      - medium
-     - Open: a gate for each region or column (cloned before the tree)
-       is the next change; the gated and free registers are to be
-       reported apart.
-     - open
+     - Each gate whose registers span more than 60 um or cross a tile
+       row is cloned before the tree (``KPM_CLOCK_GATE_SPAN``, run m4):
+       38 gated groups from 17 gates; every group clocked about 35 ps
+       earlier than in run m2, 7,520 hold buffers. The feeder's latest
+       registers still arrive at 912 ps; the gated and free registers are
+       yet to be reported apart.
+     - ``runs/top_rebuild.rst`` (run m4), open
    * - R33
      - The split is judged at SS on placement parasitics only, after the
        flow's repair; hold at FF, OCV and the route are not shown.
      - medium
-     - Run m2 goes through global route with the flow's repair and is
-       read there on global-route parasitics; the routed judgement
-       remains open.
+     - Run m4 (run m2 with the gates cloned) goes through global route
+       with the flow's repair and is read there on global-route
+       parasitics; the routed judgement remains open.
      - ``runs/top_rebuild.rst``, open
    * - R34
      - Shift mode is not covered: a top register that drives a tile's

@@ -62,4 +62,5 @@ top, rebuild k (top_rebuild)   detailed route       n/a        n/a        n/a   
 top, rebuild m (top_rebuild)   clock tree           0.0        0.0        +10.0    n/a       n/a    8,563 hold buffers; region roots
 top, rebuild m2 (top_rebuild)  clock tree           0.0        0.0        +10.0    n/a       n/a    8,532 hold buffers; tile buffers
 top, rebuild m3 (top_rebuild)  clock tree           -179.4     -28,755    n/a      n/a       n/a    stopped: 12 region roots
+top, rebuild m4 (top_rebuild)  clock tree           0.0        0.0        +10.0    n/a       n/a    7,520 hold buffers; gates cloned
 =============================  ===================  =========  =========  =======  ========  =====  =================================

@@ -605,31 +605,37 @@ the root net: 5,721 sinks in the spine, 1,239 in the south band and
 1,142 in the north band. Run m2 also places the tiles' clock buffers
 before the tree (``KPM_TILE_CLOCK_BEFORE_TREE=1``), so that the tree
 builder balances each tile through its buffer. Run m3 cuts each region
-into four columns, one for each tile column (12 region roots).
+into four columns, one for each tile column (12 region roots). Run m4 is
+run m2 with each clock gate cloned (``flow/kpm_top/clock_gates.tcl``,
+``KPM_CLOCK_GATE_SPAN=60``) wherever its registers span more than 60 um
+or lie on both sides of a tile row: the feeder's 17 gates drove about 258
+registers each, over up to 179 x 52 um (a word group in the south band),
+and the bias and weight gates' registers ran from the south band across
+a tile row into the spine; 21 clones make 38 gated groups.
 
 All figures are at the tree, on placement parasitics with clock wires
 estimated on M5 as the tree builder does, read with the same probe for
 every run; arrivals are the latest over the two corners loaded, which is
 SS.
 
-=====================================  ==============  ==============  ==============  ==============
-Figure                                 Run k           Run m           Run m2          Run m3
-=====================================  ==============  ==============  ==============  ==============
-Setup before the tree's repair         -114.2 ps, 121  -111.2 ps, 50   -111.2 ps, 50   -179.4 ps, 1,017
-  (TNS)                                -6,192.8        -1,032.4        -1,034.9        -28,755.2
-Setup after the tree's repair          -29.3 ps        0.0 ps          0.0 ps          stopped
-Hold buffers                           10,289          8,563           8,532           stopped
-Clock nets over 60 um buffered         129 in 84       110 in 64       110 in 64       n/a
-Leaves, spine (ps: range, mean)        648-714, 680    765-845, 807    765-845, 807
-Leaves, south band                     683-807, 755    795-892, 838    795-892, 838
-Leaves, north band                     673-793, 748    778-893, 841    778-893, 841
-``u_feeder`` registers                 648-818, 742    779-946, 832    779-946, 832
-``u_match`` registers                  648-715, 677    776-859, 807    776-859, 807
-``u_seq`` registers                    656-745, 687    766-841, 806    766-841, 806
-``u_post`` registers                   651-754, 691    780-875, 815    780-875, 815
-Memory clock pins                      723-811, 772    809-904, 852    809-904, 852
-Tile clock pins                        501-574, 533    630-670, 648    629-650, 643
-=====================================  ==============  ==============  ==============  ==============
+=====================================  ==============  ==============  ==============  ================  ==============
+Figure                                 Run k           Run m           Run m2          Run m3            Run m4
+=====================================  ==============  ==============  ==============  ================  ==============
+Setup before the tree's repair         -114.2 ps, 121  -111.2 ps, 50   -111.2 ps, 50   -179.4 ps, 1,017  -111.8 ps, 59
+  (TNS)                                -6,192.8        -1,032.4        -1,034.9        -28,755.2         -935.9
+Setup after the tree's repair          -29.3 ps        0.0 ps          0.0 ps          stopped           0.0 ps
+Hold buffers                           10,289          8,563           8,532           stopped           7,520
+Clock nets over 60 um buffered         129 in 84       110 in 64       110 in 64       n/a               96 in 63
+Leaves, spine (ps: range, mean)        648-714, 680    765-845, 807    765-845, 807                      741-821, 783
+Leaves, south band                     683-807, 755    795-892, 838    795-892, 838                      754-851, 797
+Leaves, north band                     673-793, 748    778-893, 841    778-893, 841                      744-858, 807
+``u_feeder`` registers                 648-818, 742    779-946, 832    779-946, 832                      744-912, 796
+``u_match`` registers                  648-715, 677    776-859, 807    776-859, 807                      752-835, 784
+``u_seq`` registers                    656-745, 687    766-841, 806    766-841, 806                      743-800, 782
+``u_post`` registers                   651-754, 691    780-875, 815    780-875, 815                      756-841, 789
+Memory clock pins                      723-811, 772    809-904, 852    809-904, 852                      775-837, 813
+Tile clock pins                        501-574, 533    630-670, 648    629-650, 643                      596-618, 610
+=====================================  ==============  ==============  ==============  ================  ==============
 
 The split brought the band leaves to within 34 ps of the spine's mean
 (70 ps in run k), cut the setup misses before repair from 121 endpoints
@@ -646,7 +652,11 @@ A review of the split against the requirements and the plan gave cases
 R29 to R36 of the design review: the split follows height rather than
 the data flow, the added insertion costs setup under OCV on paths that
 share little of it, and the clock gates' subtrees are the next thing to
-shorten. Run m2 was taken to global route to judge its hold there.
+shorten. Cloning the gates (run m4) then clocked every group about
+35 ps earlier than run m2, narrowed the memory clock pins from 95 to
+62 ps and the band leaves' lateness to 14 to 24 ps, and cut the hold
+buffers to 7,520, 27% under run k. Run m2's global route was stopped
+for run m4's, which goes through global route with the flow's repair.
 
 Slew at ``u_match`` cell 0: a constant net
 ------------------------------------------
