@@ -583,6 +583,14 @@ pin edges of ``u_tile1`` (y 170.94 um) and ``u_tile5`` (y 278.35 um)
 that face the spine, 71 to 77 um from the tiles' west sides, among the
 nets of the tiles' control and lane pins.
 
+The route was run again from the same database with the end iteration
+set to 14 (``DETAILED_ROUTE_END_ITERATION``), on 12 threads. It repeated
+the first run's counts exactly (41,973, 7,004, 4,343, 406, 271 and so on
+to 81 after index 13), then still started the "guides tiles" iteration
+(index 14) and was killed by the kernel for lack of memory after 2 h
+16 min, at a peak of 43.8 GB, again writing nothing. The top's
+configuration now ends detailed routing at index 13.
+
 A repair stage of its own, from a global route written without repair
 (run k's tree routed again with ``SKIP_INCREMENTAL_REPAIR=1``), was
 tried so that a stalled hold repair would no longer lose the route: its

@@ -93,7 +93,12 @@ export SKIP_REPORT_METRICS = 1
 # Final report
 export PRE_FINAL_REPORT_TCL = $(KPM_ROOT)/flow/scripts/final_pre.tcl
 
-# Detailed routing: the first two iterations take about an hour each on
-# 8 threads (runs/top_route.rst), so the run is bounded at 30 iterations;
-# what is left is written out and reported as DRC markers.
-export DETAILED_ROUTE_END_ITERATION = 30
+# Detailed routing: the first two iterations take about 40 minutes each
+# on 12 threads. Run k's router reached 81 markers after its 14th
+# iteration (index 13); its next one, the first "guides tiles" iteration,
+# grew from 28.8 GB to over 43 GB within a fifth of its work, on a machine
+# of 47 GB, and died twice (a C++ length error, then the kernel's
+# out-of-memory kill, with the end iteration at 14), writing nothing. The
+# run is therefore bounded at index 13: what is left is written out and
+# reported as DRC markers (runs/top_rebuild.rst).
+export DETAILED_ROUTE_END_ITERATION = 13
