@@ -20,19 +20,34 @@ its whole `signoff` run gave `SIGNOFF PASS` with +1.6 ps setup and
 +6.9 ps hold. `kpm_top` was routed, filled and streamed to GDS once
 (flow of commit c1a5d47, picture above), and that run's whole `signoff`
 run gave `SIGNOFF FAIL` (`runs/top_signoff.rst`). The top is being
-rebuilt from synthesis with the fixes of those misses
-(`runs/top_rebuild.rst`). The latest rebuild, run k (commit 60b3cf2: run
-h's placement, with every clock net over 60 um buffered after the tree),
-routed globally without overflow and closed hold on global-route
-parasitics after 1,759 more buffers; setup there is -50.0 ps (77
-endpoints, worst from `u_seq/u_pass/cand_rarg` through `u_feeder`).
-Its detailed routing was stopped at 80% of its first iteration. No
-figure of the rebuild is detail-routed or signed off.
+rebuilt with the fixes of those misses (`runs/top_rebuild.rst`); no
+figure of the rebuild is detail-routed or signed off yet.
 
-The RTL changed once since the freeze of commit 89d351a: commit f545a74
-gives each state memory its own copy of its write-data select, for
-timing; the benches, coverage and mutants pass on it. Every known miss is
-listed in `signoff/pending`.
+- Run k (commit 60b3cf2) routed globally without overflow and closed hold
+  on global-route parasitics, with setup at -50.0 ps. Its detailed
+  routing reached 81 markers after iteration index 13 twice, and died
+  both times in the next iteration, the router's first "guides tiles"
+  iteration, for lack of memory (47 GB machine). The top's detailed
+  routing now ends at index 13 (commit 0acd889).
+- Runs m to m4 build the top's clock tree again from run k's placement,
+  with a root buffer for each region of sinks (spine, south and north
+  memory bands), the tiles' clock buffers before the tree, and each clock
+  gate cloned wherever its registers span more than 60 um or cross a
+  tile row. Run m4, with all three, has setup met after the tree and
+  7,520 hold buffers, against -29.3 ps and 10,289 in run k; its band
+  leaves arrive 14 to 24 ps after the spine's mean (about 70 ps in run
+  k), but every group is clocked about 100 ps later than in run k (SS,
+  placement parasitics). It routes globally without overflow. These options are in
+  `flow/kpm_top/` and off by default until a routed run confirms them.
+- The RTL changed twice since the freeze of commit 89d351a: commit
+  f545a74 gives each state memory its own copy of its write-data select,
+  for timing, and commit ece40ab lets the match list's head cell fold its
+  constant inputs, whose tied select gate drove 33 register selects as
+  one constant net that the flow's repair never buffered (the slew misses
+  at `u_match` `g_cell[0]`). The second change is proved equivalent by
+  `tests/equiv/match_head.sh`; the top bench passes on it bit for bit.
+
+Every known miss is listed in `signoff/pending`.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -42,10 +57,10 @@ listed in `signoff/pending`.
 | Tile: 2:1 at 62%, pins on one long edge, M1 to M6 | 135.216 x 67.500 um (9,127 um2), 62.4% at the start and 67.4% routed, all pins on the north edge in lane order | `runs/tile_place.rst`, `runs/tile_route.rst` |
 | Top: 1.3:1, streams on the west edge, channels at most 10 um | 584.064 x 449.280 um (262,408 um2), channels 8.64 um, all ports west; rows at each memory's pin side and in the band gaps, none in the tile rows | `runs/top_floorplan.rst`, `runs/top_rebuild.rst` |
 | Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +1.6 ps (sign-off of the rebuilt tile, flow of commit 9b65800); top, first run: -70.1 ps (sign-off, 99 memory data pins); rebuild run h at its clock tree: -0.96 ps (placement estimate, commit 3cc8495; run b had -63.7 ps on the state memories' write data, fixed by commit f545a74) | `runs/tile_route.rst`, `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
-| Hold at FF, 8 ps uncertainty | tile +6.9 ps (sign-off of the rebuilt tile); top, first run: -15.1 ps (sign-off, 104 memory pins); rebuild run h at its clock tree: +10.0 ps after 10,796 hold buffers (16,165 in the first run), most of them at the memories' inputs | as above |
+| Hold at FF, 8 ps uncertainty | tile +6.9 ps (sign-off of the rebuilt tile); top, first run: -15.1 ps (sign-off, 104 memory pins); rebuild run h at its clock tree: +10.0 ps after 10,796 hold buffers (16,165 in the first run), most of them at the memories' inputs; run m4 at its clock tree: +10.0 ps after 7,520 | as above |
 | Accumulate loop meets setup in every lane, no exception | worst +172.4 ps over 16 lanes (rebuilt tile, `make check-acc-loop`) | `runs/top_rebuild.rst` |
 | SLVT at most 35% of cells | tile 23.3% of 48,900 cells (rebuilt tile after its ECO); top 9.9% (first run, `make check-slvt`); rebuild run h 15.7% at placement | `runs/top_rebuild.rst` |
-| Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS (sign-off); top, first run (flat, FF): memories 60 ps from the registers against 30 (`make check-skew` fails); rebuild run e at its clock tree, SS, placement parasitics: top registers of `core_clk` 580 to 746 ps (mean 656), memories 625 to 713 ps (mean 675), tile clock pins 381 to 468 ps with about 200 ps inside | `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
+| Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS (sign-off); top, first run (flat, FF): memories 60 ps from the registers against 30 (`make check-skew` fails); rebuild run e at its clock tree, SS, placement parasitics: top registers of `core_clk` 580 to 746 ps (mean 656), memories 625 to 713 ps (mean 675), tile clock pins 381 to 468 ps with about 200 ps inside; rebuild run m4 at its clock tree (SS, placement parasitics, clock wires on M5): spine leaves 741 to 821 ps (mean 783), band leaves 744 to 858 ps (means 797 and 807), memories 775 to 837 ps, tile clock pins 596 to 618 ps | `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
 | Clock slew at most 60 ps at TT | top, first run: 173 ps on 115 pins, caused by memory clock pins joined to register leaves; the rebuild drives each memory and each tile from its own buffer: at SS on placement parasitics, memory clock pins 61.6 ps (run e) and tile clock pins 29.3 to 31.4 ps (run d); not yet measured at TT | `runs/top_rebuild.rst` |
 | IR drop 1% tile, 2% top, 3% together | tile 0.40% (sign-off); top, first run: 22.8% and 22.1%; rebuilt grid on the rebuild's floorplan: 1.49% VDD and 1.38% VSS (OpenROAD's analysis, first run's currents, not yet routed) | `runs/top_rebuild.rst` |
 | Score read to column-sum register at most 7 cycles | 6 by the schedule; the tile's 4 asserted in the tile bench | `doc/schedule.rst`, `tb/kpm_tile_tb.sv` |
@@ -60,16 +75,20 @@ flow of commit 9b65800; the top's rebuild figures name their runs in
 `runs/top_rebuild.rst`. Figures that rest on the memories' typical-only
 timing view with a 10% derate are estimates.
 
-Open work: run k's detailed routing, finish, ECO (`make top-eco` in
-`flow/`, written and tried on the tile only) and whole sign-off run; the
-setup misses at global route (`u_post/u_recip`, `u_seq/u_pass`); the
-spread of clock arrivals within each group (review point R23: about
-12,000 hold buffers, memories clocked up to 80 ps after the registers
-that write them); the skew judged flat at FF (`make check-skew`); the
-rtl check on the final rebuild (it passes on run h's clock-tree
-database); the views of a routed rebuild and their check; review points
-R16 and R23 to R27. CI (`.ci/run` in a clean clone with an empty HOME)
-passed in 18.3 minutes at commit 734ebd0.
+Open work: a detailed route of the rebuilt top that ends cleanly (81
+markers left at the pin edges of `u_tile1` and `u_tile5`, and the
+router's memory), its ECO (`make top-eco` in `flow/`, tried on the tile
+only) and whole sign-off run; the setup misses at global route
+(`u_post/u_recip`, `u_seq/u_pass`), whose worst path in run k is launched
+166 ps after its capture clock within one group; the tree of runs m to
+m4 taken through a routed run (review points R29 to R36: insertion about
+100 ps above run k's, still over 7,000 hold buffers); the skew judged
+flat at FF (`make check-skew`); the rtl check on the final rebuild (it
+passes on run h's clock-tree database); the views of a routed rebuild
+and their check; review points R16, R23 to R27 and R29 to R36.
+CI (`.ci/run` in a clean clone with an empty HOME) passed in 23.2
+minutes at commit cc8f50c, the first with the head-cell change; the
+top's mutants left the same four survivors as before.
 
 ## Using the repository
 
