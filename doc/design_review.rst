@@ -395,9 +395,11 @@ specification alone.
      - The split is judged at SS on placement parasitics only, after the
        flow's repair; hold at FF, OCV and the route are not shown.
      - medium
-     - Run m4 (run m2 with the gates cloned) goes through global route
-       with the flow's repair and is read there on global-route
-       parasitics; the routed judgement remains open.
+     - Run m4 (run m2 with the gates cloned) went through global route
+       with the flow's repair: setup -60.2 ps after repair and hold
+       -107.0 ps over 1,653 endpoints before its repair, both worse than
+       run k's -49.2 ps and -77.8 ps. The gains at the tree did not hold,
+       and the options stay off.
      - ``runs/top_rebuild.rst``, open
    * - R34
      - Shift mode is not covered: a top register that drives a tile's

@@ -689,3 +689,65 @@ before and after the change was proved equivalent by Yosys
 left), and the same proof fails with 132 unproven cells when the head
 cell is broken (``--bad``). The change takes effect at the next
 synthesis of the top; run k and runs m to m3 were built before it.
+
+Run m4 at global route
+----------------------
+
+Run m4's tree went through global route and the flow's repair on
+global-route parasitics, as run k did (3 threads):
+
+=====================================  ==================  ==================
+Figure                                 Run k               Run m4
+=====================================  ==================  ==================
+Global route: overflow, wire           0, 3,153,792 um     0, 3,143,245 um
+Global route time                      about 25 min        32 min
+Design repair                          2,262 buffers       2,182 buffers
+Setup before timing repair             -177.1 ps, 256      -216.6 ps, 286
+  (TNS)                                n/a                 -14,189
+Setup after timing repair              -49.2 ps, 71        -60.2 ps, 67
+  (TNS)                                -1,822              -2,505
+Hold before its repair                 -77.8 ps, 1,361     -107.0 ps, 1,653
+  (TNS)                                -4,864              -16,486
+=====================================  ==================  ==================
+
+The gains at the tree did not hold at global route: setup ends 11 ps
+worse, and hold before its repair is worse by 29 ps and three times the
+TNS. The worst setup path again starts at ``u_seq/u_pass`` and the worst
+before repair ends at a memory's write data (``u_ds3`` ``wd_in[63]``, the
+far north-east memory). Hold repair stalls, as in run k, on a scan input
+of a feeder word register (``u_feeder/g_word[1].word[107]``, -87.5 ps
+after 200 iterations). A likely cause, not yet shown by a path report,
+is that the scan chain steps between registers of different gated
+groups, and cloning the gates gave such hops branches of their own. The
+tree options stay off by default.
+
+Run n: the top from synthesis with the head-cell change
+-------------------------------------------------------
+
+Run n synthesized the top again with the head-cell change and placed it
+with the unchanged configuration. Its placement report reads setup
+-881.6 ps (TNS -789,685 ps) at SS, against -13.8 ps for run h. The worst
+path is the same logical path as run k's worst (from
+``u_seq/u_pass/cand_rarg[5]`` through a comparison in ``u_feeder`` back
+into ``u_seq`` and on to ``u_post/u_recip``), now spread over the die
+with 14 long-wire buffers. Global placement put the units elsewhere
+(centres of their cells, um):
+
+=====================  ==============  ==============
+Unit                   Run k (h)       Run n
+=====================  ==============  ==============
+``u_feeder``           (284, 207)      (280, 218)
+``u_seq/u_pass``       (311, 203)      (446, 206)
+``u_post/u_recip``     (230, 109)      (195, 155)
+``u_match``            (299, 251)      (415, 247)
+``u_reduce``           (290, 184)      (383, 207)
+=====================  ==============  ==============
+
+``u_seq/u_pass`` and ``u_post/u_recip`` ended 250 um apart, with the
+feeder between them. The change itself touches one cell of ``u_match``;
+the global placer's result moves with any change to the netlist, and
+this path, which crosses three units in one cycle, holds timing only
+where those units happen to sit together. Run n was stopped at its
+global route. The path needs either a pipeline stage or a placement
+that keeps ``u_seq/u_pass``, the feeder's comparison and ``u_recip``
+together, before the next rebuild from synthesis.
