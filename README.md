@@ -37,8 +37,18 @@ figure of the rebuild is detail-routed or signed off yet.
   7,520 hold buffers, against -29.3 ps and 10,289 in run k; its band
   leaves arrive 14 to 24 ps after the spine's mean (about 70 ps in run
   k), but every group is clocked about 100 ps later than in run k (SS,
-  placement parasitics). It routes globally without overflow. These options are in
-  `flow/kpm_top/` and off by default until a routed run confirms them.
+  placement parasitics). At global route these gains did not hold: setup
+  -60.2 ps after repair and hold -107.0 ps over 1,653 endpoints before
+  its repair, against run k's -49.2 ps and -77.8 ps over 1,361. The
+  options stay in `flow/kpm_top/`, off by default.
+- Run n synthesized and placed the top again at the current RTL and
+  configuration: its placement reads setup -881.6 ps, against -13.8 ps
+  for run h. The global placer put `u_seq/u_pass` and `u_post/u_recip`
+  250 um apart, and the one-cycle path that runs from the first through
+  a comparison in `u_feeder` into the second (run k's worst path too)
+  crossed the die. A rebuild from synthesis at this commit is therefore
+  not expected to meet timing until that path gets a pipeline stage or a
+  placement that keeps the three together.
 - The RTL changed twice since the freeze of commit 89d351a: commit
   f545a74 gives each state memory its own copy of its write-data select,
   for timing, and commit ece40ab lets the match list's head cell fold its
@@ -75,7 +85,9 @@ flow of commit 9b65800; the top's rebuild figures name their runs in
 `runs/top_rebuild.rst`. Figures that rest on the memories' typical-only
 timing view with a 10% derate are estimates.
 
-Open work: a detailed route of the rebuilt top that ends cleanly (81
+Open work: the one-cycle path from `u_seq/u_pass` through `u_feeder`
+into `u_post/u_recip` (run n); a detailed route of the rebuilt top that
+ends cleanly (81
 markers left at the pin edges of `u_tile1` and `u_tile5`, and the
 router's memory), its ECO (`make top-eco` in `flow/`, tried on the tile
 only) and whole sign-off run; the setup misses at global route
