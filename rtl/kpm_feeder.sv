@@ -744,7 +744,18 @@ module kpm_feeder
   assign wm_wdata = {pair_high, pair_low};
 
   // Look up the row and column tables
+  // The column slot is held here, beside the column word that it selects.
+  // The sequencer loads it at candidate step 4 and reads the entry at step
+  // 8 only, so the held copy, valid from step 6, selects the same entry.
+  // Unheld, one cycle ran from the sequencer through this select back into
+  // the sequencer and on to the reciprocal unit (runs/top_rebuild.rst).
+  logic [2:0] column_slot_held;
+
+  always_ff @(posedge core_clk) begin
+    column_slot_held <= column_slot;
+  end
+
   assign row_entry = read_word[1][16 * row_slot +: 16];
-  assign column_entry = read_word[0][32 * column_slot +: 32];
+  assign column_entry = read_word[0][32 * column_slot_held +: 32];
 
 endmodule
