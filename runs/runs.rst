@@ -65,4 +65,5 @@ top, rebuild m3 (top_rebuild)  clock tree           -179.4     -28,755    n/a   
 top, rebuild m4 (top_rebuild)  clock tree           0.0        0.0        +10.0    n/a       n/a    7,520 hold buffers; gates cloned
 top, rebuild m4 (top_rebuild)  global-route repair  -60.2      -2,505     -107.0   0         n/a    hold before repair; stalls at SI
 top, rebuild n (top_rebuild)   detailed placement   -881.6     -789,685   n/a      not run   n/a    stopped: units placed apart
+top, rebuild n2 (top_rebuild)  detailed placement   -22.5      -236.6     -14.7    not run   n/a    99,850 cells, column slot held
 =============================  ===================  =========  =========  =======  ========  =====  =================================

@@ -726,7 +726,7 @@ Run n: the top from synthesis with the head-cell change
 
 Run n synthesized the top again with the head-cell change and placed it
 with the unchanged configuration. Its placement report reads setup
--881.6 ps (TNS -789,685 ps) at SS, against -13.8 ps for run h. The worst
+-881.6 ps (TNS -789,685 ps) at SS, against 0.0 ps for run h. The worst
 path is the same logical path as run k's worst (from
 ``u_seq/u_pass/cand_rarg[5]`` through a comparison in ``u_feeder`` back
 into ``u_seq`` and on to ``u_post/u_recip``), now spread over the die
@@ -751,3 +751,37 @@ where those units happen to sit together. Run n was stopped at its
 global route. The path needs either a pipeline stage or a placement
 that keeps ``u_seq/u_pass``, the feeder's comparison and ``u_recip``
 together, before the next rebuild from synthesis.
+
+Run n2: the column slot held in the feeder
+------------------------------------------
+
+The one-cycle path of runs k and n starts at ``u_seq/u_pass/cand_rarg``,
+whose top bits select a 32-bit entry of the column word in ``u_feeder``
+(``column_slot``); the entry comes back to the sequencer, is compared
+with the candidate row and, at a mutual maximum, starts the reciprocal
+unit with it. The sequencer loads ``cand_rarg`` at candidate step 4 and
+reads the entry only at step 8 (every use of ``column_entry`` is under
+``phase == CAND`` and ``cand_step == 8``). The feeder now holds the
+slot in a register of its own beside the word (commit a471eed), valid
+from step 6, so the same entry is selected and the path loses its first
+crossing from the sequencer into the feeder. The top bench passes on it
+bit for bit (11 of 11 runs, ``bench_frame_cycles`` 1,218,580 as before).
+
+Run n2 synthesized and placed the top again with this change and the
+head-cell change, with the unchanged configuration:
+
+=====================  ==============  ==============  ==============
+Figure                 Run h           Run n           Run n2
+=====================  ==============  ==============  ==============
+Setup at placement     0.0 ps          -881.6 ps       -22.5 ps
+  (TNS)                0.0             -789,685        -236.6
+``u_seq/u_pass``       (311, 203)      (446, 206)      (331, 205)
+``u_post/u_recip``     (230, 109)      (195, 155)      (232, 110)
+``u_feeder``           (284, 207)      (280, 218)      (288, 207)
+=====================  ==============  ==============  ==============
+
+Hold before repair at placement is -14.7 ps; the SLVT share is 15.8% of
+99,850 cells. Run n2 was not taken further in this session. Whether the
+units stay together under the next netlist change is not shown: the
+path still runs from the feeder through the sequencer into the
+reciprocal unit in one cycle.

@@ -41,21 +41,27 @@ figure of the rebuild is detail-routed or signed off yet.
   -60.2 ps after repair and hold -107.0 ps over 1,653 endpoints before
   its repair, against run k's -49.2 ps and -77.8 ps over 1,361. The
   options stay in `flow/kpm_top/`, off by default.
-- Run n synthesized and placed the top again at the current RTL and
-  configuration: its placement reads setup -881.6 ps, against -13.8 ps
+- Run n synthesized and placed the top again at the RTL of commit
+  ece40ab and the unchanged configuration: its placement reads setup -881.6 ps, against 0.0 ps
   for run h. The global placer put `u_seq/u_pass` and `u_post/u_recip`
   250 um apart, and the one-cycle path that runs from the first through
   a comparison in `u_feeder` into the second (run k's worst path too)
-  crossed the die. A rebuild from synthesis at this commit is therefore
-  not expected to meet timing until that path gets a pipeline stage or a
-  placement that keeps the three together.
-- The RTL changed twice since the freeze of commit 89d351a: commit
-  f545a74 gives each state memory its own copy of its write-data select,
-  for timing, and commit ece40ab lets the match list's head cell fold its
-  constant inputs, whose tied select gate drove 33 register selects as
-  one constant net that the flow's repair never buffered (the slew misses
-  at `u_match` `g_cell[0]`). The second change is proved equivalent by
-  `tests/equiv/match_head.sh`; the top bench passes on it bit for bit.
+  crossed the die. Commit a471eed holds the column slot in the feeder,
+  beside the word that it selects (the sequencer reads the entry four
+  cycles after loading the slot), which takes the first crossing out of
+  that path; run n2, synthesized and placed again with it, reads setup
+  -22.5 ps at placement with the units back together. The path still
+  crosses from the feeder through the sequencer into `u_recip` in one
+  cycle.
+- The RTL changed three times since the freeze of commit 89d351a, each
+  time for timing or electrical reasons, and the top bench passes bit for
+  bit on each: commit f545a74 gives each state memory its own copy of its
+  write-data select; commit ece40ab lets the match list's head cell fold
+  its constant inputs, whose tied select gate drove 33 register selects
+  as one constant net that the flow's repair never buffered (the slew
+  misses at `u_match` `g_cell[0]`), proved equivalent by
+  `tests/equiv/match_head.sh`; commit a471eed holds the column slot in
+  the feeder (above).
 
 Every known miss is listed in `signoff/pending`.
 
@@ -85,8 +91,8 @@ flow of commit 9b65800; the top's rebuild figures name their runs in
 `runs/top_rebuild.rst`. Figures that rest on the memories' typical-only
 timing view with a 10% derate are estimates.
 
-Open work: the one-cycle path from `u_seq/u_pass` through `u_feeder`
-into `u_post/u_recip` (run n); a detailed route of the rebuilt top that
+Open work: the one-cycle path from `u_feeder` through `u_seq/u_pass`
+into `u_post/u_recip` (runs n and n2); a detailed route of the rebuilt top that
 ends cleanly (81
 markers left at the pin edges of `u_tile1` and `u_tile5`, and the
 router's memory), its ECO (`make top-eco` in `flow/`, tried on the tile
