@@ -104,9 +104,10 @@ m4 taken through a routed run (review points R29 to R36: insertion about
 flat at FF (`make check-skew`); the rtl check on the final rebuild (it
 passes on run h's clock-tree database); the views of a routed rebuild
 and their check; review points R16, R23 to R27 and R29 to R36.
-CI (`.ci/run` in a clean clone with an empty HOME) passed in 23.2
-minutes at commit cc8f50c, the first with the head-cell change; the
-top's mutants left the same four survivors as before.
+CI (`.ci/run` in a clean clone with an empty HOME) passed in 20.7
+minutes at commit a471eed, the last RTL change (later commits change
+records and documents only); the top's mutants left the same four
+survivors as before.
 
 ## Using the repository
 
