@@ -14,8 +14,10 @@ bit-exact against the model, under ``signoff run signoff/kpm_top.toml
 flow runs are recorded in ``runs/``. Cases R23 to R28 come from a
 later review of the top's clock tree change (every clock net over 60 um
 buffered, run k), and R29 to R36 from a review of the split of the top's
-tree into region roots (run m), each worked against the requirements and
-the plan alone; some are open, and say so.
+tree into region roots (run m), and R37 to R45 from a review of the
+post-tree steps of trials t1 to t6 (delay cells for hold, scan chains by
+clock leaf, memories clocked ahead), each worked against the requirements
+and the plan alone; some are open, and say so.
 
 .. list-table::
    :header-rows: 1
@@ -425,3 +427,84 @@ specification alone.
        specification's (Clocking; R28): 30 ps between group means, 15 ps
        within a leaf cluster.
      - ``flow/kpm_top/clock_regions.tcl``
+   * - R37
+     - The hold repair's HB1xp67 to HB4xp67 are outside the platform's
+       usual cell set. Their pin access, DRC classes and slew into a
+       memory input are not shown by a tree trial, and SLVT flavours
+       would count against the 35% share.
+     - medium
+     - The repair took HB4xp67_L only (LVT, trials t1 to t6), so the SLVT
+       share is unchanged. Routing and sign-off's slew check on a routed
+       top with them are open.
+     - ``runs/top_rebuild.rst`` (trials), open
+   * - R38
+     - The memory inputs left to repair (the seven worst a memory) are
+       likely address and enable pins with the least setup slack, and a
+       hold fix of 24 ps at FF costs about twice that at SS.
+     - high
+     - The repair keeps its setup margin while it fixes hold, so a pin
+       that cannot take both stays a hold miss and shows at sign-off.
+       The address and enable slacks after repair are to be listed per
+       memory on the routed top.
+     - open
+   * - R39
+     - The advance is one figure, while the want is set by FF hold and
+       the room by SS setup.
+     - medium
+     - Each buffer is charged at its SS delay against both the SS setup
+       room and the output hold room, which overstates the FF advance
+       and so errs toward setup. Latencies at SS and FF before and after
+       are not yet reported.
+     - ``flow/kpm_top/memory_clock.tcl``, open for the report
+   * - R40
+     - The room ignores the 5% OCV that sign-off applies to the unshared
+       part of a memory's branch.
+     - high
+     - The flow's constraints read the functional mode's derates (0.95
+       early, 1.05 late on cells and nets, 0.90 and 1.10 on the
+       memories), so the hook's slacks include them. Extracted
+       parasitics are seen only at sign-off.
+     - ``constraints/kpm_top.func.sdc``
+   * - R41
+     - Taking a buffer out could remove the repeater of a long clock wire,
+       and a later long-net repair would delay the memory again.
+     - medium
+     - Only the tree builder's balancing buffers (``delaybuf_*``) are
+       taken out, never a repeater, and no long-net repair runs after
+       the hook (t6). The longest clock net and worst clock slew on each
+       memory branch after the route are open.
+     - ``flow/kpm_top/memory_clock.tcl``, open for the routed figures
+   * - R42
+     - Buffers every 60 um in the tree builder land over tiles without
+       rows and are moved by legalization, and the trial should be
+       judged by the launch-to-capture leaf difference on one-cycle
+       paths, not by global skew.
+     - medium
+     - Trial t5 was left (98 long nets remained, 3,927 hold cells). The
+       worst one-cycle path's leaf difference is the figure quoted for
+       t3 and t6.
+     - ``runs/top_rebuild.rst``
+   * - R43
+     - The scan re-thread does not say what becomes of the tiles' chain
+       segments, and the CI chain check never sees the final chains.
+     - medium
+     - A chain's head, which is the tile segment where one drives it,
+       stays first, and only the top's own flops are reordered. The scan
+       shift simulation reads the final netlist (``make scan``); CI stops
+       before the tree.
+     - ``tests/scan``, on the next routed top
+   * - R44
+     - The tree is balanced to the tiles at SS only, and cell and wire
+       delays scale differently to FF.
+     - medium
+     - The tile's timing views are written one corner a session, and the
+       flow times hold with the fast view. Flat timing across the
+       hierarchy (``make flat``) is the check.
+     - ``tests/sta``, on the next routed top
+   * - R45
+     - The advance rests on the memories' typical-only view, and clocking
+       the memories ahead changes the plan's clocking.
+     - low
+     - Every memory figure is marked as an estimate, and the
+       specification states the skew rule (Clocking).
+     - ``doc/specification.rst``

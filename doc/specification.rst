@@ -518,6 +518,20 @@ gates on one tree, which it delays to match the register tree. A tile's
 registers then arrive with the top's registers, and a memory arrives one
 buffer after them.
 
+Two steps follow the tree, ahead of the flow's repair. The memories are
+clocked ahead of the registers that write them. A memory input needs
+50 ps of hold at every corner, and the feeder's word registers drive the
+write data from their outputs (25 ps at FF), so with the 8 ps hold
+uncertainty a memory clocked with its writers misses hold by about 35 ps
+less its wire. The read side can take the opposite skew, since data
+leaves a memory 218 ps after its clock. Delay buffers are therefore
+taken out of each memory's branch until the memory leads by its input
+hold slack plus 15 ps, as far as its setup slack at the inputs and its
+hold slack at the outputs allow with 30 ps to spare. The scan chains are
+then threaded again clock leaf by clock leaf, so that a shift path joins
+two registers of one leaf wherever it can. Hold repair may use the delay
+cells HB1xp67 to HB4xp67.
+
 Hold sets the skew target. At FF a scan flip-flop's clock-to-output is
 25 ps and its hold time 2 ps, so with the 8 ps hold uncertainty a direct
 path from one register to the next meets hold with up to 15 ps of skew,

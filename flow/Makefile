@@ -10,14 +10,25 @@ export KPM_ROOT
 # given here. DFFHQx4 has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+# From its clock tree on, the top's hold repair may use the delay cells
+# HB1xp67 to HB4xp67, which the platform's *xp* pattern bars together with
+# the weak logic cells: this list names the weak cells by their families
+# instead. On the placement of run n2, the tree's repair met hold with about
+# 5,900 cells, nearly all HB4xp67, against 13,026 buffers without them
+# (runs/top_rebuild.rst, trials t1 to t5).
+TOP_DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* \
+	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_COMMON = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+ORFS = $(ORFS_COMMON) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 TILE = $(ORFS) DESIGN_CONFIG=$(KPM_ROOT)/flow/kpm_tile/config.mk
 # The top reads the tile's views from the ECO'd tile, or from the placed
 # tile where CI stops at placement (KPM_TILE_VARIANT=base)
 KPM_TILE_VARIANT ?= eco
 TOP = $(ORFS) DESIGN_CONFIG=$(KPM_ROOT)/flow/kpm_top/config.mk KPM_TILE_VARIANT=$(KPM_TILE_VARIANT)
+TOP_LATE = $(ORFS_COMMON) DONT_USE_CELLS='$(TOP_DONT_USE_CELLS)' \
+	DESIGN_CONFIG=$(KPM_ROOT)/flow/kpm_top/config.mk KPM_TILE_VARIANT=$(KPM_TILE_VARIANT)
 TILE_RESULTS = $(WORK_HOME)/results/asap7/kpm_tile/base
 TOP_RESULTS = $(WORK_HOME)/results/asap7/kpm_top/base
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
@@ -105,21 +116,21 @@ tile-views:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-abstract TILE_VIEW_SOURCE=6_final.odb TILE_VIEW_VARIANT=eco
 
 top-cts:
-	$(TOP) cts
+	$(TOP_LATE) cts
 
 top-route:
-	$(TOP) route
+	$(TOP_LATE) route
 
 top-final:
-	$(TOP) finish
+	$(TOP_LATE) finish
 
 # ECO on the routed top, timed with its own extraction: threshold-voltage
 # swaps for setup and hold, then the final report and GDS of the eco variant
 top-eco:
-	$(TOP) run FLOW_VARIANT=eco RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_top \
+	$(TOP_LATE) run FLOW_VARIANT=eco RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_top \
 	  KPM_ECO_SOURCE=$(TOP_RESULTS) KPM_ECO_SDC=$(KPM_ROOT)/constraints/kpm_top.func.sdc \
 	  KPM_ECO_SETUP_MARGIN=5 KPM_ECO_HOLD_MARGIN=5
-	$(TOP) FLOW_VARIANT=eco do-6_report do-gds
+	$(TOP_LATE) FLOW_VARIANT=eco do-6_report do-gds
 
 tile-report:
 	$(TILE) run RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=kpm_final

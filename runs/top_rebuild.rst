@@ -781,7 +781,87 @@ Setup at placement     0.0 ps          -881.6 ps       -22.5 ps
 =====================  ==============  ==============  ==============
 
 Hold before repair at placement is -14.7 ps; the SLVT share is 15.8% of
-99,850 cells. Run n2 was not taken further in this session. Whether the
+99,850 cells. Its tree follows in the trials below. Whether the
 units stay together under the next netlist change is not shown: the
 path still runs from the feeder through the sequencer into the
 reciprocal unit in one cycle.
+
+Trials t1 to t6: hold cells, scan order and memory clocks
+---------------------------------------------------------
+
+Run n2's tree (the flow's default) needed 13,026 hold buffers, all
+BUFx2 and larger. Classed before repair (run n3, the same placement and
+tree, slack below 0 ps without the flow's 10 ps margin), the hold
+violations were of three kinds:
+
+=====================================  =========  ==========  ===========
+Endpoints                              Count      Worst (ps)  TNS (ps)
+=====================================  =========  ==========  ===========
+Memory write data (``wd_in``)          1,815      -85.4       -51,880
+Memory address and enables             61         -102.2      -1,719
+Feeder scan inputs (``SI``)            682        -138.8      -17,454
+Other scan inputs                      155        -55.4       -2,238
+Feeder data from the memories          169        -37.8       -4,321
+Other data and enable inputs           64         -42.8       -832
+=====================================  =========  ==========  ===========
+
+The write data comes straight from the feeder's word registers, and a
+memory input needs 50 ps of hold at every corner, so a memory clocked
+with its writers misses hold on most of its 256 data pins. The scan
+chains, threaded after global placement by location, step back and forth
+between gated and free-running registers that lie side by side: the
+worst, from ``u_feeder/g_word[7].word[16]`` to
+``u_feeder/lane_row[2040]``, is launched at 677 ps and captured at 911 ps
+(SS). Each trial below took run n2's placement through the tree and the
+flow's repair with one more change (SS for setup, placement parasitics
+with clock wires on M5):
+
+=====  ==========================================  ===========  ===============  =============
+Trial  Change                                      Hold cells   Setup (TNS) ps   Write-data
+                                                                                  hold before
+                                                                                  repair
+=====  ==========================================  ===========  ===============  =============
+n2     flow default                                13,026       -93.8 (-1,451)   1,815, -51.9 ns
+t1     delay cells HB1xp67 to HB4xp67 free         5,936        -105.9 (-1,695)
+t2     t1, chains threaded again by clock leaf     4,754        -105.0 (-1,684)  2,116, -70.3 ns
+t3     t2, memory clock buffers moved up the tree  3,436        -105.0 (-1,684)  1,418, -34.5 ns
+t4     t2, memory delay buffers taken out          3,518        -105.0 (-1,684)  1,406, -34.1 ns
+t5     t4, tree buffers every 60 um                3,927        -103.7 (-1,657)  1,565, -41.2 ns
+t6     t4, no repair of long clock nets            3,329        -82.3 (-1,289)   1,681, -30.5 ns
+=====  ==========================================  ===========  ===============  =============
+
+- The platform bars every ``*xp*`` cell, the delay cells among them. With
+  the weak logic cells named by family instead (``flow/Makefile``,
+  ``TOP_DONT_USE_CELLS``, from the tree on), the repair used HB4xp67_L
+  almost alone, each cell worth about two buffers.
+- After the tree, each chain keeps its flops, head and tail and is
+  threaded again leaf by leaf (``flow/kpm_top/scan_order.tcl``). The
+  scan-input violations fell from 837 to 174 endpoints.
+- The tree builder balances each memory's clock buffer to the registers
+  with chains of delay buffers. ``flow/kpm_top/memory_clock.tcl`` takes
+  them out, nearest the memory first, until the memory is clocked ahead
+  of its writers by its input hold slack (at the eighth worst input),
+  and only where they clock memories alone and each memory keeps its
+  setup slack at the inputs and hold slack at the outputs, less 30 ps.
+  In t4, 16 delay buffers went and 12 memories moved 17 to 80 ps ahead.
+  Trial t3 moved each buffer's input up the branch instead, which needed
+  wires over 60 um for six memories and was left.
+- The worst setup path after the tree (t3) runs from
+  ``u_feeder/column_slot_held[0]`` through ``u_seq/u_pass`` into
+  ``u_post/u_recip/quotient[8]``: 906 ps of logic, launched at 812 ps and
+  captured at 640 ps. Three of the launching leaf's buffers (81 ps) were
+  added by the repair of clock nets over 60 um (run k), which buffers some
+  branches after the tree is balanced. Without that repair (t6) the worst
+  setup rose to -82.3 ps. Building the tree with buffers every 60 um
+  instead (t5) changed little, since the repair still found 98 long nets.
+
+Trial t6 is the flow's setting from here on (``KPM_SCAN_ORDER``,
+``KPM_MEMORY_HOLD_TARGET``, no ``KPM_CLOCK_MAX_WIRE``). The long-net
+repair was added in run k for hold at global route, so t6 is judged
+there next. Two limits remain: ``u_kv7`` needs 41 ps more hold at its
+inputs but has 1 ps of hold at its outputs, so its writers and readers
+are clocked apart; and the scan input of ``u_feeder/bias_word[68]``,
+launched from ``u_reduce`` on the free-running tree and captured behind
+the bias gate 147 ps later (FF), took the repair about 1,400 passes in
+t3. Figures at the memories rest on their typical-only view with a 10%
+derate, so they are estimates.

@@ -81,8 +81,19 @@ export KPM_SDC = $(KPM_ROOT)/constraints/kpm_top.flow.sdc
 export KPM_MEMORY_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-# Buffer the tree's nets longer than this, in um (flow/kpm_top/cts_post.tcl)
-export KPM_CLOCK_MAX_WIRE = 60
+# No repair of the tree's long nets
+# KPM_CLOCK_MAX_WIRE (um) buffers the tree's nets longer than that after
+# the tree. At 60 um (run k) it added up to 80 ps to some leaves alone,
+# which left 170 ps between the launching and capturing leaves of a
+# one-cycle path; without it setup after the tree read -82.3 ps against
+# -105.0 ps, and the tree's repair needed 3,329 hold cells against 3,518
+# (trials t4 and t6, runs/top_rebuild.rst).
+# Thread the scan chains by clock leaf after the tree
+export KPM_SCAN_ORDER = 1
+# Clock each memory ahead of its writers by its input hold slack, ps
+export KPM_MEMORY_HOLD_TARGET = 15
+export KPM_MEMORY_HOLD_RANK = 8
+export KPM_MEMORY_SLACK_RESERVE = 30
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(KPM_ROOT)/flow/kpm_top/grt.tcl

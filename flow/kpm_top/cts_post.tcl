@@ -24,4 +24,12 @@ if {![env_var_exists_and_non_empty KPM_TILE_CLOCK_BEFORE_TREE]} {
     }
   }
 }
+# Thread the scan chains again, leaf by leaf
+if {[env_var_exists_and_non_empty KPM_SCAN_ORDER]} {
+  source $::env(KPM_ROOT)/flow/kpm_top/scan_order.tcl
+}
+# Clock the memories ahead of the registers that write them
+if {[env_var_exists_and_non_empty KPM_MEMORY_HOLD_TARGET]} {
+  source $::env(KPM_ROOT)/flow/kpm_top/memory_clock.tcl
+}
 source $::env(KPM_ROOT)/flow/scripts/cts_post.tcl
