@@ -5,11 +5,11 @@ NUM_CORES ?= 8
 FLOW = $(MAKE) --no-print-directory -C flow NUM_CORES=$(NUM_CORES)
 CI_OUT = build/ci
 
-.PHONY: test model-check bench-tile bench-top flow-tile-ci early-top
+.PHONY: test model-check bench-tile bench-top column-tag flow-tile-ci early-top
 .PHONY: tile top signoff-tile signoff-top flat scan reset4 all docs pictures
 
 # CI: model, benches, tile to global placement with its gates, early sign-off of both levels
-test: model-check bench-tile bench-top flow-tile-ci early-top
+test: model-check bench-tile bench-top column-tag flow-tile-ci early-top
 
 model-check:
 	python3 model/gen_cases.py --check
@@ -23,6 +23,11 @@ TOP_MUTANT_JOBS ?= 8
 
 bench-top:
 	signoff run signoff/kpm_top.toml --only lock,design,bench,coverage,mutants -j $(TOP_MUTANT_JOBS) --out $(CI_OUT)/top_function
+
+# The sequencer's early column compare, under assertions, then broken
+column-tag:
+	tests/equiv/column_tag.sh
+	KPM_WORK=build/tests/column_tag_bad tests/equiv/column_tag.sh --bad
 
 flow-tile-ci:
 	$(FLOW) tile-ci

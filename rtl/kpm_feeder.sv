@@ -78,6 +78,7 @@ module kpm_feeder
   input  logic [2:0]                column_slot,
   output logic [15:0]               row_entry,
   output logic [31:0]               column_entry,
+  output logic [7:0]                column_tag_next,
 
   // reciprocals of the attention rows
   input  logic                      recip_done,
@@ -757,5 +758,16 @@ module kpm_feeder
 
   assign row_entry = read_word[1][16 * row_slot +: 16];
   assign column_entry = read_word[0][32 * column_slot_held +: 32];
+
+  // Give the sequencer the column entry's row tag a cycle ahead
+  // The tag is taken from the word that the column register loads at this
+  // edge, so that the sequencer can register its compare with the
+  // candidate row and the reciprocal start no longer runs through this
+  // select in the cycle that uses it.
+  logic [255:0] column_word_next;
+
+  assign column_word_next = read_load_s2[0] || test_mode ?
+    (read_qm_s2 ? qm_rdata[0] : ds_rdata[0]) : read_word[0];
+  assign column_tag_next = column_word_next[32 * column_slot_held + 24 +: 8];
 
 endmodule

@@ -86,6 +86,7 @@ module kpm_seq
   output logic [2:0]    column_slot,
   input  logic [15:0]   row_entry,
   input  logic [31:0]   column_entry,
+  input  logic [7:0]    column_tag_next,
 
   // reduction and reciprocal
   input  logic [24:0]   sum_value,
@@ -233,6 +234,7 @@ module kpm_seq
     .column_slot        (column_slot),
     .row_entry          (row_entry),
     .column_entry       (column_entry),
+    .column_tag_next    (column_tag_next),
     .sum_value          (sum_value),
     .recip_start        (recip_start),
     .recip_x            (recip_x),

@@ -85,6 +85,7 @@ module kpm_seq_pass
   output logic [2:0]  column_slot,
   input  logic [15:0] row_entry,
   input  logic [31:0] column_entry,
+  input  logic [7:0]  column_tag_next,
 
   // reduction and reciprocal; row exponent sums are positive and below 2**24
   /* verilator lint_off UNUSEDSIGNAL */
@@ -250,6 +251,7 @@ module kpm_seq_pass
 
   // Candidate loop registers
   logic [8:0]  cand_row;
+  logic        cand_match;
   logic [5:0]  cand_step;
   logic [7:0]  cand_rmax;
   logic [7:0]  cand_rarg;
@@ -673,7 +675,7 @@ module kpm_seq_pass
         end
 
         // Row exponent sum of a mutual maximum, both slots
-        if ((cand_step == 6'd8 && column_entry[31:24] == cand_row[7:0]) || cand_step == 6'd9) begin
+        if ((cand_step == 6'd8 && cand_match) || cand_step == 6'd9) begin
           kv_read = 1'b1;
           kv_addr = cand_row[7:0];
           half = cand_step[0];
@@ -788,7 +790,7 @@ module kpm_seq_pass
     if (phase == ROWS && row_mode == ROW_ATTN && hist_active[1] && half_one[0] && period_phase == RECIP_PHASE) begin
       recip_start = 1'b1;
     end
-    if (phase == CAND && cand_step == 6'd8 && column_entry[31:24] == cand_row[7:0]) begin
+    if (phase == CAND && cand_step == 6'd8 && cand_match) begin
       recip_start = 1'b1;
       recip_x = column_entry[23:0];
     end
@@ -1093,14 +1095,29 @@ module kpm_seq_pass
   end
 
   // Candidate loop
-  logic        cand_match;
 
   // The low half of the product is below the confidence
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] product_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign cand_match = column_entry[31:24] == cand_row[7:0];
+  // Compare the column entry's row tag a cycle early
+  // The entry is read at step 8 only. Its tag comes from the feeder one
+  // cycle ahead, and the candidate row does not change at the edge that
+  // ends step 7, so the registered compare equals the compare of the entry
+  // at step 8 (asserted in the top testbench).
+  always_ff @(posedge core_clk) begin
+    cand_match <= column_tag_next == cand_row[7:0];
+  end
+
+  // Check the early compare against the entry
+  always_ff @(posedge core_clk) begin
+    if (phase == CAND && cand_step == 6'd8) begin
+      assert (cand_match == (column_entry[31:24] == cand_row[7:0]))
+        else $error("candidate row %0d: early compare %b disagrees with column entry %h",
+                    cand_row, cand_match, column_entry);
+    end
+  end
   assign product_sum = {8'd0, product_low} + {product_high, 8'd0};
 
   always_ff @(posedge core_clk) begin

@@ -109,6 +109,7 @@ module kpm_top
   logic [2:0]   column_slot;
   logic [15:0]  row_entry;
   logic [31:0]  column_entry;
+  logic [7:0]   column_tag_next;
 
   // Memories
   logic [7:0]           kv_ce;
@@ -308,6 +309,7 @@ module kpm_top
     .column_slot        (column_slot),
     .row_entry          (row_entry),
     .column_entry       (column_entry),
+    .column_tag_next    (column_tag_next),
     .sum_value          (sum_value),
     .recip_start        (recip_start),
     .recip_x            (recip_x),
@@ -391,6 +393,7 @@ module kpm_top
     .column_slot        (column_slot),
     .row_entry          (row_entry),
     .column_entry       (column_entry),
+    .column_tag_next    (column_tag_next),
     .recip_done         (recip_done),
     .recip_q            (recip_q),
     .kv_ce              (kv_ce),
