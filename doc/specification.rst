@@ -477,9 +477,12 @@ no rows, so the channels stay plain. The floorplan check holds these rows
 and fails a floorplan that lacks them.
 
 A register placed at a memory does not change a latency, because every
-register is the RTL's own. The score-buffer read to column-sum latency of
-7 cycles is asserted in the top testbench from the memory read to the
-tile's column-sum register.
+register is the RTL's own. The score-buffer read to column-sum latency is
+six cycles by the schedule, against the seven allowed. The tile's four of
+them, from its input register to the accumulator, are checked by the tile
+testbench's latency probe. The top's two, the memory read and the spine
+register, are not checked by an assertion: the top testbench sees only
+the ports.
 
 The tile's view obstructs M1 to M6 with only its pins open. The global
 router closes the top routing layer over a block that obstructs the layer

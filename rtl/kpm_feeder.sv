@@ -206,8 +206,10 @@ module kpm_feeder
   // Drive the state, query and weight memories
   // Each state memory has its own copy of the write-data select: one
   // select drives 256 multiplexers at each memory, and the four memories
-  // stand at the die's four corners.
-  logic [1:0] ds_source [HALF];
+  // stand at the die's four corners. The copies are a packed array, since
+  // synthesis maps an unpacked one through a memory and then merges its
+  // equal words into one register.
+  logic [HALF-1:0][1:0] ds_source;
   logic       qm_high;
 
   always_ff @(posedge core_clk) begin

@@ -66,4 +66,11 @@ top, rebuild m4 (top_rebuild)  clock tree           0.0        0.0        +10.0 
 top, rebuild m4 (top_rebuild)  global-route repair  -60.2      -2,505     -107.0   0         n/a    hold before repair; stalls at SI
 top, rebuild n (top_rebuild)   detailed placement   -881.6     -789,685   n/a      not run   n/a    stopped: units placed apart
 top, rebuild n2 (top_rebuild)  detailed placement   -22.5      -236.6     -14.7    not run   n/a    99,850 cells, column slot held
+top, rebuild n2 (top_rebuild)  clock tree           -93.8      -1,451     +10.0    n/a       n/a    13,026 hold buffers, flow default
+top, trial t1 (top_rebuild)    clock tree           -105.9     -1,695     +10.0    n/a       n/a    5,936 hold cells, HB cells free
+top, trial t2 (top_rebuild)    clock tree           -105.0     -1,684     +10.0    n/a       n/a    4,754 hold cells, chains by leaf
+top, trial t3 (top_rebuild)    clock tree           -105.0     -1,684     +10.0    n/a       n/a    3,436 hold cells, memory retap
+top, trial t4 (top_rebuild)    clock tree           -105.0     -1,684     +10.0    n/a       n/a    3,518 hold cells, memories ahead
+top, trial t5 (top_rebuild)    clock tree           -103.7     -1,657     +10.0    n/a       n/a    3,927 hold cells, buffers 60 um
+top, trial t6 (top_rebuild)    clock tree           -82.3      -1,289     +10.0    n/a       n/a    3,329 hold cells, no net repair
 =============================  ===================  =========  =========  =======  ========  =====  =================================
