@@ -12,7 +12,8 @@ TILE_VIEWS = $(WORK_HOME)/results/asap7/kpm_tile/$(KPM_TILE_VARIANT)
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/kpm_tile.route.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 export KPM_TILE_LEF = $(TILE_VIEWS)/kpm_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/kpm_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
-export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
+# The RVT layouts, for the ECO's hold swaps (flow/scripts/eco_top.tcl)
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 # Constraints
 export SDC_FILE = $(KPM_ROOT)/constraints/kpm_top.flow.sdc

@@ -10,7 +10,7 @@ mutual-maximum check, and sends up to 64 matches in confidence order on a
 copies of one hardened tile, `kpm_tile` (16 multiply lanes with two slots
 each), and 18 `fakeram7_256x256` memories.
 
-![kpm_top, first routed run (flow of commit c1a5d47): tiles about the spine, memory bands north and south, memory buses on M7 across the tiles](runs/pictures/kpm_top_final.png)
+![kpm_top, run k routed in detail (flow of commit 60b3cf2, placement of run h): tiles about the spine, memory bands north and south, memory buses on M7 across the tiles](runs/pictures/kpm_top_k_final.png)
 
 ## Status
 
@@ -20,48 +20,40 @@ its whole `signoff` run gave `SIGNOFF PASS` with +1.6 ps setup and
 +6.9 ps hold. `kpm_top` was routed, filled and streamed to GDS once
 (flow of commit c1a5d47, picture above), and that run's whole `signoff`
 run gave `SIGNOFF FAIL` (`runs/top_signoff.rst`). The top is being
-rebuilt with the fixes of those misses (`runs/top_rebuild.rst`); no
-figure of the rebuild is detail-routed or signed off yet.
+rebuilt with the fixes of those misses (`runs/top_rebuild.rst`); run k
+is the first rebuild routed in detail, and no rebuild is signed off.
 
-- Run k (commit 60b3cf2) routed globally without overflow and closed hold
-  on global-route parasitics, with setup at -50.0 ps. Its detailed
-  routing reached 81 markers after iteration index 13 twice, and died
-  both times in the next iteration, the router's first "guides tiles"
-  iteration, for lack of memory (47 GB machine). The top's detailed
-  routing now ends at index 13 (commit 0acd889).
-- Runs m to m4 build the top's clock tree again from run k's placement,
-  with a root buffer for each region of sinks (spine, south and north
-  memory bands), the tiles' clock buffers before the tree, and each clock
-  gate cloned wherever its registers span more than 60 um or cross a
-  tile row. Run m4, with all three, has setup met after the tree and
-  7,520 hold buffers, against -29.3 ps and 10,289 in run k; its band
-  leaves arrive 14 to 24 ps after the spine's mean (about 70 ps in run
-  k), but every group is clocked about 100 ps later than in run k (SS,
-  placement parasitics). At global route these gains did not hold: setup
-  -60.2 ps after repair and hold -107.0 ps over 1,653 endpoints before
-  its repair, against run k's -49.2 ps and -77.8 ps over 1,361. The
-  options stay in `flow/kpm_top/`, off by default.
-- Run n synthesized and placed the top again at the RTL of commit
-  ece40ab and the unchanged configuration: its placement reads setup -881.6 ps, against 0.0 ps
-  for run h. The global placer put `u_seq/u_pass` and `u_post/u_recip`
-  250 um apart, and the one-cycle path that runs from the first through
-  a comparison in `u_feeder` into the second (run k's worst path too)
-  crossed the die. Commit a471eed holds the column slot in the feeder,
-  beside the word that it selects (the sequencer reads the entry four
-  cycles after loading the slot), which takes the first crossing out of
-  that path; run n2, synthesized and placed again with it, reads setup
-  -22.5 ps at placement with the units back together. The path still
-  crosses from the feeder through the sequencer into `u_recip` in one
-  cycle.
-- The RTL changed three times since the freeze of commit 89d351a, each
+- Run k (placement of run h, flow of commit 60b3cf2) is the first rebuild
+  routed in detail: 81 markers after iteration index 13 (2 h 18 min on
+  12 threads, 36.4 GB), all at the spine-facing pin edges of `u_tile1` and
+  `u_tile5`; it was filled and streamed to GDS. Its ECO, timed by its own
+  extraction (`flow/scripts/eco_top.tcl`), read setup -68.0 ps at SS and
+  hold -38.6 ps at FF before its swaps, and -47.3 ps after the setup swaps.
+  Its whole sign-off run is recorded in `runs/top_rebuild.rst`.
+- Trials t1 to t6 rebuilt the tree on run n2's placement
+  (`runs/top_rebuild.rst`): the hold repair may use the HB delay cells,
+  the scan chains are threaded again by clock leaf after the tree, the
+  memories are clocked ahead of their writers by taking delay buffers out
+  of their branches, and the long clock nets are no longer buffered after
+  the tree (commit fccc57c). The tree's hold cells fell from 13,026 to
+  3,329 and setup after it from -93.8 ps to -82.3 ps.
+- Two RTL causes of setup misses were fixed: the sequencer registers its
+  compare of the column entry's row tag a cycle early (commit 436f2c9,
+  asserted and checked by `tests/equiv/column_tag.sh`), which takes the
+  one-cycle path from the feeder through the sequencer into `u_recip`
+  (906 ps of logic at SS) apart; and the four copies of the state
+  memories' write-data select, which synthesis had merged into one
+  register since commit f545a74, are kept (commit 471b9a0).
+- Run n5, synthesized and placed at commit 471b9a0 with the new tree,
+  reads setup -18.5 ps at placement and -1.1 ps after the tree, with
+  2,629 hold cells. Its global route is the next step toward a routed top
+  on the current RTL.
+- The RTL changed five times since the freeze of commit 89d351a, each
   time for timing or electrical reasons, and the top bench passes bit for
-  bit on each: commit f545a74 gives each state memory its own copy of its
-  write-data select; commit ece40ab lets the match list's head cell fold
-  its constant inputs, whose tied select gate drove 33 register selects
-  as one constant net that the flow's repair never buffered (the slew
-  misses at `u_match` `g_cell[0]`), proved equivalent by
-  `tests/equiv/match_head.sh`; commit a471eed holds the column slot in
-  the feeder (above).
+  bit on each (`bench_frame_cycles` 1,218,580): commits f545a74, ece40ab
+  (the match list's head cell folds its constant inputs, proved by
+  `tests/equiv/match_head.sh`), a471eed (the column slot held in the
+  feeder), 436f2c9 and 471b9a0.
 
 Every known miss is listed in `signoff/pending`.
 
