@@ -64,8 +64,8 @@ Every known miss is listed in `signoff/pending`.
 | Planned size: tile 26,000 cells, top about 90,000 (bars twice that) | tile 44,653; top 93,473 after synthesis with the kept flip-flops | `runs/tile_lanes.rst`, `runs/top_rebuild.rst` (commit 904945c) |
 | Tile: 2:1 at 62%, pins on one long edge, M1 to M6 | 135.216 x 67.500 um (9,127 um2), 62.4% at the start and 67.4% routed, all pins on the north edge in lane order | `runs/tile_place.rst`, `runs/tile_route.rst` |
 | Top: 1.3:1, streams on the west edge, channels at most 10 um | 584.064 x 449.280 um (262,408 um2), channels 8.64 um, all ports west; rows at each memory's pin side and in the band gaps, none in the tile rows | `runs/top_floorplan.rst`, `runs/top_rebuild.rst` |
-| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +1.6 ps (sign-off of the rebuilt tile, flow of commit 9b65800); top, first run: -70.1 ps (sign-off, 99 memory data pins); rebuild run h at its clock tree: -0.96 ps (placement estimate, commit 3cc8495; run b had -63.7 ps on the state memories' write data, fixed by commit f545a74) | `runs/tile_route.rst`, `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
-| Hold at FF, 8 ps uncertainty | tile +6.9 ps (sign-off of the rebuilt tile); top, first run: -15.1 ps (sign-off, 104 memory pins); rebuild run h at its clock tree: +10.0 ps after 10,796 hold buffers (16,165 in the first run), most of them at the memories' inputs; run m4 at its clock tree: +10.0 ps after 7,520 | as above |
+| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +1.6 ps (sign-off of the rebuilt tile, flow of commit 9b65800); top, first run: -70.1 ps (sign-off, 99 memory data pins); rebuild run h at its clock tree: -0.96 ps (placement estimate, commit 3cc8495; run b had -63.7 ps on the state memories' write data, fixed by commit f545a74); run n5 at its clock tree: -1.1 ps (placement estimate, commit 471b9a0); run k routed, own extraction: -68.0 ps before its ECO, -47.3 ps after | `runs/tile_route.rst`, `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
+| Hold at FF, 8 ps uncertainty | tile +6.9 ps (sign-off of the rebuilt tile); top, first run: -15.1 ps (sign-off, 104 memory pins); rebuild run h at its clock tree: +10.0 ps after 10,796 hold buffers (16,165 in the first run), most of them at the memories' inputs; run m4 at its clock tree: +10.0 ps after 7,520; run n5 at its clock tree (commit 471b9a0): +10.0 ps after 2,629 HB4xp67 cells; run k routed, own extraction: -38.6 ps before its ECO, -18.9 ps after | as above, `runs/top_rebuild.rst` |
 | Accumulate loop meets setup in every lane, no exception | worst +172.4 ps over 16 lanes (rebuilt tile, `make check-acc-loop`) | `runs/top_rebuild.rst` |
 | SLVT at most 35% of cells | tile 23.3% of 48,900 cells (rebuilt tile after its ECO); top 9.9% (first run, `make check-slvt`); rebuild run h 15.7% at placement | `runs/top_rebuild.rst` |
 | Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS (sign-off); top, first run (flat, FF): memories 60 ps from the registers against 30 (`make check-skew` fails); rebuild run e at its clock tree, SS, placement parasitics: top registers of `core_clk` 580 to 746 ps (mean 656), memories 625 to 713 ps (mean 675), tile clock pins 381 to 468 ps with about 200 ps inside; rebuild run m4 at its clock tree (SS, placement parasitics, clock wires on M5): spine leaves 741 to 821 ps (mean 783), band leaves 744 to 858 ps (means 797 and 807), memories 775 to 837 ps, tile clock pins 596 to 618 ps | `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
@@ -83,22 +83,21 @@ flow of commit 9b65800; the top's rebuild figures name their runs in
 `runs/top_rebuild.rst`. Figures that rest on the memories' typical-only
 timing view with a 10% derate are estimates.
 
-Open work: the one-cycle path from `u_feeder` through `u_seq/u_pass`
-into `u_post/u_recip` (runs n and n2); a detailed route of the rebuilt top that
-ends cleanly (81
-markers left at the pin edges of `u_tile1` and `u_tile5`, and the
-router's memory), its ECO (`make top-eco` in `flow/`, tried on the tile
-only) and whole sign-off run; the setup misses at global route
-(`u_post/u_recip`, `u_seq/u_pass`), whose worst path in run k is launched
-166 ps after its capture clock within one group; the tree of runs m to
-m4 taken through a routed run (review points R29 to R36: insertion about
-100 ps above run k's, still over 7,000 hold buffers); the skew judged
-flat at FF (`make check-skew`); the rtl check on the final rebuild (it
-passes on run h's clock-tree database); the views of a routed rebuild
-and their check; review points R16, R23 to R27 and R29 to R36.
-CI (`.ci/run` in a clean clone with an empty HOME) passed in 20.7
-minutes at commit a471eed, the last RTL change (later commits change
-records and documents only); the top's mutants left the same four
+Open work: run n5 (the current RTL and tree) through global route,
+detailed route, ECO and sign-off; a detailed route that ends without
+markers (run k left 81 where the memory buses cross `u_tile1` and
+`u_tile5` on M7, and the router's "guides tiles" iteration does not fit
+the machine's memory); the ECO's GDS with the RVT layouts and the ECO'd
+top's sign-off; the memories that the tree cannot clock ahead (`u_kv7`
+and `u_kv0` in run n5, whose readers leave them no room); the skew within
+`u_feeder`'s free-running registers (about 160 ps at SS in run n5); the
+skew judged flat at FF (`make check-skew`); the rtl check on the final
+rebuild; the views of a routed rebuild and their check; the
+score-read latency's top part, which no assertion checks; review points
+R16, R23 to R27, R29 to R36 and R37 to R45 where they say open.
+CI (`.ci/run` in a clean clone with an empty HOME) passed in 23.6
+minutes at commit 471b9a0, the last RTL change, with the early-compare
+check added to `make test`; the top's mutants left the same four
 survivors as before.
 
 ## Using the repository
