@@ -76,7 +76,7 @@ reason = "scan flip-flops are swapped in and stitched after placement"
 # Clock-domain crossings: the two FIFOs and the reset sequencing
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_axis_in.u_fifo.write_gray", "u_axis_in.u_fifo.write_binary[3]", "u_axis_in.u_fifo.read_gray", "u_axis_out.u_fifo.write_gray", "u_axis_out.u_fifo.write_binary[3]", "u_axis_out.u_fifo.read_gray"]
+from = ["u_axis_in.u_fifo.write_gray", "u_axis_in.u_fifo.read_gray", "u_axis_out.u_fifo.write_gray", "u_axis_out.u_fifo.read_gray"]
 gated_by = ["u_axis_in.state[0]", "u_axis_in.state[1]", "u_axis_in.core_reset_n"]
 reason = "Gray-coded FIFO pointers; synthesis merges the top bit of the Gray code with the equal top bit of the binary count. The reset handshake clears each FIFO end and its pointer synchronizer: the fabric side by its state, the compute side by the compute reset register"
 
