@@ -493,7 +493,10 @@ block whose view obstructs M6, although the detailed router sees every
 M7 track there. The top's flow therefore reads a copy of the tile's view
 without its M6 obstruction (``kpm_tile.route.lef``), and the top's
 floorplan puts the same 25 rectangles over each tile as routing
-obstructions; the hand-off view keeps them. M7 is not derated, since no
+obstructions; the hand-off view keeps them. Once the global route is
+written, the rectangles return to the tile's own view in the database and
+the floorplan's copies are removed, so that the routed layout holds the
+hand-off view (``flow/kpm_top/tile_view.tcl``). M7 is not derated, since no
 cell pin needs room on it, and M2 to M6 keep 15% for pin access
 (``flow/kpm_top/grt.tcl``).
 

@@ -73,4 +73,10 @@ top, trial t3 (top_rebuild)    clock tree           -105.0     -1,684     +10.0 
 top, trial t4 (top_rebuild)    clock tree           -105.0     -1,684     +10.0    n/a       n/a    3,518 hold cells, memories ahead
 top, trial t5 (top_rebuild)    clock tree           -103.7     -1,657     +10.0    n/a       n/a    3,927 hold cells, buffers 60 um
 top, trial t6 (top_rebuild)    clock tree           -82.3      -1,289     +10.0    n/a       n/a    3,329 hold cells, no net repair
+top, rebuild n4 (top_rebuild)  detailed placement   -23.3      -2,581     -13.7    not run   n/a    stopped: select copies merged
+top, rebuild n5 (top_rebuild)  detailed placement   -18.5      -28.2      -13.4    not run   n/a    102,443 cells, 12.1% SLVT
+top, rebuild n5 (top_rebuild)  clock tree           -1.1       -1.1       +10.0    n/a       n/a    2,629 hold cells
+top, rebuild n5 (top_rebuild)  global-route repair  +0.04      0          +10.0    0         n/a    hold before repair -63.9 ps
+top, rebuild k (top_rebuild)   detailed route       n/a        n/a        n/a      n/a       81     ended at index 13, 36.4 GB
+top, rebuild k (top_rebuild)   sign-off (base)      -68.0      n/a        -40.5    n/a       81     own ECO: -47.3 and -18.9 ps
 =============================  ===================  =========  =========  =======  ========  =====  =================================

@@ -99,6 +99,8 @@ export KPM_MEMORY_SLACK_RESERVE = 30
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(KPM_ROOT)/flow/kpm_top/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(KPM_ROOT)/flow/kpm_top/grt_post.tcl
+# Give the tile back its own view before detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(KPM_ROOT)/flow/kpm_top/tile_view.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_REPORT_METRICS = 1
 
