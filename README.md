@@ -46,8 +46,10 @@ is the first rebuild routed in detail, and no rebuild is signed off.
   register since commit f545a74, are kept (commit 471b9a0).
 - Run n5, synthesized and placed at commit 471b9a0 with the new tree,
   reads setup -18.5 ps at placement and -1.1 ps after the tree, with
-  2,629 hold cells. Its global route is the next step toward a routed top
-  on the current RTL.
+  2,629 hold cells. Its global route cleared its overflow and its repair
+  met setup (+0.04 ps) and hold with 304 more hold cells; after
+  legalization one endpoint reads -4.5 ps. Its detailed route is the next
+  run.
 - The RTL changed five times since the freeze of commit 89d351a, each
   time for timing or electrical reasons, and the top bench passes bit for
   bit on each (`bench_frame_cycles` 1,218,580): commits f545a74, ece40ab
@@ -83,8 +85,8 @@ flow of commit 9b65800; the top's rebuild figures name their runs in
 `runs/top_rebuild.rst`. Figures that rest on the memories' typical-only
 timing view with a 10% derate are estimates.
 
-Open work: run n5 (the current RTL and tree) through global route,
-detailed route, ECO and sign-off; a detailed route that ends without
+Open work: run n5 (the current RTL and tree) through detailed route,
+ECO and sign-off; a detailed route that ends without
 markers (run k left 81 where the memory buses cross `u_tile1` and
 `u_tile5` on M7, and the router's "guides tiles" iteration does not fit
 the machine's memory); the ECO's GDS with the RVT layouts and the ECO'd
