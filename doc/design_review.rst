@@ -470,8 +470,8 @@ specification alone.
        and a later long-net repair would delay the memory again.
      - medium
      - Only the tree builder's balancing buffers (``delaybuf_*``) are
-       taken out, never a repeater, and no long-net repair runs after
-       the hook (t6). The longest clock net and worst clock slew on each
+       taken out, never a repeater, and the long-net repair runs before
+       the hook, so it cannot undo the advance. The longest clock net and worst clock slew on each
        memory branch after the route are open.
      - ``flow/kpm_top/memory_clock.tcl``, open for the routed figures
    * - R42

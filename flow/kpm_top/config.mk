@@ -82,13 +82,17 @@ export KPM_SDC = $(KPM_ROOT)/constraints/kpm_top.flow.sdc
 export KPM_MEMORY_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-# No repair of the tree's long nets
-# KPM_CLOCK_MAX_WIRE (um) buffers the tree's nets longer than that after
-# the tree. At 60 um (run k) it added up to 80 ps to some leaves alone,
-# which left 170 ps between the launching and capturing leaves of a
-# one-cycle path; without it setup after the tree read -82.3 ps against
-# -105.0 ps, and the tree's repair needed 3,329 hold cells against 3,518
-# (trials t4 and t6, runs/top_rebuild.rst).
+# Buffer the tree's nets longer than this, in um (flow/kpm_top/cts_post.tcl)
+# Without it (trial t6, run n5) setup after the tree read -1.1 ps, but 112
+# clock pins behind the feeder's pair and word gates read up to 91 ps of
+# slew at TT on placement parasitics (168 ps at global route), against
+# the 60 ps limit; with it every clock pin met 60 ps (trials n6a and n6d).
+export KPM_CLOCK_MAX_WIRE = 60
+# Keep leaf clusters within 30 um
+# With the 60 um repair alone setup after the tree read -46.3 ps; with
+# leaf clusters of 30 um it read -36.4 ps and needed 2,458 hold cells
+# (trial n6d, runs/top_rebuild.rst).
+export CTS_CLUSTER_DIAMETER = 30
 # Thread the scan chains by clock leaf after the tree
 export KPM_SCAN_ORDER = 1
 # Clock each memory ahead of its writers by its input hold slack, ps

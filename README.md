@@ -48,8 +48,13 @@ is the first rebuild routed in detail, and no rebuild is signed off.
   reads setup -18.5 ps at placement and -1.1 ps after the tree, with
   2,629 hold cells. Its global route cleared its overflow and its repair
   met setup (+0.04 ps) and hold with 304 more hold cells; after
-  legalization one endpoint reads -4.5 ps. Its detailed route is the next
-  run.
+  legalization one endpoint reads -4.5 ps. Its tree, built without the
+  repair of clock nets over 60 um, leaves 114 clock pins over the 60 ps
+  slew limit at TT on global-route parasitics (run k's: 4), so it is not
+  routed further. Trial n6d (that repair and leaf clusters of 30 um) meets
+  the limit on every clock pin with setup -36.4 ps after the tree and
+  2,458 hold cells; the flow now takes its settings, and its global route
+  is the next run.
 - The RTL changed five times since the freeze of commit 89d351a, each
   time for timing or electrical reasons, and the top bench passes bit for
   bit on each (`bench_frame_cycles` 1,218,580): commits f545a74, ece40ab
@@ -85,8 +90,8 @@ flow of commit 9b65800; the top's rebuild figures name their runs in
 `runs/top_rebuild.rst`. Figures that rest on the memories' typical-only
 timing view with a 10% derate are estimates.
 
-Open work: run n5 (the current RTL and tree) through detailed route,
-ECO and sign-off; a detailed route that ends without
+Open work: the current RTL with trial n6d's tree through global route,
+detailed route, ECO and sign-off; a detailed route that ends without
 markers (run k left 81 where the memory buses cross `u_tile1` and
 `u_tile5` on M7, and the router's "guides tiles" iteration does not fit
 the machine's memory); the ECO's GDS with the RVT layouts and the ECO'd
