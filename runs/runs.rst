@@ -79,4 +79,8 @@ top, rebuild n5 (top_rebuild)  clock tree           -1.1       -1.1       +10.0 
 top, rebuild n5 (top_rebuild)  global-route repair  +0.04      0          +10.0    0         n/a    hold before repair -63.9 ps
 top, rebuild k (top_rebuild)   detailed route       n/a        n/a        n/a      n/a       81     ended at index 13, 36.4 GB
 top, rebuild k (top_rebuild)   sign-off (base)      -68.0      n/a        -40.5    n/a       81     own ECO: -47.3 and -18.9 ps
+top, trial n6a (top_rebuild)   clock tree           -46.3      -51.8      +10.0    n/a       n/a    2,767 hold cells, TT slew met
+top, trial n6c (top_rebuild)   clock tree           -12.5      -16.4      +10.0    n/a       n/a    47 hold cells, 117 slew pins
+top, trial n6d (top_rebuild)   clock tree           -36.4      -110.0     +10.0    n/a       n/a    2,458 hold cells, TT slew met
+top, trial n6e (top_rebuild)   clock tree           0.0        0.0        +10.0    n/a       n/a    2,599 hold cells, 112 slew pins
 =============================  ===================  =========  =========  =======  ========  =====  =================================

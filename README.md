@@ -34,9 +34,10 @@ is the first rebuild routed in detail, and no rebuild is signed off.
   (`runs/top_rebuild.rst`): the hold repair may use the HB delay cells,
   the scan chains are threaded again by clock leaf after the tree, the
   memories are clocked ahead of their writers by taking delay buffers out
-  of their branches, and the long clock nets are no longer buffered after
-  the tree (commit fccc57c). The tree's hold cells fell from 13,026 to
-  3,329 and setup after it from -93.8 ps to -82.3 ps.
+  of their branches (commit fccc57c). The tree's hold cells fell from
+  13,026 to about 3,500. Trial t6 also dropped the repair of clock nets
+  over 60 um, which trials n6a to n6e showed breaks the clock slew limit,
+  and it is back.
 - Two RTL causes of setup misses were fixed: the sequencer registers its
   compare of the column entry's row tag a cycle early (commit 436f2c9,
   asserted and checked by `tests/equiv/column_tag.sh`), which takes the
