@@ -84,7 +84,7 @@ Every known miss is listed in `signoff/pending`.
 | No unknown control output after reset (four-state) | passes on the tile and the top RTL, and the fault case fails as it must (rerun at commit fb6e195) | `tests/reset4` |
 | Coverage 90% of lines and branches | tile 100% and 100%; top 99.6% and 99.4% | `runs/top_bench.rst` |
 | Mutants | tile 100%; top 30 of 30 and 16 of 20 in control; survivors 91, 94, 100 and 109 proved in `runs/top_bench.rst`, 9 set aside by `signoff` (CI at commit 3cc8495) | `runs/top_bench.rst` |
-| Sign-off | tile: SIGNOFF PASS (rebuilt tile, 28 passed); top, first run: SIGNOFF FAIL (rtl, routing, ir, drc, lvs, slack, clocks, electrical) | `runs/top_signoff.rst` |
+| Sign-off | tile: SIGNOFF PASS (rebuilt tile, 28 passed); top, first run: SIGNOFF FAIL (rtl, routing, ir, drc, lvs, slack, clocks, electrical); top, run k (checkout of commit 9d17a34, before its ECO): SIGNOFF FAIL, 17 passed (rtl and mutants among them), failed crossings, macros, grid, levels and record, open routing, ir, drc (10 markers, all at the routing markers), lvs, slack, clocks and electrical | `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
 
 The rebuilt tile's figures come from its RTL of commit 2e791dd and the
 flow of commit 9b65800; the top's rebuild figures name their runs in
