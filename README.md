@@ -32,7 +32,7 @@ is the first rebuild routed in detail, and no rebuild is signed off.
   Its whole sign-off run is recorded in `runs/top_rebuild.rst`.
 - Trials t1 to t6 rebuilt the tree on run n2's placement
   (`runs/top_rebuild.rst`): the hold repair may use the HB delay cells,
-  the scan chains are threaded again by clock leaf after the tree, the
+  the scan chains are threaded again by clock leaf after the tree, and the
   memories are clocked ahead of their writers by taking delay buffers out
   of their branches (commit fccc57c). The tree's hold cells fell from
   13,026 to about 3,500. Trial t6 also dropped the repair of clock nets
@@ -67,12 +67,12 @@ Every known miss is listed in `signoff/pending`.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Function: every output bit equals the reference model | all 7 top runs and 5 tile runs pass bit for bit | `signoff --only lock,design,bench`, CI at commit 3cc8495 |
+| Function: every output bit equals the reference model | all top runs and 5 tile runs pass bit for bit | `signoff --only lock,design,bench`, CI at commit 471b9a0 |
 | Frame pair at most 1,440,000 compute cycles at 16 lanes | 1,218,580 (`FIGURE frame_cycles`, workload run) | top bench, commit 5d47856 |
 | Planned size: tile 26,000 cells, top about 90,000 (bars twice that) | tile 44,653; top 93,473 after synthesis with the kept flip-flops | `runs/tile_lanes.rst`, `runs/top_rebuild.rst` (commit 904945c) |
 | Tile: 2:1 at 62%, pins on one long edge, M1 to M6 | 135.216 x 67.500 um (9,127 um2), 62.4% at the start and 67.4% routed, all pins on the north edge in lane order | `runs/tile_place.rst`, `runs/tile_route.rst` |
 | Top: 1.3:1, streams on the west edge, channels at most 10 um | 584.064 x 449.280 um (262,408 um2), channels 8.64 um, all ports west; rows at each memory's pin side and in the band gaps, none in the tile rows | `runs/top_floorplan.rst`, `runs/top_rebuild.rst` |
-| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +1.6 ps (sign-off of the rebuilt tile, flow of commit 9b65800); top, first run: -70.1 ps (sign-off, 99 memory data pins); rebuild run h at its clock tree: -0.96 ps (placement estimate, commit 3cc8495; run b had -63.7 ps on the state memories' write data, fixed by commit f545a74); run n5 at its clock tree: -1.1 ps (placement estimate, commit 471b9a0); run k routed, own extraction: -68.0 ps before its ECO, -47.3 ps after | `runs/tile_route.rst`, `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
+| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +1.6 ps (sign-off of the rebuilt tile, flow of commit 9b65800); top, first run: -70.1 ps (sign-off, 99 memory data pins); rebuild run h at its clock tree: -0.96 ps (placement estimate, commit 3cc8495; run b had -63.7 ps on the state memories' write data, fixed by commit f545a74, whose copies synthesis merged until commit 471b9a0); run n5 at its clock tree: -1.1 ps (placement estimate, commit 471b9a0); run k routed, own extraction: -68.0 ps before its ECO, -47.3 ps after | `runs/tile_route.rst`, `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
 | Hold at FF, 8 ps uncertainty | tile +6.9 ps (sign-off of the rebuilt tile); top, first run: -15.1 ps (sign-off, 104 memory pins); rebuild run h at its clock tree: +10.0 ps after 10,796 hold buffers (16,165 in the first run), most of them at the memories' inputs; run m4 at its clock tree: +10.0 ps after 7,520; run n5 at its clock tree (commit 471b9a0): +10.0 ps after 2,629 HB4xp67 cells; run k routed, own extraction: -38.6 ps before its ECO, -18.9 ps after | as above, `runs/top_rebuild.rst` |
 | Accumulate loop meets setup in every lane, no exception | worst +172.4 ps over 16 lanes (rebuilt tile, `make check-acc-loop`) | `runs/top_rebuild.rst` |
 | SLVT at most 35% of cells | tile 23.3% of 48,900 cells (rebuilt tile after its ECO); top 9.9% (first run, `make check-slvt`); rebuild run h 15.7% at placement | `runs/top_rebuild.rst` |
