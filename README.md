@@ -28,8 +28,9 @@ is the first rebuild routed in detail, and no rebuild is signed off.
   12 threads, 36.4 GB), all at the spine-facing pin edges of `u_tile1` and
   `u_tile5`; it was filled and streamed to GDS. Its ECO, timed by its own
   extraction (`flow/scripts/eco_top.tcl`), read setup -68.0 ps at SS and
-  hold -38.6 ps at FF before its swaps, and -47.3 ps after the setup swaps.
-  Its whole sign-off run is recorded in `runs/top_rebuild.rst`.
+  hold -38.6 ps at FF before its swaps, and -47.3 ps and -18.9 ps after
+  them; sign-off's slack check on the ECO'd top read -47.3 ps and
+  -17.5 ps. Its whole sign-off run is recorded in `runs/top_rebuild.rst`.
 - Trials t1 to t6 rebuilt the tree on run n2's placement
   (`runs/top_rebuild.rst`): the hold repair may use the HB delay cells,
   the scan chains are threaded again by clock leaf after the tree, and the
@@ -103,10 +104,11 @@ skew judged flat at FF (`make check-skew`); the rtl check on the final
 rebuild; the views of a routed rebuild and their check; the
 score-read latency's top part, which no assertion checks; review points
 R16, R23 to R27, R29 to R36 and R37 to R45 where they say open.
-CI (`.ci/run` in a clean clone with an empty HOME) passed in 23.6
-minutes at commit 471b9a0, the last RTL change, with the early-compare
-check added to `make test`; the top's mutants left the same four
-survivors as before.
+CI (`.ci/run` in a clean clone with an empty HOME) passed in 19.7
+minutes at commit 84ca005 (23.6 minutes at commit 471b9a0, the last RTL
+change), with the early-compare check added to `make test`; the top's
+mutants left the same four survivors as before. Later commits change
+records and documents only.
 
 ## Using the repository
 
