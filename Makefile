@@ -5,11 +5,11 @@ NUM_CORES ?= 8
 FLOW = $(MAKE) --no-print-directory -C flow NUM_CORES=$(NUM_CORES)
 CI_OUT = build/ci
 
-.PHONY: test model-check bench-tile bench-top column-tag flow-tile-ci early-top
+.PHONY: test model-check bench-tile bench-top column-tag score-latency flow-tile-ci early-top
 .PHONY: tile top signoff-tile signoff-top flat scan reset4 all docs pictures
 
 # CI: model, benches, tile to global placement with its gates, early sign-off of both levels
-test: model-check bench-tile bench-top column-tag flow-tile-ci early-top
+test: model-check bench-tile bench-top column-tag score-latency flow-tile-ci early-top
 
 model-check:
 	python3 model/gen_cases.py --check
@@ -28,6 +28,12 @@ bench-top:
 column-tag:
 	tests/equiv/column_tag.sh
 	KPM_WORK=build/tests/column_tag_bad tests/equiv/column_tag.sh --bad
+
+# The score-read to column-sum latency, under assertions, then with one
+# more lane-row register
+score-latency:
+	tests/equiv/score_latency.sh
+	KPM_WORK=build/tests/score_latency_bad tests/equiv/score_latency.sh --bad
 
 flow-tile-ci:
 	$(FLOW) tile-ci

@@ -872,4 +872,174 @@ module kpm_top
     .rdata (wm_rdata[1])
   );
 
+`ifdef VERILATOR
+  // Score-read latency check
+  // Only Verilator reads this block. The top's synthesis takes the tiles
+  // from their Liberty view, where the lane names below do not exist, and
+  // the Yosys reads of sign-off define no SYNTHESIS. The check holds each
+  // COLSUM term that acc takes to the u_kv read SCORE_LATENCY edges
+  // earlier, in every lane of every tile.
+  localparam int SCORE_LATENCY = 5;
+  localparam int SCORE_LIMIT = 7;
+  localparam int CHECK_GROUPS = LANES / 8;
+  localparam int CHECK_SLOTS = 32 / LANES;
+
+  // Hold the figure to the limit
+  initial begin
+    assert (SCORE_LATENCY <= SCORE_LIMIT)
+      else $error("score latency: %0d cycles, over the limit of %0d", SCORE_LATENCY, SCORE_LIMIT);
+  end
+
+  // Gather the accumulators and column maxima
+  logic [7:0][CHECK_GROUPS-1:0]                acc_enable;
+  logic [7:0][CHECK_GROUPS-1:0]                acc_signed;
+  logic [7:0][LANES-1:0][31:0]                 lane_acc;
+  logic [7:0][LANES-1:0][31:0]                 lane_acc_next;
+  logic [7:0][LANES-1:0]                       lane_clear;
+  logic [7:0][LANES-1:0][CHECK_SLOTS-1:0][7:0] lane_cmax;
+
+  assign acc_enable[0] = u_tile0.accumulate_s3;
+  assign acc_enable[1] = u_tile1.accumulate_s3;
+  assign acc_enable[2] = u_tile2.accumulate_s3;
+  assign acc_enable[3] = u_tile3.accumulate_s3;
+  assign acc_enable[4] = u_tile4.accumulate_s3;
+  assign acc_enable[5] = u_tile5.accumulate_s3;
+  assign acc_enable[6] = u_tile6.accumulate_s3;
+  assign acc_enable[7] = u_tile7.accumulate_s3;
+
+  assign acc_signed[0] = u_tile0.addend_signed_s3;
+  assign acc_signed[1] = u_tile1.addend_signed_s3;
+  assign acc_signed[2] = u_tile2.addend_signed_s3;
+  assign acc_signed[3] = u_tile3.addend_signed_s3;
+  assign acc_signed[4] = u_tile4.addend_signed_s3;
+  assign acc_signed[5] = u_tile5.addend_signed_s3;
+  assign acc_signed[6] = u_tile6.addend_signed_s3;
+  assign acc_signed[7] = u_tile7.addend_signed_s3;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_check_lane
+    assign lane_acc[0][k] = u_tile0.g_lane[k].u_lane.acc;
+    assign lane_acc[1][k] = u_tile1.g_lane[k].u_lane.acc;
+    assign lane_acc[2][k] = u_tile2.g_lane[k].u_lane.acc;
+    assign lane_acc[3][k] = u_tile3.g_lane[k].u_lane.acc;
+    assign lane_acc[4][k] = u_tile4.g_lane[k].u_lane.acc;
+    assign lane_acc[5][k] = u_tile5.g_lane[k].u_lane.acc;
+    assign lane_acc[6][k] = u_tile6.g_lane[k].u_lane.acc;
+    assign lane_acc[7][k] = u_tile7.g_lane[k].u_lane.acc;
+
+    assign lane_acc_next[0][k] = u_tile0.g_lane[k].u_lane.acc_next;
+    assign lane_acc_next[1][k] = u_tile1.g_lane[k].u_lane.acc_next;
+    assign lane_acc_next[2][k] = u_tile2.g_lane[k].u_lane.acc_next;
+    assign lane_acc_next[3][k] = u_tile3.g_lane[k].u_lane.acc_next;
+    assign lane_acc_next[4][k] = u_tile4.g_lane[k].u_lane.acc_next;
+    assign lane_acc_next[5][k] = u_tile5.g_lane[k].u_lane.acc_next;
+    assign lane_acc_next[6][k] = u_tile6.g_lane[k].u_lane.acc_next;
+    assign lane_acc_next[7][k] = u_tile7.g_lane[k].u_lane.acc_next;
+
+    assign lane_clear[0][k] = u_tile0.g_lane[k].u_lane.clear_q;
+    assign lane_clear[1][k] = u_tile1.g_lane[k].u_lane.clear_q;
+    assign lane_clear[2][k] = u_tile2.g_lane[k].u_lane.clear_q;
+    assign lane_clear[3][k] = u_tile3.g_lane[k].u_lane.clear_q;
+    assign lane_clear[4][k] = u_tile4.g_lane[k].u_lane.clear_q;
+    assign lane_clear[5][k] = u_tile5.g_lane[k].u_lane.clear_q;
+    assign lane_clear[6][k] = u_tile6.g_lane[k].u_lane.clear_q;
+    assign lane_clear[7][k] = u_tile7.g_lane[k].u_lane.clear_q;
+
+    assign lane_cmax[0][k] = u_tile0.g_lane[k].u_lane.cmax_slots;
+    assign lane_cmax[1][k] = u_tile1.g_lane[k].u_lane.cmax_slots;
+    assign lane_cmax[2][k] = u_tile2.g_lane[k].u_lane.cmax_slots;
+    assign lane_cmax[3][k] = u_tile3.g_lane[k].u_lane.cmax_slots;
+    assign lane_cmax[4][k] = u_tile4.g_lane[k].u_lane.cmax_slots;
+    assign lane_cmax[5][k] = u_tile5.g_lane[k].u_lane.cmax_slots;
+    assign lane_cmax[6][k] = u_tile6.g_lane[k].u_lane.cmax_slots;
+    assign lane_cmax[7][k] = u_tile7.g_lane[k].u_lane.cmax_slots;
+  end
+
+  // Keep the reads, words and tile operations of the last edges
+  // Entry j holds what the edge j edges back sampled.
+  logic [SCORE_LATENCY:1][7:0]          read_seen;
+  logic [SCORE_LATENCY-1:1][7:0][255:0] word_seen;
+  logic [TILE_ACC_LAT:1][7:0]           colsum_seen;
+  logic [TILE_ACC_LAT:1][7:0]           slot_seen;
+  logic [7:0]                           colsum_now;
+  logic [3:0]                           reset_seen = '0;
+  int                                   steps_checked = 0;
+
+  for (genvar t = 0; t < 8; t++) begin : g_check_op
+    assign colsum_now[t] = core_reset_n && ctrl_op[t] == OP_COLSUM;
+  end
+
+  always_ff @(posedge core_clk) begin
+    reset_seen <= {reset_seen[2:0], reset_seen[0] | !core_reset_n};
+    read_seen <= {read_seen[SCORE_LATENCY-1:1], kv_ce & ~kv_we};
+    word_seen <= {word_seen[SCORE_LATENCY-2:1], kv_rdata};
+    colsum_seen <= {colsum_seen[TILE_ACC_LAT-1:1], colsum_now};
+    slot_seen <= {slot_seen[TILE_ACC_LAT-1:1], ctrl_slot};
+  end
+
+  // Look up the term of each stored score
+  logic [7:0][LANES-1:0][15:0] score_term;
+  logic [7:0][LANES-1:0][31:0] lane_sum;
+
+  for (genvar t = 0; t < 8; t++) begin : g_check_tile
+    for (genvar k = 0; k < LANES; k++) begin : g_lane
+      logic              slot;
+      logic [7:0]        score;
+      logic signed [8:0] distance;
+      logic [7:0]        index;
+
+      assign slot = CHECK_SLOTS > 1 && slot_seen[TILE_ACC_LAT][t];
+      assign score = word_seen[SCORE_LATENCY-1][t][8 * (LANES * slot + k) +: 8];
+      assign distance = $signed({lane_cmax[t][k][slot][7], lane_cmax[t][k][slot]}) - $signed({score[7], score});
+      assign index = distance[8] ? 8'd0 : distance[7:0];
+
+      kpm_exp_table u_exp (
+        .index(index),
+        .value(score_term[t][k])
+      );
+
+      // Leave out saturation, which 256 terms of at most 32,768 never reach
+      assign lane_sum[t][k] = (lane_clear[t][k] ? 32'd0 : lane_acc[t][k]) + 32'(score_term[t][k]);
+    end
+  end
+
+  // Check every accumulate of a COLSUM term against its read
+  // A COLSUM at the tile pins loads acc TILE_ACC_LAT edges later, and
+  // its lane row must come from the read SCORE_LATENCY edges before that.
+  always_ff @(posedge core_clk) begin
+    if (reset_seen[3]) begin
+      for (int t = 0; t < 8; t++) begin
+        if (colsum_seen[TILE_ACC_LAT][t]) begin
+          assert (read_seen[SCORE_LATENCY][t])
+            else $error("score latency: tile %0d takes a COLSUM term with no u_kv%0d read %0d edges before", t, t, SCORE_LATENCY);
+          for (int g = 0; g < CHECK_GROUPS; g++) begin
+            assert (acc_enable[t][g] && !acc_signed[t][g])
+              else $error("score latency: tile %0d group %0d does not load a COLSUM term into acc", t, g);
+          end
+          for (int k = 0; k < LANES; k++) begin
+            assert (lane_acc_next[t][k] == lane_sum[t][k])
+              else $error("score latency: tile %0d lane %0d loads acc with %h, not %h from the score read %0d edges before",
+                          t, k, lane_acc_next[t][k], lane_sum[t][k], SCORE_LATENCY);
+          end
+        end else begin
+          for (int g = 0; g < CHECK_GROUPS; g++) begin
+            assert (!(acc_enable[t][g] && !acc_signed[t][g]))
+              else $error("score latency: tile %0d group %0d loads a COLSUM term with no COLSUM %0d edges before", t, g, TILE_ACC_LAT);
+          end
+        end
+      end
+    end
+  end
+
+  // Report each run of checked steps
+  always_ff @(posedge core_clk) begin
+    if (reset_seen[3] && colsum_seen[TILE_ACC_LAT] == 8'hff) begin
+      steps_checked <= steps_checked + 1;
+    end else if (steps_checked != 0) begin
+      $display("score latency: %0d COLSUM steps checked in %0d lanes, acc loaded %0d cycles after each u_kv read",
+               steps_checked, 8 * LANES, SCORE_LATENCY);
+      steps_checked <= 0;
+    end
+  end
+`endif
+
 endmodule
