@@ -47,9 +47,12 @@ memory read must be issued in exactly the step whose operation uses it, and
 a word used by both slots is read twice. A word that serves several steps
 (a weight word serves 32 broadcast bytes) is held in its own register.
 
-The stored score row reaches a column-sum accumulator in six cycles: memory
-read, spine register, tile input register, lane operand register, exponent
-and addend register, accumulator. The specification allows seven.
+A COLSUM step's lane memory read is sampled at the edge that ends cycle
+E + 3, and its term is loaded into ``acc`` at the edge that ends E + 8, 5
+cycles later. The edges between load the spine's lane-row register, the
+tile input register, the lane's operand register and its addend register.
+The specification allows 7, and an assertion in ``kpm_top`` holds the
+figure (``tests/equiv/score_latency.sh``).
 
 Every result word is assembled in the write register of a lane memory,
 whichever memory it is written to. Tile ``t``'s word goes to the register

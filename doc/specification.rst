@@ -174,25 +174,40 @@ Score-buffer read to column sum
 -------------------------------
 
 The second normalisation read must bring each stored score to the column
-sum register within 7 cycles. The path is counted in clock edges, from the
-edge at which the lane memory samples the read address to the edge that
-loads ``acc``:
+sum register within 7 cycles. The latency is counted in clock edges after
+the edge at which the lane memory samples the read address, up to the edge
+that loads the score's term into ``acc``. The RTL gives 5 cycles, 2 under
+the limit:
 
-====  ==========================================================
-Edge  Register loaded
-====  ==========================================================
-0     ``u_kv`` macro samples the address
-1     lane-row register in ``kpm_feeder`` (spine)
-2     tile input register
-3     lane group register (lane bytes delayed with the broadcast)
-4     product register, which holds the table value in COLSUM
-5     ``acc``
-====  ==========================================================
+====  ===============================  ======================================
+Edge  Register loaded                  Content
+====  ===============================  ======================================
+0     ``u_kv<t>`` samples the address  the score word on ``rd_out``
+1     ``lane_row`` in ``kpm_feeder``   all eight words, in the spine
+2     ``lane_s1`` in ``kpm_tile``      the slot's half, at the tile input
+3     ``operand`` in ``kpm_lane``      the lane's score byte ``a``
+4     ``addend`` in ``kpm_lane``       ``T[clamp(cmax - a)]``
+5     ``acc`` in ``kpm_lane``          the column sum
+====  ===============================  ======================================
 
-The path is 5 cycles, 2 under the limit. If the lane memory bus over the
-tile and the spine do not close in one cycle, you can add one spine
-register, which gives 6. An assertion in the testbench holds the latency
-that the RTL implements.
+Note that the path holds six registers, the macro's own among them, so a
+count of registers rather than of cycles gives six. Edges 2 to 5 are the
+tile's ``TILE_ACC_LAT`` of 3 cycles (``kpm_pkg``), and the memory read and
+the spine register add 2. If the lane memory bus over the tile and the
+spine do not close in one cycle, you can add one spine register, which
+gives 6.
+
+An assertion at the end of ``kpm_top`` holds the whole path in every lane
+of the eight tiles. Each COLSUM at a tile's pins must load ``acc`` 3 edges
+later with the term of the score that its ``u_kv`` read 5 edges before
+that, and no COLSUM term may load at another edge. The assertion reaches
+the lanes by hierarchical names, so only Verilator reads it: the top's
+synthesis takes the tile from its Liberty view. It runs in every top
+testbench run, and ``tests/equiv/score_latency.sh`` (``make
+score-latency``) runs it on the workload frame and then sees it fire with
+a second lane-row register. If you change the path, change
+``SCORE_LATENCY`` in ``kpm_top`` with it. Above the limit of 7 the
+assertion fails at time 0.
 
 Row softmax
 -----------
@@ -477,12 +492,11 @@ no rows, so the channels stay plain. The floorplan check holds these rows
 and fails a floorplan that lacks them.
 
 A register placed at a memory does not change a latency, because every
-register is the RTL's own. The score-buffer read to column-sum latency is
-six cycles by the schedule, against the seven allowed. The tile's four of
-them, from its input register to the accumulator, are checked by the tile
-testbench's latency probe. The top's two, the memory read and the spine
-register, are not checked by an assertion: the top testbench sees only
-the ports.
+register is the RTL's own. The score-buffer read to column-sum latency
+stays at 5 cycles against the 7 allowed (Pipeline and latencies). The
+tile testbench's latency probe checks the tile's 3, and the assertion in
+``kpm_top`` checks the whole path, the memory read and the spine register
+included.
 
 The tile's view obstructs M1 to M6 with only its pins open. The global
 router closes the top routing layer over a block that obstructs the layer

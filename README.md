@@ -101,8 +101,7 @@ top's sign-off; the memories that the tree cannot clock ahead (`u_kv7`
 and `u_kv0` in run n5, whose readers leave them no room); the skew within
 `u_feeder`'s free-running registers (about 160 ps at SS in run n5); the
 skew judged flat at FF (`make check-skew`); the rtl check on the final
-rebuild; the views of a routed rebuild and their check; the
-score-read latency's top part, which no assertion checks; review points
+rebuild; the views of a routed rebuild and their check; review points
 R16, R23 to R27, R29 to R36 and R37 to R45 where they say open.
 CI (`.ci/run` in a clean clone with an empty HOME) passed in 19.7
 minutes at commit 84ca005 (23.6 minutes at commit 471b9a0, the last RTL
