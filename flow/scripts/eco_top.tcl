@@ -179,6 +179,110 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 
+# Clock leaves: a leaf buffer or gate to another flavor moves every
+# register that it clocks by a few ps. The slower twin of a capturing
+# register's leaf helps setup, the faster twin of a launching register's
+# leaf too; hold takes the opposite moves. A move is kept only while the
+# endpoint improves and neither worst slack nor total negative slack of
+# either corner gets worse.
+proc kpm_clock_pin {inst} {
+  foreach name {CLK clk core_clk} {
+    set pin [get_pins -quiet [get_full_name $inst]/$name]
+    if {$pin ne ""} {
+      return $pin
+    }
+  }
+  return ""
+}
+proc kpm_leaf {clock_pin} {
+  if {$clock_pin eq ""} {
+    return ""
+  }
+  set net [get_nets -quiet -of_objects $clock_pin]
+  if {$net eq ""} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+proc kpm_state {} {
+  return [list [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast] \
+    [sta::total_negative_slack -max -scene slow] [sta::total_negative_slack -min -scene fast]]
+}
+proc kpm_no_worse {before after} {
+  lassign $before setup hold setup_tns hold_tns
+  lassign $after new_setup new_hold new_setup_tns new_hold_tns
+  lassign $::kpm_margins setup_margin hold_margin
+  return [expr {$new_setup >= min($setup, $setup_margin) - 0.01 && \
+    $new_hold >= min($hold, $hold_margin) - 0.01 && \
+    $new_setup_tns >= $setup_tns - 0.01 && $new_hold_tns >= $hold_tns - 0.01}]
+}
+proc kpm_try_leaf {leaf to delay scene endpoint} {
+  if {$leaf eq ""} {
+    return 0
+  }
+  set from [regsub {.*_ASAP7_75t_} [get_property $leaf ref_name] {}]
+  if {$from eq $to} {
+    return 0
+  }
+  set twin [kpm_twin $leaf $from $to]
+  if {$twin eq ""} {
+    return 0
+  }
+  set master [get_property $leaf ref_name]
+  set before [kpm_state]
+  set slack [kpm_slack $delay $scene -to $endpoint]
+  replace_cell $leaf $twin
+  set after [kpm_state]
+  if {[kpm_slack $delay $scene -to $endpoint] > $slack + 0.5 && [kpm_no_worse $before $after]} {
+    return 1
+  }
+  replace_cell $leaf [lindex [get_lib_cells */$master] 0]
+  return 0
+}
+set ::kpm_margins [list $setup_margin $hold_margin]
+set clock_swaps 0
+foreach {delay scene margin capture_to launch_to} [list max slow $setup_margin R SL min fast $hold_margin SL R] {
+  for {set round 1} {$round <= 4} {incr round} {
+    set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+    set ends {}
+    foreach path $paths {
+      set endpoint [get_property $path endpoint]
+      set startpoint [get_property $path startpoint]
+      set capture [expr {[get_property $endpoint is_port] ? "" : \
+        [kpm_leaf [kpm_clock_pin [get_cells -of_objects $endpoint]]]}]
+      set launch [expr {[get_property $startpoint is_port] ? "" : \
+        [kpm_leaf [kpm_clock_pin [get_cells -of_objects $startpoint]]]}]
+      lappend ends [list $endpoint $capture $launch]
+    }
+    set round_swaps 0
+    set tried [dict create]
+    foreach end $ends {
+      lassign $end endpoint capture launch
+      foreach leaf [list $capture $launch] to [list $capture_to $launch_to] {
+        if {$leaf eq "" || [dict exists $tried [get_full_name $leaf]]} {
+          continue
+        }
+        dict set tried [get_full_name $leaf] 1
+        if {[kpm_try_leaf $leaf $to $delay $scene $endpoint]} {
+          incr round_swaps
+          break
+        }
+      }
+    }
+    incr clock_swaps $round_swaps
+    puts [format "ECO: clock round %d (%s) swapped %d leaves, setup %.1f ps, hold %.1f ps" \
+      $round $delay $round_swaps [kpm_slack max slow] [kpm_slack min fast]]
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+}
+
 # Count the flavors
 set counts [dict create L 0 SL 0 R 0]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -188,8 +292,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set logic [expr {[dict get $counts L] + [dict get $counts SL] + [dict get $counts R]}]
-puts [format "ECO: %d cells to SLVT (%d of them capturing registers), %d to RVT, %d kept by setup" \
-  $setup_swaps $register_swaps $hold_swaps $hold_refused]
+puts [format "ECO: %d cells to SLVT (%d of them capturing registers), %d to RVT, %d kept by setup, %d clock leaves" \
+  $setup_swaps $register_swaps $hold_swaps $hold_refused $clock_swaps]
 puts [format "ECO: SLVT share %.1f%%, RVT share %.1f%% of %d cells" \
   [expr {100.0 * [dict get $counts SL] / $logic}] [expr {100.0 * [dict get $counts R] / $logic}] $logic]
 kpm_report "after"
