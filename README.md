@@ -57,6 +57,18 @@ is the first rebuild routed in detail, and no rebuild is signed off.
   the limit on every clock pin with setup -36.4 ps after the tree and
   2,458 hold cells; the flow now takes its settings, and its global route
   is the next run.
+- Run k's 81 routing markers lay in the top 1 um of the middle tiles,
+  where the top reached the tiles' M5 pins from M7 through an M6 strip
+  that the tile's obstruction leaves open. The global route now obstructs
+  M6 over each tile's pin strip (commit 5170e00), so that the pins are
+  reached on M5 from the spine. Run n7, run n6d's tree routed globally
+  with the strips, has no overflow and is being routed in detail.
+- The ECO also swaps clock leaves for their twins of another threshold
+  voltage where an endpoint gains and no worst or total slack gets worse:
+  on run k's ECO variant setup went from -47.3 to -30.2 ps and hold from
+  -18.9 to -14.1 ps by the ECO's own extraction (commit ad40887). The
+  detailed router routes a read-back top again from scratch, so no
+  post-route repair inserts cells.
 - The RTL changed five times since the freeze of commit 89d351a, each
   time for timing or electrical reasons, and the top bench passes bit for
   bit on each (`bench_frame_cycles` 1,218,580): commits f545a74, ece40ab
@@ -80,7 +92,7 @@ Every known miss is listed in `signoff/pending`.
 | Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS (sign-off); top, first run (flat, FF): memories 60 ps from the registers against 30 (`make check-skew` fails); rebuild run e at its clock tree, SS, placement parasitics: top registers of `core_clk` 580 to 746 ps (mean 656), memories 625 to 713 ps (mean 675), tile clock pins 381 to 468 ps with about 200 ps inside; rebuild run m4 at its clock tree (SS, placement parasitics, clock wires on M5): spine leaves 741 to 821 ps (mean 783), band leaves 744 to 858 ps (means 797 and 807), memories 775 to 837 ps, tile clock pins 596 to 618 ps | `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
 | Clock slew at most 60 ps at TT | top, first run: 173 ps on 115 pins, caused by memory clock pins joined to register leaves; the rebuild drives each memory and each tile from its own buffer: at SS on placement parasitics, memory clock pins 61.6 ps (run e) and tile clock pins 29.3 to 31.4 ps (run d); not yet measured at TT | `runs/top_rebuild.rst` |
 | IR drop 1% tile, 2% top, 3% together | tile 0.40% (sign-off); top, first run: 22.8% and 22.1%; rebuilt grid on the rebuild's floorplan: 1.49% VDD and 1.38% VSS (OpenROAD's analysis, first run's currents, not yet routed) | `runs/top_rebuild.rst` |
-| Score read to column-sum register at most 7 cycles | 6 by the schedule; the tile's 4 asserted in the tile bench | `doc/schedule.rst`, `tb/kpm_tile_tb.sv` |
+| Score read to column-sum register at most 7 cycles | 5, asserted in every lane of the eight tiles in each top bench run (`make score-latency` sees the assertion fire with one more spine register; CI at commit ad40887) | `doc/specification.rst`, `tests/equiv/score_latency.sh` |
 | Scan shift through every chain | tile: 4 chains pass on the rebuilt tile; top, first run: 5 chains pass on the final netlist (Verilator) and on the global-route netlist (Icarus) | `runs/tile_scan.rst`, `runs/top_scan.rst` |
 | No unknown control output after reset (four-state) | passes on the tile and the top RTL, and the fault case fails as it must (rerun at commit fb6e195) | `tests/reset4` |
 | Coverage 90% of lines and branches | tile 100% and 100%; top 99.6% and 99.4% | `runs/top_bench.rst` |
@@ -92,22 +104,20 @@ flow of commit 9b65800; the top's rebuild figures name their runs in
 `runs/top_rebuild.rst`. Figures that rest on the memories' typical-only
 timing view with a 10% derate are estimates.
 
-Open work: the current RTL with trial n6d's tree through global route,
-detailed route, ECO and sign-off; a detailed route that ends without
-markers (run k left 81 where the memory buses cross `u_tile1` and
-`u_tile5` on M7, and the router's "guides tiles" iteration does not fit
-the machine's memory); the ECO's GDS with the RVT layouts and the ECO'd
-top's sign-off; the memories that the tree cannot clock ahead (`u_kv7`
+Open work: run n7 (current RTL, trial n6d's tree, the pin strips)
+through detailed route, ECO and sign-off; a detailed route that ends
+without markers (run k left 81 in the middle tiles' pin strips, and the
+router's "guides tiles" iteration does not fit the machine's memory); the
+ECO'd top's sign-off; the memories that the tree cannot clock ahead (`u_kv7`
 and `u_kv0` in run n5, whose readers leave them no room); the skew within
 `u_feeder`'s free-running registers (about 160 ps at SS in run n5); the
 skew judged flat at FF (`make check-skew`); the rtl check on the final
 rebuild; the views of a routed rebuild and their check; review points
 R16, R23 to R27, R29 to R36 and R37 to R45 where they say open.
-CI (`.ci/run` in a clean clone with an empty HOME) passed in 19.7
-minutes at commit 84ca005 (23.6 minutes at commit 471b9a0, the last RTL
-change), with the early-compare check added to `make test`; the top's
-mutants left the same four survivors as before. Later commits change
-records and documents only.
+CI (`.ci/run` in a clean clone with an empty HOME) passed in 24.0
+minutes at commit ad40887, with the score-latency check in `make test`;
+the top's mutants left the same four survivors as before. The top's
+mutants, run beside the other targets, take 1,439 s of the 24 minutes.
 
 ## Using the repository
 
