@@ -102,11 +102,6 @@ export KPM_MEMORY_SLACK_RESERVE = 30
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(KPM_ROOT)/flow/kpm_top/grt.tcl
-# M6 obstructed over each tile's pin strip, um inside and beyond its pin
-# edge (flow/kpm_top/grt.tcl); the tile's last M6 supply stripe ends
-# 0.963 um inside the edge
-export KPM_PIN_STRIP_IN = 0.9
-export KPM_PIN_STRIP_OUT = 0.3
 export POST_GLOBAL_ROUTE_TCL = $(KPM_ROOT)/flow/kpm_top/grt_post.tcl
 # Give the tile back its own view before detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(KPM_ROOT)/flow/kpm_top/tile_view.tcl
