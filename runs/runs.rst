@@ -83,4 +83,7 @@ top, trial n6a (top_rebuild)   clock tree           -46.3      -51.8      +10.0 
 top, trial n6c (top_rebuild)   clock tree           -12.5      -16.4      +10.0    n/a       n/a    47 hold cells, 117 slew pins
 top, trial n6d (top_rebuild)   clock tree           -36.4      -110.0     +10.0    n/a       n/a    2,458 hold cells, TT slew met
 top, trial n6e (top_rebuild)   clock tree           0.0        0.0        +10.0    n/a       n/a    2,599 hold cells, 112 slew pins
+top, run n7 (top_rebuild)      global route         -43.5      -202.1     +10.0    0         n/a    2,210 slew buffers, 22 TT slew pins
+top, run n7 (top_rebuild)      detailed route       n/a        n/a        n/a      n/a       4,145  stopped at index 6: M5 at tile pins
+top, k ECO, leaves (top_r.)    ECO, own extraction  -30.2      -68.7      -14.1    n/a       n/a    79 clock leaves swapped
 =============================  ===================  =========  =========  =======  ========  =====  =================================
