@@ -59,10 +59,15 @@ is the first rebuild routed in detail, and no rebuild is signed off.
   is the next run.
 - Run k's 81 routing markers lay in the top 1 um of the middle tiles,
   where the top reached the tiles' M5 pins from M7 through an M6 strip
-  that the tile's obstruction leaves open. The global route now obstructs
-  M6 over each tile's pin strip (commit 5170e00), so that the pins are
-  reached on M5 from the spine. Run n7, run n6d's tree routed globally
-  with the strips, has no overflow and is being routed in detail.
+  that the tile's obstruction leaves open. Run n7 (current RTL, trial
+  n6d's tree) obstructed M6 over each tile's pin strip at global route, so
+  that the pins would be reached on M5 from the spine. Its global route
+  had no overflow but missed setup by 43.5 ps at the early tag compare
+  (a state memory clocked 217 ps after the compare's register) and left
+  22 clock pins over 60 ps at TT. Its detailed route stopped converging
+  at 4,145 markers, 4,144 of them M5 spacing to the tile's obstruction
+  at every tile pin, and was stopped; the strips are reverted (commit
+  da0ffa4).
 - The ECO also swaps clock leaves for their twins of another threshold
   voltage where an endpoint gains and no worst or total slack gets worse:
   on run k's ECO variant setup went from -47.3 to -30.2 ps and hold from
@@ -104,11 +109,13 @@ flow of commit 9b65800; the top's rebuild figures name their runs in
 `runs/top_rebuild.rst`. Figures that rest on the memories' typical-only
 timing view with a 10% derate are estimates.
 
-Open work: run n7 (current RTL, trial n6d's tree, the pin strips)
-through detailed route, ECO and sign-off; a detailed route that ends
-without markers (run k left 81 in the middle tiles' pin strips, and the
-router's "guides tiles" iteration does not fit the machine's memory); the
-ECO'd top's sign-off; the memories that the tree cannot clock ahead (`u_kv7`
+Open work: the current RTL through detailed route, ECO and sign-off; a
+tree that keeps every clock pin within 60 ps at TT after routing (trials
+n8a and n8b buffer clock nets every 45 and 40 um, at global route now)
+and clocks `u_ds0` ahead of the tag compare that reads it; a detailed
+route that ends without markers (run k left 81 in the middle tiles' pin
+strips, and the router's "guides tiles" iteration does not fit the
+machine's memory); the ECO'd top's sign-off; the memories that the tree cannot clock ahead (`u_kv7`
 and `u_kv0` in run n5, whose readers leave them no room); the skew within
 `u_feeder`'s free-running registers (about 160 ps at SS in run n5); the
 skew judged flat at FF (`make check-skew`); the rtl check on the final
