@@ -86,4 +86,6 @@ top, trial n6e (top_rebuild)   clock tree           0.0        0.0        +10.0 
 top, run n7 (top_rebuild)      global route         -43.5      -202.1     +10.0    0         n/a    2,210 slew buffers, 22 TT slew pins
 top, run n7 (top_rebuild)      detailed route       n/a        n/a        n/a      n/a       4,145  stopped at index 6: M5 at tile pins
 top, k ECO, leaves (top_r.)    ECO, own extraction  -30.2      -68.7      -14.1    n/a       n/a    79 clock leaves swapped
+top, trial n8a (top_rebuild)   clock tree           -41.0      -81.4      +10.0    n/a       n/a    3,230 hold cells, buffer every 45 um
+top, trial n8b (top_rebuild)   clock tree           -123.0     -749.6     +10.0    n/a       n/a    4,593 hold cells, buffer every 40 um
 =============================  ===================  =========  =========  =======  ========  =====  =================================
