@@ -55,16 +55,16 @@ is the first rebuild routed in detail, and no rebuild is signed off.
   slew limit at TT on global-route parasitics (run k's: 4), so it is not
   routed further. Trial n6d (that repair and leaf clusters of 30 um) meets
   the limit on every clock pin with setup -36.4 ps after the tree and
-  2,458 hold cells; the flow now takes its settings, and its global route
-  is the next run.
+  2,458 hold cells; the flow now takes its settings (run n7 below).
 - Run k's 81 routing markers lay in the top 1 um of the middle tiles,
   where the top reached the tiles' M5 pins from M7 through an M6 strip
   that the tile's obstruction leaves open. Run n7 (current RTL, trial
   n6d's tree) obstructed M6 over each tile's pin strip at global route, so
   that the pins would be reached on M5 from the spine. Its global route
-  had no overflow but missed setup by 43.5 ps at the early tag compare
-  (a state memory clocked 217 ps after the compare's register) and left
-  22 clock pins over 60 ps at TT. Its detailed route stopped converging
+  had no overflow but missed setup by 43.5 ps at the early tag compare,
+  on a path from `u_ds0` in the die's corner whose wire to the feeder
+  takes 181.8 ps; `u_ds0`'s inputs miss too, so no skew of its clock
+  closes both. It left 22 clock pins over 60 ps at TT. Its detailed route stopped converging
   at 4,145 markers, 4,144 of them M5 spacing to the tile's obstruction
   at every tile pin, and was stopped; the strips are reverted (commit
   da0ffa4).
