@@ -5,11 +5,11 @@ NUM_CORES ?= 8
 FLOW = $(MAKE) --no-print-directory -C flow NUM_CORES=$(NUM_CORES)
 CI_OUT = build/ci
 
-.PHONY: test model-check bench-tile bench-top column-tag score-latency flow-tile-ci early-top
+.PHONY: test model-check bench-tile bench-top column-tag score-latency pair-hold flow-tile-ci early-top
 .PHONY: tile top signoff-tile signoff-top flat scan reset4 all docs pictures
 
 # CI: model, benches, tile to global placement with its gates, early sign-off of both levels
-test: model-check bench-tile bench-top column-tag score-latency flow-tile-ci early-top
+test: model-check bench-tile bench-top column-tag score-latency pair-hold flow-tile-ci early-top
 
 model-check:
 	python3 model/gen_cases.py --check
@@ -34,6 +34,13 @@ column-tag:
 score-latency:
 	tests/equiv/score_latency.sh
 	KPM_WORK=build/tests/score_latency_bad tests/equiv/score_latency.sh --bad
+
+# The input pair held three cycles ahead of its memory write, which the
+# functional constraints' multicycle paths rest on, under assertions, then
+# with the parser taking a beat one cycle early
+pair-hold:
+	tests/equiv/pair_hold.sh
+	KPM_WORK=build/tests/pair_hold_bad tests/equiv/pair_hold.sh --bad
 
 flow-tile-ci:
 	$(FLOW) tile-ci

@@ -89,3 +89,17 @@ set_max_delay 1000 -ignore_clock_latency -from $fifo_input_storage -to [get_cloc
 set_false_path -hold -from $fifo_input_storage -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from $fifo_output_storage -to [get_clocks fabric_clk]
 set_false_path -hold -from $fifo_output_storage -to [get_clocks fabric_clk]
+
+# input pair to the state and weight memories
+# A pair is loaded at the edge that ends its second beat, and a memory
+# samples it three edges later, through the sequencer's command register
+# and the feeder's drive register. The parser takes no beat while the
+# write is pending nor in the cycle after its acknowledge, so neither pair
+# register loads at the two edges between. An assertion in kpm_feeder holds
+# this in the top bench (tests/equiv/pair_hold.sh, which also sees it fire
+# when the parser takes a beat one cycle early). The paths get three
+# cycles, and their hold check stays at the launch edge.
+set pair_registers [get_cells -hierarchical {u_feeder/pair_low* u_feeder/pair_high*}]
+set pair_memory_data [get_pins -hierarchical {u_ds*/u_macro/wd_in* u_wm*/u_macro/wd_in*}]
+set_multicycle_path 3 -setup -from $pair_registers -to $pair_memory_data
+set_multicycle_path 2 -hold -from $pair_registers -to $pair_memory_data

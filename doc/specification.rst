@@ -267,6 +267,18 @@ Note the following rules when you schedule memory traffic:
   reads.
 * The macro has no write mask, so every write is a whole word, assembled
   in ``kpm_feeder``.
+* A word from the input stream is written from the input pair registers,
+  which load at the edge that ends the pair's second beat. The memory
+  samples it three edges later (sequencer command register, feeder drive
+  register, memory), and the parser takes no beat while the write is
+  pending nor in the cycle after its acknowledge. The functional
+  constraints therefore give the paths from the pair registers to the
+  state and weight memories' write data three cycles, with their hold
+  check at the launch edge. An assertion in ``kpm_feeder`` holds the
+  rule in the top bench (``make pair-hold``, which also sees it fire when
+  the parser takes a beat one cycle early). Pair registers feed all six of
+  those memories, which stand at the die's corners and its centre, so one
+  cycle cannot carry a pair to the farthest of them.
 
 In a cross layer the order is: X_B^T into the lane memories, then K_B, V_B
 and Q_B. X_A^T then overwrites X_B^T, Q_A is computed, and attention of A

@@ -746,6 +746,48 @@ module kpm_feeder
   // The ring word stays in the pair registers until its write is done
   assign wm_wdata = {pair_high, pair_low};
 
+`ifdef VERILATOR
+  // Pair hold check
+  // Only Verilator reads this block. The functional constraints give the
+  // paths from the pair registers to the state and weight memories' write
+  // data three cycles (constraints/kpm_top.func.sdc): a pair is loaded at
+  // the edge that ends the cycle of its second beat, the parser takes no
+  // beat while the write is pending or one cycle after its acknowledge,
+  // and the write reaches the memory through the command and drive
+  // registers at the third edge after the load. This holds that no pair
+  // register loads at either of the two edges before a memory samples a
+  // word from the pair.
+  logic [1:0] pair_loaded;
+  logic       pair_sampled;
+  int         pair_writes;
+
+  always_comb begin
+    pair_sampled = wm_we != 2'b00;
+    for (int m = 0; m < HALF; m++) begin
+      pair_sampled |= ds_we[m] && ds_source[m] == FROM_PAIR;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    pair_loaded <= {pair_loaded[0], pair_low_load | pair_high_load};
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || test_mode) begin
+      pair_writes <= 0;
+    end else if (pair_sampled) begin
+      assert (pair_loaded == 2'b00)
+        else $error("pair hold: a memory samples a pair loaded %0s before (ds_we %b, wm_we %b)",
+                    pair_loaded[0] ? "one edge" : "two edges", ds_we, wm_we);
+      pair_writes <= pair_writes + 1;
+    end
+  end
+
+  final begin
+    $display("pair hold: %0d pair writes checked", pair_writes);
+  end
+`endif
+
   // Look up the row and column tables
   // The column slot is held here, beside the column word that it selects.
   // The sequencer loads it at candidate step 4 and reads the entry at step
