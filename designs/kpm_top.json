@@ -2,6 +2,8 @@
   "top": "kpm_top",
   "files": [
     "rtl/kpm_pkg.sv",
+    "rtl/kpm_add_part.sv",
+    "rtl/kpm_add_select.sv",
     "rtl/kpm_async_fifo.sv",
     "rtl/kpm_axis_in.sv",
     "rtl/kpm_axis_out.sv",

@@ -95,6 +95,17 @@ module kpm_reduce #(
     assign south_sum = tile_sum[22 * SOUTH +: 22];
     assign north_sum = tile_sum[22 * NORTH +: 22];
 
+    // Add the two tiles' sums in carry-select parts
+    // The sums leave the tiles late in the cycle, and a 23-bit ripple sum
+    // took about 540 ps at SS behind them (runs/top_rebuild.rst).
+    logic [22:0] column_sum_next;
+
+    kpm_add_select #(.WIDTH(23), .PART(8)) u_column_add (
+      .a   (23'($signed(south_sum))),
+      .b   (23'($signed(north_sum))),
+      .sum (column_sum_next)
+    );
+
     always_ff @(posedge core_clk) begin
       if (beats(south_value, south_index, tile_valid[SOUTH], north_value, north_index, tile_valid[NORTH])) begin
         column_value[column] <= north_value;
@@ -104,7 +115,7 @@ module kpm_reduce #(
         column_index[column] <= south_index;
       end
       column_valid[column] <= tile_valid[SOUTH] | tile_valid[NORTH];
-      column_sum[column] <= 23'($signed(south_sum)) + 23'($signed(north_sum));
+      column_sum[column] <= column_sum_next;
     end
   end
 
