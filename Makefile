@@ -5,11 +5,17 @@ NUM_CORES ?= 8
 FLOW = $(MAKE) --no-print-directory -C flow NUM_CORES=$(NUM_CORES)
 CI_OUT = build/ci
 
-.PHONY: test model-check bench-tile bench-top column-tag score-latency pair-hold flow-tile-ci early-top
+.PHONY: test model-check bench-tile bench-top column-tag score-latency pair-hold flow-ci flow-tile-ci early-top
 .PHONY: tile top signoff-tile signoff-top flat scan reset4 all docs pictures
 
 # CI: model, benches, tile to global placement with its gates, early sign-off of both levels
-test: model-check bench-tile bench-top column-tag score-latency pair-hold flow-tile-ci early-top
+# The two flow targets share the tile's build folder, so flow-ci runs them
+# one after the other; every other target may run beside them (make -j).
+test: model-check bench-tile bench-top column-tag score-latency pair-hold flow-ci
+
+flow-ci:
+	$(MAKE) --no-print-directory flow-tile-ci
+	$(MAKE) --no-print-directory early-top
 
 model-check:
 	python3 model/gen_cases.py --check
