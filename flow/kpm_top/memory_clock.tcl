@@ -2,6 +2,12 @@
 
 set block [ord::get_db_block]
 set hold_target $::env(KPM_MEMORY_HOLD_TARGET)
+# Setup slack wanted on each memory's read paths, where set (ps)
+if {[env_var_exists_and_non_empty KPM_MEMORY_SETUP_TARGET]} {
+  set setup_target $::env(KPM_MEMORY_SETUP_TARGET)
+} else {
+  set setup_target ""
+}
 set hold_rank $::env(KPM_MEMORY_HOLD_RANK)
 set reserve $::env(KPM_MEMORY_SLACK_RESERVE)
 
@@ -71,8 +77,10 @@ proc kpm_downstream {inst} {
 # registers drive the write data from their outputs, so a memory clocked
 # with its writers misses hold on most of its 256 data pins. Its read side
 # can take the opposite skew. The want is taken at the KPM_MEMORY_HOLD_RANK-th
-# worst input, which leaves a few control pins to repair; the room is the
-# worst setup slack at the inputs or hold slack at the outputs, less
+# worst input, which leaves a few control pins to repair. With
+# KPM_MEMORY_SETUP_TARGET set, a memory whose worst read path has less setup
+# slack than that wants the difference as well. The room is the worst
+# setup slack at the inputs or hold slack at the outputs, less
 # KPM_MEMORY_SLACK_RESERVE.
 set wants [dict create]
 set rooms [dict create]
@@ -96,10 +104,19 @@ foreach inst [$block getInsts] {
     error "Memory clock: no timed path at $memory"
   }
   set rank [expr {min($hold_rank, [llength $hold_in]) - 1}]
-  dict set wants $buffer [expr {$hold_target - [lindex $hold_in $rank]}]
+  set want [expr {$hold_target - [lindex $hold_in $rank]}]
+  # A read path short of the setup target wants the memory clocked ahead too
+  set setup_out [kpm_endpoint_slacks max -from [get_pins $memory/clk]]
+  if {[llength $setup_out] == 0} {
+    error "Memory clock: no timed read path at $memory"
+  }
+  if {$setup_target ne ""} {
+    set want [expr {max($want, $setup_target - [lindex $setup_out 0])}]
+  }
+  dict set wants $buffer $want
   dict set rooms $buffer [expr {min([lindex $setup_in 0], [lindex $hold_out 0]) - $reserve}]
   dict set advances $buffer 0.0
-  dict set figures $buffer [list $memory [lindex $hold_in $rank] [lindex $setup_in 0] [lindex $hold_out 0]]
+  dict set figures $buffer [list $memory [lindex $hold_in $rank] [lindex $setup_in 0] [lindex $hold_out 0] [lindex $setup_out 0]]
 }
 
 # Take delay buffers out of the memory branches, nearest the memory first
@@ -167,8 +184,8 @@ foreach {buffer want} [lsort -stride 2 -index 1 -real -decreasing [dict get $wan
 # Report each memory
 estimate_parasitics -placement
 foreach {buffer want} [lsort -stride 2 -index 1 -real -decreasing [dict get $wants]] {
-  lassign [dict get $figures $buffer] memory hold setup out
-  puts [format "Memory clock: %-14s %6.1f ps ahead, wanted %6.1f (hold %.1f ps at input %d, setup %.1f ps in, hold %.1f ps out)" \
-    $memory [dict get $advances $buffer] $want $hold $hold_rank $setup $out]
+  lassign [dict get $figures $buffer] memory hold setup out read
+  puts [format "Memory clock: %-14s %6.1f ps ahead, wanted %6.1f (hold %.1f ps at input %d, setup %.1f ps in, hold %.1f ps out, setup %.1f ps out)" \
+    $memory [dict get $advances $buffer] $want $hold $hold_rank $setup $out $read]
 }
 puts "Memory clock: $removed delay buffers taken out of the memory branches"
