@@ -469,11 +469,24 @@ north row. The channels between tiles are plain and at most 10 um wide.
 Two memory bands of nine memories each run along the north and south die
 edges, outside the tile rows. The macro is 33.25 x 84 um, with all of its
 signal pins on M4 along one 84 um edge, so each memory stands upright with
-its pin edge facing west. The nine columns are spaced evenly over the
-width inside the margins, at (584.064 - 2 x 8.64) / 9 = 62.98 um, which
-leaves 29.7 um on each memory's pin side. Each lane memory stands directly
-outside its own tile, and the state, query and weight memories fill the
-slots between them.
+its pin edge facing west, except ``u_kv1`` and ``u_kv5``, which are
+mirrored so that their pin edges face east. The nine columns are spaced
+evenly over the width inside the margins, at (584.064 - 2 x 8.64) / 9 =
+62.98 um, which leaves 29.7 um between neighbours, so every pin side has
+at least its 15 um clearance. Each lane memory stands directly outside its
+own tile, and the state, query and weight memories fill the slots between
+them.
+
+A lane memory's bus crosses its tile's pin edge beside the memory's pin
+side. The tile's pins stand two to the um over most of its edge, but from
+tile x 56 to 80 um, where the control, broadcast and reduction pins
+stand, there are seven to the um, and each is reached from M7.
+Facing west, ``u_kv1`` and ``u_kv5`` would have their pin sides at tile x
+74.8 um, and their buses would cross the pin edge over that cluster; run k
+of the rebuild left 69 of its 81 routing markers there. Mirrored, their pin
+sides stand at tile x 108.2 um. The other lane memories' pin sides stand
+at tile x 92.6 um (``u_kv0``, ``u_kv4``), 56.9 um (``u_kv2``, ``u_kv6``)
+and 39.1 um (``u_kv3``, ``u_kv7``), with their buses to the west of them.
 
 In height, the two bands (2 x 84 um), the two tile rows (2 x 67.5 um), the
 edge margins (2 x 8.64 um) and a 10.8 um band gap between each band and

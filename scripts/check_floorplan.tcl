@@ -326,30 +326,47 @@ if {$level eq "top"} {
   dict for {name inst} $rams {
     set box [$inst getBBox]
     set south [expr {[$box yMax] < $middle}]
-    set orient [expr {$south ? "R0" : "MX"}]
+    # The pins face west (R0 south, MX north) or, mirrored, east (MY, R180)
+    set pin_box [[$inst findITerm clk] getBBox]
+    set east [expr {[$pin_box xMin] + [$pin_box xMax] > [$box xMin] + [$box xMax]}]
+    if {$east} {
+      set orient [expr {$south ? "MY" : "R180"}]
+    } else {
+      set orient [expr {$south ? "R0" : "MX"}]
+    }
+    set want_east [expr {$name in [dict get $settings KPM_EAST_PIN_MEMORIES]}]
     set clear 1
-    set west [expr {[$box xMin] - 15 * $dbu}]
+    if {$east} {
+      set side_low [$box xMax]
+      set side_high [expr {[$box xMax] + 15 * $dbu}]
+    } else {
+      set side_low [expr {[$box xMin] - 15 * $dbu}]
+      set side_high [$box xMin]
+    }
     foreach other [$block getInsts] {
       set other_box [$other getBBox]
-      if {$other ne $inst && [[$other getMaster] isBlock] && [$other_box xMax] > $west &&
-          [$other_box xMin] < [$box xMin] && [$other_box yMax] > [$box yMin] &&
+      if {$other ne $inst && [[$other getMaster] isBlock] && [$other_box xMax] > $side_low &&
+          [$other_box xMin] < $side_high && [$other_box yMax] > [$box yMin] &&
           [$other_box yMin] < [$box yMax]} {
         set clear 0
       }
     }
     set banded [expr {$south ? [$box yMin] < [$die yMin] + 20 * $dbu : [$box yMax] > [$die yMax] - 20 * $dbu}]
-    check {[$inst getOrient] eq $orient && $clear && $banded} \
-      "u_$name [$inst getOrient] in its band, no macro within 15 um of its pin side"
+    check {[$inst getOrient] eq $orient && $east == $want_east && $clear && $banded} \
+      "u_$name [$inst getOrient] in its band, pins [expr {$east ? "east" : "west"}] (target [expr {$want_east ? "east" : "west"}]), no macro within 15 um of its pin side"
 
     # Find the rows beside the clock pin and in the band gap
-    set pin_box [[$inst findITerm clk] getBBox]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set beside 0
     set gap_rows 0
     foreach row [$block getRows] {
       set row_box [$row getBBox]
-      if {[$row_box xMax] <= [$box xMin] && [$row_box xMax] >= [$box xMin] - 3 * $dbu &&
-          [$row_box yMin] <= $pin_y + 3 * $dbu && [$row_box yMax] >= $pin_y - 3 * $dbu &&
+      if {$east} {
+        set near [expr {[$row_box xMin] >= [$box xMax] && [$row_box xMin] <= [$box xMax] + 3 * $dbu}]
+      } else {
+        set near [expr {[$row_box xMax] <= [$box xMin] && [$row_box xMax] >= [$box xMin] - 3 * $dbu}]
+      }
+      if {$near && [$row_box yMin] <= $pin_y + 3 * $dbu && [$row_box yMax] >= $pin_y - 3 * $dbu &&
           [$row_box dx] >= 10 * $dbu} {
         incr beside
       }

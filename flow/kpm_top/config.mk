@@ -52,6 +52,9 @@ export KPM_CHANNEL = 8.64
 export KPM_MARGIN = 8.64
 export KPM_BAND_GAP = 10.8
 export KPM_PIN_CLEARANCE = 15
+# Mirror these memories, so that their pins face east and their buses
+# cross the tile's pin edge clear of its pin cluster (flow/kpm_top/macros.tcl)
+export KPM_EAST_PIN_MEMORIES = kv1 kv5
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

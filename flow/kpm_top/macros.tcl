@@ -3,7 +3,8 @@
 # Tiles 0 to 3 stand west to east below the spine, 4 to 7 above it,
 # mirrored so that every pin edge faces the spine. The memories stand in
 # nine evenly spaced columns in a band along the south and north die
-# edges, each with its pin side (west) clear for KPM_PIN_CLEARANCE. Lane
+# edges, each with its pin side (west, or east where mirrored below) clear
+# for KPM_PIN_CLEARANCE. Lane
 # memory u_kvT takes an odd column, over its own tile, and the state, query
 # and weight memories the even columns.
 set block [ord::get_db_block]
@@ -64,13 +65,47 @@ set columns {
   south {ds0 kv0 qm0 kv1 wm0 kv2 qm1 kv3 ds1}
   north {ds2 kv4 qm2 kv5 wm1 kv6 qm3 kv7 ds3}
 }
+# The memories named in KPM_EAST_PIN_MEMORIES are mirrored, so that their
+# pins face east. A lane memory's bus crosses its tile's pin edge beside
+# the memory's pin side, and the tile's pins stand seven to the um from
+# x 56 to 80 um of the tile, where u_kv1's and u_kv5's west pin sides
+# (tile x 74.8 um) would bring their buses over them: run k's 81 routing
+# markers all lay there. Mirrored, their pins stand at tile x 108.2 um.
+set east_pins {}
+if {[info exists ::env(KPM_EAST_PIN_MEMORIES)]} {
+  set east_pins $::env(KPM_EAST_PIN_MEMORIES)
+}
+foreach name $east_pins {
+  if {![dict exists $rams $name]} {
+    error "Macro placement: no memory $name in KPM_EAST_PIN_MEMORIES"
+  }
+}
 dict for {band names} $columns {
   set y [expr {$band eq "south" ? $margin : $height - $margin - $ram_height}]
-  set orientation [expr {$band eq "south" ? "R0" : "MX"}]
   for {set column 0} {$column < 9} {incr column} {
-    set inst [dict get $rams [lindex $names $column]]
+    set name [lindex $names $column]
+    set inst [dict get $rams $name]
+    if {[lsearch -exact $east_pins $name] >= 0} {
+      set orientation [expr {$band eq "south" ? "MY" : "R180"}]
+    } else {
+      set orientation [expr {$band eq "south" ? "R0" : "MX"}]
+    }
     set x [snap [expr {$margin + ($column + 1) * $pitch - $ram_width}]]
     place_macro -macro_name [$inst getName] -location [list $x [snap $y]] -orientation $orientation
+  }
+}
+
+# Check that each memory's pins face the side intended
+# The neighbours stand a column pitch apart, so a pin side faces another
+# memory's back or pin side at the clearance checked above, or the die
+# edge.
+dict for {name inst} $rams {
+  set box [$inst getBBox]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set east [expr {[$pin_box xMin] + [$pin_box xMax] > [$box xMin] + [$box xMax]}]
+  set want_east [expr {[lsearch -exact $east_pins $name] >= 0}]
+  if {$east != $want_east} {
+    error "Macro placement: u_$name has its pins on the [expr {$east ? "east" : "west"}] side"
   }
 }
 

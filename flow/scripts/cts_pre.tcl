@@ -78,7 +78,12 @@ foreach inst [$block getInsts] {
   [$buffer findITerm Y] connect $net
   [$buffer findITerm A] connect $root
   set pin_box [$clock_pin getBBox]
-  set x [expr {[[$inst getBBox] xMin] - $halo - $buffer_width}]
+  set box [$inst getBBox]
+  if {[$pin_box xMin] + [$pin_box xMax] > [$box xMin] + [$box xMax]} {
+    set x [expr {[$box xMax] + $halo}]
+  } else {
+    set x [expr {[$box xMin] - $halo - $buffer_width}]
+  }
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

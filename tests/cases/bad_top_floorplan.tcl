@@ -2,7 +2,8 @@
 
 # Usage: KPM_CHECK_ODB=FLOORPLAN openroad -exit tests/cases/bad_top_floorplan.tcl
 # Writes a copy of the top's floorplan with the rows beside u_qm2's clock
-# pin removed and one cell row laid across the south tile row.
+# pin removed, one cell row laid across the south tile row and u_kv1 turned
+# back so that its pins face west.
 # scripts/check_floorplan.tcl (KPM_CHECK_SCAN=0) must fail on it.
 set root [file normalize [file join [file dirname [info script]] ../..]]
 read_db $::env(KPM_CHECK_ODB)
@@ -28,6 +29,15 @@ set site [[lindex [$block getRows] 0] getSite]
 set y [expr {[$tile yMin] + 10 * $dbu}]
 odb::dbRow_create $block extra_row $site [$tile xMin] $y R0 HORIZONTAL 100 [$site getWidth]
 
+# Turn u_kv1 back to face west
+set lane_memory [$block findInst u_kv1/u_macro]
+set west [[$lane_memory getBBox] xMin]
+$lane_memory setPlacementStatus PLACED
+$lane_memory setOrient R0
+lassign [$lane_memory getLocation] x y
+$lane_memory setLocation [expr {$x + $west - [[$lane_memory getBBox] xMin]}] $y
+$lane_memory setPlacementStatus FIRM
+
 file mkdir $root/build/cases
 write_db $root/build/cases/bad_top_floorplan.odb
-puts "Wrote build/cases/bad_top_floorplan.odb: $removed rows removed beside u_qm2, one row in the tile row"
+puts "Wrote build/cases/bad_top_floorplan.odb: $removed rows removed beside u_qm2, one row in the tile row, u_kv1 facing west"
