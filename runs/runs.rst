@@ -88,4 +88,9 @@ top, run n7 (top_rebuild)      detailed route       n/a        n/a        n/a   
 top, k ECO, leaves (top_r.)    ECO, own extraction  -30.2      -68.7      -14.1    n/a       n/a    79 clock leaves swapped
 top, trial n8a (top_rebuild)   clock tree           -41.0      -81.4      +10.0    n/a       n/a    3,230 hold cells, buffer every 45 um
 top, trial n8b (top_rebuild)   clock tree           -123.0     -749.6     +10.0    n/a       n/a    4,593 hold cells, buffer every 40 um
+top, trial n9 (top_rebuild)    global route         n/a        n/a        n/a      648       n/a    M7 halved at pin edges: failed
+top, trial n10 (top_rebuild)   global route         n/a        n/a        n/a      626       n/a    as n9 on n8a's tree: failed
+top, trial n11 (top_rebuild)   clock tree           -33.6      -74.0      +2.8     n/a       n/a    1,970 hold cells, pair multicycle
+top, trial n13 (top_rebuild)   clock tree           -21.0      -29.8      +2.7     n/a       n/a    2,028 hold cells, carry-select sums
+top, trial n14 (top_rebuild)   clock tree           -21.0      -29.8      +2.7     n/a       n/a    read paths weighed: u_ds0 not moved
 =============================  ===================  =========  =========  =======  ========  =====  =================================
