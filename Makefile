@@ -10,12 +10,13 @@ CI_OUT = build/ci
 
 # CI: model, benches, tile to global placement with its gates, early sign-off of both levels
 # The two flow targets share the tile's build folder, so flow-ci runs them
-# one after the other; every other target may run beside them (make -j).
+# one after the other, each as a serial make, since the flow's stages may
+# not run in parallel; every other target may run beside them (make -j).
 test: model-check bench-tile bench-top column-tag score-latency pair-hold flow-ci
 
 flow-ci:
-	$(MAKE) --no-print-directory flow-tile-ci
-	$(MAKE) --no-print-directory early-top
+	$(MAKE) -j1 --no-print-directory flow-tile-ci
+	$(MAKE) -j1 --no-print-directory early-top
 
 model-check:
 	python3 model/gen_cases.py --check

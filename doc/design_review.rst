@@ -16,8 +16,9 @@ later review of the top's clock tree change (every clock net over 60 um
 buffered, run k), and R29 to R36 from a review of the split of the top's
 tree into region roots (run m), and R37 to R45 from a review of the
 post-tree steps of trials t1 to t6 (delay cells for hold, scan chains by
-clock leaf, memories clocked ahead), each worked against the requirements
-and the plan alone; some are open, and say so.
+clock leaf, memories clocked ahead), and R46 to R50 from a review of the
+mirrored lane memories ``u_kv1`` and ``u_kv5`` (trial n15), each worked
+against the requirements and the plan alone; some are open, and say so.
 
 .. list-table::
    :header-rows: 1
@@ -507,4 +508,63 @@ specification alone.
      - low
      - Every memory figure is marked as an estimate, and the
        specification states the skew rule (Clocking).
+     - ``doc/specification.rst``
+   * - R46
+     - Mirrored, ``u_kv1``'s 523 signal pins face ``u_wm0``'s across the
+       same 29.7 um gap, so about 1,040 nets leave one gap for the spine.
+       Over a tile only M7 is open, and from the new pin side at tile x
+       108.2 um to the tile's east edge there are 27 um, or about 420 M7
+       tracks, less the tile's supply pair at tile x 110.3 um, so about
+       115 to 180 nets must first fan out sideways in the band gap. The
+       north pair ``u_kv5`` and ``u_wm1`` is the same.
+     - high
+     - Trial n15's global route is to show the M7 use at the pin edges of
+       ``u_tile1`` and ``u_tile5`` and in the channel beside them, and its
+       detailed route the markers there. If the window overflows, the
+       other fix is to keep the two memories upright and move column 3
+       about 14 um east (pin side at tile x 88.8 um, ``u_wm0`` still
+       15.7 um clear).
+     - trial n15 (``runs/top_rebuild.rst``), open
+   * - R47
+     - Two pin-side clearances of 15 um need 30.0 um, and the gap between
+       ``u_kv1`` and ``u_wm0`` is 29.73 um, so the two regions overlap by
+       0.27 um, and the plan's rule that every memory faces west no
+       longer holds.
+     - medium
+     - The clearance is a keep-out for macros, and no macro stands in
+       the gap, so both pin sides keep it. Rows fill the whole band
+       between the memories, so each memory's rows beside its clock pin
+       are counted on its own pin side. The specification states the
+       exception and the floorplan check holds each memory's pin side
+       against ``KPM_EAST_PIN_MEMORIES``.
+     - ``scripts/check_floorplan.tcl``, CI
+   * - R48
+     - ``u_kv2`` and ``u_kv6`` keep their pin sides at tile x 56.9 um, and
+       a bus window like the one that held run k's markers (5.2 um west
+       to 1.8 um east of the pin side) would overlap the pin cluster on
+       ``u_tile2`` and ``u_tile6`` by 2.7 um.
+     - medium
+     - Run k's other 12 markers lie in the spine beside ``u_feeder`` (x
+       286 to 297 um, M2 to M6), none on ``u_tile2`` or ``u_tile6``. The
+       markers of the next routed top are to be binned by tile and tile x.
+     - run k (``runs/top_rebuild.rst``), open for the next route
+   * - R49
+     - Mirrored, ``u_kv1`` and ``u_kv5`` stand farthest from the far end
+       of their tiles: 108.2 um sideways to byte 0 against at most
+       96.1 um for the other lane memories, so their worst read and write
+       routes grow by about 34 um, over a tile where the top places no
+       cells, and their clock pins move 33 um east.
+     - low
+     - The setup slack of their read and write paths at SS and hold at FF,
+       beside ``u_kv0`` and ``u_kv3``, and the clock latency at every
+       memory pin are to be reported for trial n15.
+     - trial n15, open
+   * - R50
+     - The pin densities first given for the change (seven to the um in
+       the cluster, two elsewhere) do not add up to the tile's 261 pins.
+     - low
+     - Counted from the tile's abstract in 4 um bins: 152 pins at
+       0.144 um from tile x 56 to 80 um, and most of the other 109 in
+       groups of eight, one group every 8 um. The specification and the record give these
+       figures.
      - ``doc/specification.rst``

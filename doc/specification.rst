@@ -478,9 +478,10 @@ own tile, and the state, query and weight memories fill the slots between
 them.
 
 A lane memory's bus crosses its tile's pin edge beside the memory's pin
-side. The tile's pins stand two to the um over most of its edge, but from
-tile x 56 to 80 um, where the control, broadcast and reduction pins
-stand, there are seven to the um, and each is reached from M7.
+side. Over most of its edge the tile's pins stand in groups of eight at
+0.144 um, one group every 8 um, but from tile x 56 to 80 um, where the
+control, broadcast and reduction pins stand, 152 pins fill the 24 um at
+that pitch, and each is reached from M7.
 Facing west, ``u_kv1`` and ``u_kv5`` would have their pin sides at tile x
 74.8 um, and their buses would cross the pin edge over that cluster; run k
 of the rebuild left 69 of its 81 routing markers there. Mirrored, their pin

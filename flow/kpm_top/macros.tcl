@@ -67,8 +67,8 @@ set columns {
 }
 # The memories named in KPM_EAST_PIN_MEMORIES are mirrored, so that their
 # pins face east. A lane memory's bus crosses its tile's pin edge beside
-# the memory's pin side, and the tile's pins stand seven to the um from
-# x 56 to 80 um of the tile, where u_kv1's and u_kv5's west pin sides
+# the memory's pin side, and 152 of the tile's 261 pins stand at 0.144 um
+# from x 56 to 80 um of the tile, where u_kv1's and u_kv5's west pin sides
 # (tile x 74.8 um) would bring their buses over them: run k's 81 routing
 # markers all lay there. Mirrored, their pins stand at tile x 108.2 um.
 set east_pins {}
