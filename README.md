@@ -74,12 +74,28 @@ is the first rebuild routed in detail, and no rebuild is signed off.
   -18.9 to -14.1 ps by the ECO's own extraction (commit ad40887). The
   detailed router routes a read-back top again from scratch, so no
   post-route repair inserts cells.
-- The RTL changed five times since the freeze of commit 89d351a, each
+- Run k's markers: halving the global router's M7 capacity beside the
+  middle tiles' pin clusters (trials n9 and n10) left 626 to 648 units of
+  overflow, since the lane buses must cross the pin edge there. 152 of the
+  tile's 261 pins stand at 0.144 um from tile x 56 to 80 um, where the
+  west pin sides of `u_kv1` and `u_kv5` brought their buses. The two
+  memories are now mirrored, so that their pins face east at tile x
+  108.2 um (commit 057025f, review cases R46 to R50). Trial n15 takes this
+  floorplan through global route, and only its detailed route can judge it.
+- The input pair registers' paths to the state and weight memories' write
+  data have three cycles in the functional constraints (commit 1cf1255),
+  held by an assertion in `kpm_feeder` that `make pair-hold` runs and sees
+  fire on a parser that takes a beat one cycle early. The column sums of
+  the tile reduction are added in carry-select parts (commit 5a9d4d0),
+  330 ps instead of a 540 ps ripple. With both, trial n13's tree reads
+  setup -21.0 ps over 4 endpoints with 2,028 hold cells (run n6d's:
+  -36.4 ps, 2,458), and its global route is running.
+- The RTL changed six times since the freeze of commit 89d351a, each
   time for timing or electrical reasons, and the top bench passes bit for
   bit on each (`bench_frame_cycles` 1,218,580): commits f545a74, ece40ab
   (the match list's head cell folds its constant inputs, proved by
   `tests/equiv/match_head.sh`), a471eed (the column slot held in the
-  feeder), 436f2c9 and 471b9a0.
+  feeder), 436f2c9, 471b9a0 and 5a9d4d0 (carry-select column sums).
 
 Every known miss is listed in `signoff/pending`.
 
