@@ -244,7 +244,7 @@ module kpm_feeder
   logic [3:0] read_load_s1;
   logic [3:0] read_load_s2;
   logic       read_qm_s1;
-  logic       read_qm_s2;
+  logic [HALF:0] read_qm_s2;
   logic [1:0] weight_load_s1;
   logic [1:0] weight_load_s2;
   logic       weight_bank_s1;
@@ -264,9 +264,18 @@ module kpm_feeder
     end
   end
 
+  // Copy the read select's second stage for each word group and the tag
+  // One register fanned out over 1,024 selects took about 300 ps of
+  // buffering ahead of the early tag compare. Each copy is a register of
+  // its own, since synthesis merges equal bits of one register.
+  for (genvar copy = 0; copy <= HALF; copy++) begin : g_read_qm
+    always_ff @(posedge core_clk) begin
+      read_qm_s2[copy] <= read_qm_s1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     read_qm_s1 <= cmd_read_qm;
-    read_qm_s2 <= read_qm_s1;
     weight_bank_s1 <= cmd_wm_bank;
     weight_bank_s2 <= weight_bank_s1;
   end
@@ -287,7 +296,7 @@ module kpm_feeder
     logic [255:0] word;
 
     always_ff @(posedge read_clk) begin
-      word <= read_qm_s2 ? qm_rdata[m] : ds_rdata[m];
+      word <= read_qm_s2[m] ? qm_rdata[m] : ds_rdata[m];
     end
 
     assign read_word[m] = word;
@@ -344,7 +353,7 @@ module kpm_feeder
   logic [1:0]  drain_high_s [1:3];
   logic        bcast_weight_s [1:3];
   logic [1:0]  bcast_memory_s [1:3];
-  logic [4:0]  bcast_byte_s [1:3];
+  logic [4:0]  bcast_byte_s [1:2];
   logic        copy_s [1:3];
   logic        copy_high_s [1:3];
   logic        rmax_load_s [1:3];
@@ -397,6 +406,7 @@ module kpm_feeder
     bcast_weight_s[1] <= cmd_bcast_weight;
     bcast_memory_s[1] <= cmd_bcast_memory;
     bcast_byte_s[1] <= cmd_bcast_byte;
+    bcast_byte_s[2] <= bcast_byte_s[1];
     copy_high_s[1] <= cmd_copy_high;
     rmax_value_s[1] <= cmd_rmax_value;
     bias_slot_s[1] <= cmd_bias_slot;
@@ -406,7 +416,6 @@ module kpm_feeder
       half_s[stage] <= half_s[stage - 1];
       bcast_weight_s[stage] <= bcast_weight_s[stage - 1];
       bcast_memory_s[stage] <= bcast_memory_s[stage - 1];
-      bcast_byte_s[stage] <= bcast_byte_s[stage - 1];
       copy_high_s[stage] <= copy_high_s[stage - 1];
       rmax_value_s[stage] <= rmax_value_s[stage - 1];
       bias_slot_s[stage] <= bias_slot_s[stage - 1];
@@ -432,12 +441,26 @@ module kpm_feeder
   end
 
   // Select the broadcast byte
-  logic [255:0] bcast_word;
-
-  assign bcast_word = bcast_weight_s[3] ? weight_word : read_word[bcast_memory_s[3]];
+  // Each source word has its own copy of the third stage of the byte
+  // select, so that the byte is picked beside the word registers
+  // and only eight bits of each source cross to the broadcast register. One
+  // select fanned out over all five words took about 300 ps of buffering.
+  logic [4:0][4:0] bcast_byte_copy;
+  logic [4:0][7:0] bcast_source;
 
   always_ff @(posedge core_clk) begin
-    bcast_data <= bcast_word[8 * bcast_byte_s[3] +: 8];
+    for (int source = 0; source < 5; source++) begin
+      bcast_byte_copy[source] <= bcast_byte_s[2];
+    end
+  end
+
+  for (genvar m = 0; m < HALF; m++) begin : g_bcast_source
+    assign bcast_source[m] = read_word[m][8 * bcast_byte_copy[m] +: 8];
+  end
+  assign bcast_source[HALF] = weight_word[8 * bcast_byte_copy[HALF] +: 8];
+
+  always_ff @(posedge core_clk) begin
+    bcast_data <= bcast_weight_s[3] ? bcast_source[HALF] : bcast_source[bcast_memory_s[3]];
   end
 
   // Count the valid lanes of each tile and slot
@@ -811,7 +834,7 @@ module kpm_feeder
   logic [255:0] column_word_next;
 
   assign column_word_next = read_load_s2[0] || test_mode ?
-    (read_qm_s2 ? qm_rdata[0] : ds_rdata[0]) : read_word[0];
+    (read_qm_s2[HALF] ? qm_rdata[0] : ds_rdata[0]) : read_word[0];
   assign column_tag_next = column_word_next[32 * column_slot_held + 24 +: 8];
 
 endmodule
