@@ -89,7 +89,11 @@ is the first rebuild routed in detail, and no rebuild is signed off.
   the tile reduction are added in carry-select parts (commit 5a9d4d0),
   330 ps instead of a 540 ps ripple. With both, trial n13's tree reads
   setup -21.0 ps over 4 endpoints with 2,028 hold cells (run n6d's:
-  -36.4 ps, 2,458), and its global route is running.
+  -36.4 ps, 2,458). Its global route met setup (0.0 ps) and hold
+  (+10.0 ps), the first rebuild of the current RTL to do so, but left 71
+  clock pins over 60 ps at TT. Copies of two feeder selects beside the
+  words that they switch take two more fan-out trees off the worst paths
+  (commit 355f5fd).
 - The RTL changed six times since the freeze of commit 89d351a, each
   time for timing or electrical reasons, and the top bench passes bit for
   bit on each (`bench_frame_cycles` 1,218,580): commits f545a74, ece40ab
@@ -125,22 +129,22 @@ flow of commit 9b65800; the top's rebuild figures name their runs in
 `runs/top_rebuild.rst`. Figures that rest on the memories' typical-only
 timing view with a 10% derate are estimates.
 
-Open work: the current RTL through detailed route, ECO and sign-off; a
-tree that keeps every clock pin within 60 ps at TT after routing (trials
-n8a and n8b buffer clock nets every 45 and 40 um, at global route now)
-and clocks `u_ds0` ahead of the tag compare that reads it; a detailed
-route that ends without markers (run k left 81 in the middle tiles' pin
-strips, and the router's "guides tiles" iteration does not fit the
-machine's memory); the ECO'd top's sign-off; the memories that the tree cannot clock ahead (`u_kv7`
-and `u_kv0` in run n5, whose readers leave them no room); the skew within
-`u_feeder`'s free-running registers (about 160 ps at SS in run n5); the
-skew judged flat at FF (`make check-skew`); the rtl check on the final
-rebuild; the views of a routed rebuild and their check; review points
-R16, R23 to R27, R29 to R36 and R37 to R45 where they say open.
-CI (`.ci/run` in a clean clone with an empty HOME) passed in 24.0
-minutes at commit ad40887, with the score-latency check in `make test`;
-the top's mutants left the same four survivors as before. The top's
-mutants, run beside the other targets, take 1,439 s of the 24 minutes.
+Open work: the current RTL through detailed route, ECO and sign-off
+(trial n15, with `u_kv1` and `u_kv5` mirrored, is being routed in detail
+on run n13's RTL, and only that route can show whether run k's markers
+are gone); a tree whose leaf clock nets keep within 60 ps at TT after
+routing (run n13 left 71 pins up to 157 ps, on leaves that the global
+router lays on M2 and M3 while the tree's estimate assumes M5); the
+ECO'd top's sign-off; the skew within `u_feeder`'s registers (642 to
+936 ps at SS in run n13 at global route); the skew judged flat at FF
+(`make check-skew`); the rtl check on the final rebuild; the views of a
+routed rebuild and their check; review points R16, R23 to R27, R29 to
+R36, R37 to R45 and R46 to R50 where they say open.
+CI (`.ci/run` in a clean clone with an empty HOME) passed in 16.7
+minutes at commit 355f5fd, with `make test` running four targets at a
+time beside the top's mutants (1,000 s on 11 jobs); the mutants left the
+same four survivors as before (91, 94, 100 and 109), whose proofs are in
+`runs/top_bench.rst`.
 
 ## Using the repository
 
