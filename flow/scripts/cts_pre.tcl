@@ -4,7 +4,12 @@
 # The platform's default estimate (51 ohm/um) is about three times the
 # resistance of the M5 and M6 wires that the clock routes on, and makes the
 # tree builder add levels that the routed tree does not need.
-set_wire_rc -clock -layer M5
+# KPM_CLOCK_WIRE_LAYER names another layer for a trial.
+if {[info exists ::env(KPM_CLOCK_WIRE_LAYER)] && $::env(KPM_CLOCK_WIRE_LAYER) ne ""} {
+  set_wire_rc -clock -layer $::env(KPM_CLOCK_WIRE_LAYER)
+} else {
+  set_wire_rc -clock -layer M5
+}
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
