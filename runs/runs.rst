@@ -93,4 +93,9 @@ top, trial n10 (top_rebuild)   global route         n/a        n/a        n/a   
 top, trial n11 (top_rebuild)   clock tree           -33.6      -74.0      +2.8     n/a       n/a    1,970 hold cells, pair multicycle
 top, trial n13 (top_rebuild)   clock tree           -21.0      -29.8      +2.7     n/a       n/a    2,028 hold cells, carry-select sums
 top, trial n14 (top_rebuild)   clock tree           -21.0      -29.8      +2.7     n/a       n/a    read paths weighed: u_ds0 not moved
+top, run n13 (top_rebuild)     global route         0.0        0.0        +10.0    0         n/a    71 TT slew pins, setup and hold met
+top, trial n15 (top_rebuild)   clock tree           -47.5      -50.2      +1.5     n/a       n/a    2,998 hold cells, u_kv1/u_kv5 mirrored
+top, trial n15 (top_rebuild)   global route         -39.7      -39.7      +9.2     0         n/a    43 TT slew pins, DRT started
+top, trial n16 (top_rebuild)   clock tree           -6.8       -10.1      +1.7     n/a       n/a    2,079 hold cells, broadcast copies
+top, trial n19 (top_rebuild)   clock tree           -48.3      -179.2     +1.5     n/a       n/a    718 hold cells, both select copies
 =============================  ===================  =========  =========  =======  ========  =====  =================================
