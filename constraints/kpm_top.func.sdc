@@ -101,5 +101,7 @@ set_false_path -hold -from $fifo_output_storage -to [get_clocks fabric_clk]
 # cycles, and their hold check stays at the launch edge.
 set pair_registers [get_cells -hierarchical {u_feeder/pair_low* u_feeder/pair_high*}]
 set pair_memory_data [get_pins -hierarchical {u_ds*/u_macro/wd_in* u_wm*/u_macro/wd_in*}]
+# three cycles from a pair register to a memory's write data
 set_multicycle_path 3 -setup -from $pair_registers -to $pair_memory_data
+# their hold check back at the launch edge
 set_multicycle_path 2 -hold -from $pair_registers -to $pair_memory_data
