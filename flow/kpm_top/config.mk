@@ -96,6 +96,12 @@ export KPM_CLOCK_MAX_WIRE = 60
 # leaf clusters of 30 um it read -36.4 ps and needed 2,458 hold cells
 # (trial n6d, runs/top_rebuild.rst).
 export CTS_CLUSTER_DIAMETER = 30
+# Clone each clock gate for groups of its registers at most 30 um across
+# (flow/kpm_top/clock_gates.tcl). The feeder's gated word and pair groups
+# spanned the memory bands' pin gaps, and their leaf nets, which the global
+# router lays on M1 to M3, read up to 157 ps at TT in run n13 and 164 ps
+# in trial n15; with 165 gated groups trial n21 left one pin over 60 ps.
+export KPM_CLOCK_GATE_SPAN = 30
 # Thread the scan chains by clock leaf after the tree
 export KPM_SCAN_ORDER = 1
 # Clock each memory ahead of its writers by its input hold slack, ps
