@@ -98,4 +98,7 @@ top, trial n15 (top_rebuild)   clock tree           -47.5      -50.2      +1.5  
 top, trial n15 (top_rebuild)   global route         -39.7      -39.7      +9.2     0         n/a    43 TT slew pins, DRT started
 top, trial n16 (top_rebuild)   clock tree           -6.8       -10.1      +1.7     n/a       n/a    2,079 hold cells, broadcast copies
 top, trial n19 (top_rebuild)   clock tree           -48.3      -179.2     +1.5     n/a       n/a    718 hold cells, both select copies
+top, trial n15 (top_rebuild)   detailed route       n/a        n/a        n/a      n/a       5,366  stopped at index 2 for n21
+top, trial n21 (top_rebuild)   clock tree           -41.4      -122.8     +6.2     n/a       n/a    2,784 hold cells, 165 gated groups
+top, trial n21 (top_rebuild)   global route         -7.4       -7.4       +10.0    0         n/a    1 TT slew pin, DRT started
 =============================  ===================  =========  =========  =======  ========  =====  =================================
