@@ -94,6 +94,13 @@ is the first rebuild routed in detail, and no rebuild is signed off.
   clock pins over 60 ps at TT. Copies of two feeder selects beside the
   words that they switch take two more fan-out trees off the worst paths
   (commit 355f5fd).
+- The TT slew misses lay on leaf nets of the feeder's gated groups, which
+  spanned the memory bands' pin gaps and which the global router lays on
+  M1 to M3. Trial n21 (commit 355f5fd on the mirrored floorplan) clones
+  each clock gate for groups of at most 30 um (commit f9ca465): at global
+  route it read setup -7.4 ps on one endpoint, hold +10.0 ps, no overflow
+  and one clock pin over 60 ps at TT (64.0 ps). It is the rebuild now
+  being routed in detail, and the test of the mirrored lane memories.
 - The RTL changed six times since the freeze of commit 89d351a, each
   time for timing or electrical reasons, and the top bench passes bit for
   bit on each (`bench_frame_cycles` 1,218,580): commits f545a74, ece40ab
@@ -130,12 +137,10 @@ flow of commit 9b65800; the top's rebuild figures name their runs in
 timing view with a 10% derate are estimates.
 
 Open work: the current RTL through detailed route, ECO and sign-off
-(trial n15, with `u_kv1` and `u_kv5` mirrored, is being routed in detail
-on run n13's RTL, and only that route can show whether run k's markers
-are gone); a tree whose leaf clock nets keep within 60 ps at TT after
-routing (run n13 left 71 pins up to 157 ps, on leaves that the global
-router lays on M2 and M3 while the tree's estimate assumes M5); the
-ECO'd top's sign-off; the skew within `u_feeder`'s registers (642 to
+(trial n21, with `u_kv1` and `u_kv5` mirrored, is being routed in
+detail, and only that route can show whether run k's markers are gone);
+the last clock pin over 60 ps at TT and the last setup miss (trial n21 at
+global route); the ECO'd top's sign-off; the skew within `u_feeder`'s registers (642 to
 936 ps at SS in run n13 at global route); the skew judged flat at FF
 (`make check-skew`); the rtl check on the final rebuild; the views of a
 routed rebuild and their check; review points R16, R23 to R27, R29 to
