@@ -146,7 +146,8 @@ global route); the ECO'd top's sign-off; the skew within `u_feeder`'s registers 
 routed rebuild and their check; review points R16, R23 to R27, R29 to
 R36, R37 to R45 and R46 to R50 where they say open.
 CI (`.ci/run` in a clean clone with an empty HOME) passed in 16.7
-minutes at commit 355f5fd, with `make test` running four targets at a
+minutes at commit 355f5fd, and again at commit eebd42a (23.7 minutes
+beside a detailed route on 12 threads), with `make test` running four targets at a
 time beside the top's mutants (1,000 s on 11 jobs); the mutants left the
 same four survivors as before (91, 94, 100 and 109), whose proofs are in
 `runs/top_bench.rst`.
