@@ -4,6 +4,10 @@ JOBS ?= 4
 NUM_CORES ?= 8
 FLOW = $(MAKE) --no-print-directory -C flow NUM_CORES=$(NUM_CORES)
 CI_OUT = build/ci
+# Each source file takes back the date of its content's first build, so that
+# a build folder kept from an earlier checkout is made again only where an
+# input's content changed (scripts/restamp.py)
+RESTAMP = python3 scripts/restamp.py . build/restamp.json
 
 .PHONY: test model-check bench-tile bench-top column-tag score-latency pair-hold flow-ci flow-tile-ci early-top
 .PHONY: tile top signoff-tile signoff-top flat scan reset4 all docs pictures
@@ -54,14 +58,17 @@ flow-tile-ci:
 
 # The top reads the tile as its placed abstract, and its floorplan is checked
 early-top:
+	$(RESTAMP)
 	$(FLOW) tile-place tile-abstract top-synth top-floorplan top-floorplan-check KPM_TILE_VARIANT=base
 	signoff run signoff/kpm_top.toml --early build/flow/results/asap7/kpm_top/base/1_2_yosys.v -j $(JOBS) --out $(CI_OUT)/top_early
 
 # Implementation, each level to its GDS, with the tile's routed views
 tile:
+	$(RESTAMP)
 	$(FLOW) tile-place tile-cts tile-route tile-final tile-report tile-eco tile-views
 
 top: tile
+	$(RESTAMP)
 	$(FLOW) top-place top-cts top-route top-final top-report top-eco
 
 # Whole sign-off runs, the tile first
@@ -195,16 +202,28 @@ checks-cases:
 
 # Rebuild both levels and their views, sign both off and run the own checks
 # A step already made is passed to the next ones with -o, so that top does
-# not build the tile again.
+# not build the tile again. Each step that passes records the key of the
+# sources' content (scripts/restamp.py) in build/steps; a later run with the
+# same key, such as the same commit resumed in a later session on the same
+# build folder, passes over that step. Any change of any source file's
+# content makes every step again, where the flow's own stages then rebuild
+# only what the changed files feed.
 SIGNOFF_STEPS = tile top views signoff-tile signoff-top checks
+STEP_STAMPS = build/steps
 
 signoff:
-	@made=""; \
+	@$(RESTAMP)
+	@mkdir -p $(STEP_STAMPS); made=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: make $$step"; \
+	  if cmp -s build/restamp.json.key $(STEP_STAMPS)/$$step; then \
+	    echo "signoff: make $$step passed before on the same sources, $$(date -r $(STEP_STAMPS)/$$step)"; \
+	    made="$$made -o $$step"; continue; \
+	  fi; \
+	  echo "signoff: make $$step, $$(date)"; \
 	  if ! $(MAKE) --no-print-directory $$made $$step; then \
 	    echo "signoff: FAIL at make $$step"; exit 1; \
 	  fi; \
+	  cp build/restamp.json.key $(STEP_STAMPS)/$$step; \
 	  made="$$made -o $$step"; \
 	done; \
 	echo "signoff: PASS, $(words $(SIGNOFF_STEPS)) steps"

@@ -31,6 +31,11 @@ TOP_LATE = $(ORFS_COMMON) DONT_USE_CELLS='$(TOP_DONT_USE_CELLS)' \
 	DESIGN_CONFIG=$(KPM_ROOT)/flow/kpm_top/config.mk KPM_TILE_VARIANT=$(KPM_TILE_VARIANT)
 TILE_RESULTS = $(WORK_HOME)/results/asap7/kpm_tile/base
 TOP_RESULTS = $(WORK_HOME)/results/asap7/kpm_top/base
+# The top's stages run at pinned thread counts, since their results repeat
+# exactly only at a fixed count: four threads up to global route, twelve in
+# detailed route (36 GB at its peak on the 47 GB machine)
+TOP_CORES = 4
+TOP_ROUTE_CORES = 12
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: tile-synth tile-count32 tile-floorplan tile-place tile-ci tile-abstract
@@ -80,13 +85,13 @@ tile-abstract:
 
 # Top
 top-synth:
-	$(TOP) synth
+	$(TOP) NUM_CORES=$(TOP_CORES) synth
 
 top-floorplan:
-	$(TOP) floorplan
+	$(TOP) NUM_CORES=$(TOP_CORES) floorplan
 
 top-place:
-	$(TOP) place
+	$(TOP) NUM_CORES=$(TOP_CORES) place
 
 top-check:
 	cd $(KPM_ROOT) && KPM_LEVEL=top $(OPENROAD) scripts/check_floorplan.tcl
@@ -116,10 +121,11 @@ tile-views:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-abstract TILE_VIEW_SOURCE=6_final.odb TILE_VIEW_VARIANT=eco
 
 top-cts:
-	$(TOP_LATE) cts
+	$(TOP_LATE) NUM_CORES=$(TOP_CORES) cts
 
 top-route:
-	$(TOP_LATE) route
+	$(TOP_LATE) NUM_CORES=$(TOP_CORES) grt
+	$(TOP_LATE) NUM_CORES=$(TOP_ROUTE_CORES) route
 
 top-final:
 	$(TOP_LATE) finish
@@ -127,10 +133,10 @@ top-final:
 # ECO on the routed top, timed with its own extraction: threshold-voltage
 # swaps for setup and hold, then the final report and GDS of the eco variant
 top-eco:
-	$(TOP_LATE) run FLOW_VARIANT=eco RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_top \
+	$(TOP_LATE) NUM_CORES=$(TOP_CORES) run FLOW_VARIANT=eco RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_top \
 	  KPM_ECO_SOURCE=$(TOP_RESULTS) KPM_ECO_SDC=$(KPM_ROOT)/constraints/kpm_top.func.sdc \
 	  KPM_ECO_SETUP_MARGIN=5 KPM_ECO_HOLD_MARGIN=5
-	$(TOP_LATE) FLOW_VARIANT=eco do-6_report do-gds
+	$(TOP_LATE) NUM_CORES=$(TOP_CORES) FLOW_VARIANT=eco do-6_report do-gds
 
 tile-report:
 	$(TILE) run RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=kpm_final
