@@ -555,8 +555,12 @@ Memory clock pins           each driven by a buffer of its own in the
                             memory's pin-side rows, whose input is a sink
                             of the tree
 Free-running registers      register sinks of the tree
-Gated registers             below their clock gate, which stands at the
-                            center of the registers that it gates
+Gated registers             below their clock gate; a gate whose registers
+                            span more than 30 um, or lie on both sides of
+                            a tile row, is cloned, each clone at the
+                            center of a group of at most 30 um (165
+                            gated groups in trial n21,
+                            ``runs/top_rebuild.rst``)
 ==========================  ===============================================
 
 The tree builder places the tile pins, the memory buffers and the clock

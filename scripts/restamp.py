@@ -1,24 +1,5 @@
 #!/usr/bin/env python3
-"""Give each source file the date at which its present content was first built.
-
-The flow's makes judge a stage by the dates of its inputs. A fresh checkout
-dates every file at the time of the checkout, so a build folder kept from an
-earlier checkout would be rebuilt from synthesis on, although no input
-changed. This script keeps, in the build folder, each source file's content
-hash and the date that it gave that content. A file whose content is the one
-recorded gets the recorded date back; a file that is new or whose content
-changed keeps its own date and is recorded with it, so that every stage that
-reads it is made again.
-
-An empty build folder (CI, a release run) records every file with its
-checkout date, which changes nothing.
-
-It also writes DATABASE.key, a hash of every source file's path and content,
-which `make signoff` compares with the key that each of its steps recorded
-when it last passed.
-
-Usage: restamp.py ROOT DATABASE
-"""
+# Source dates by content
 
 import hashlib
 import json
@@ -27,8 +8,8 @@ import subprocess
 import sys
 
 
+# List the files under version control, or every file outside build/
 def source_files(root):
-    """The files under version control, or every file outside build/ and .git/."""
     try:
         out = subprocess.run(["git", "-C", root, "ls-files", "-z"], check=True,
                              capture_output=True).stdout
@@ -37,7 +18,7 @@ def source_files(root):
         files = []
         for base, dirs, names in os.walk(root):
             rel = os.path.relpath(base, root)
-            if rel == "." :
+            if rel == ".":
                 dirs[:] = [d for d in dirs if d not in ("build", ".git")]
             files += [os.path.normpath(os.path.join(rel, n)) for n in names]
         return files
@@ -53,13 +34,18 @@ def digest(path):
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit(__doc__)
+        sys.exit("usage: restamp.py ROOT DATABASE")
     root, database = sys.argv[1], sys.argv[2]
     try:
         with open(database) as f:
             known = json.load(f)
     except FileNotFoundError:
         known = {}
+
+    # Give a file whose content was built before the date it had then.
+    # A fresh checkout dates every file anew, and the flow's makes would
+    # rebuild a kept build folder from synthesis on. A new or changed file
+    # keeps its own date, so every stage that reads it is made again.
     kept = changed = 0
     tree = hashlib.sha256()
     for rel in sorted(source_files(root)):
@@ -75,6 +61,8 @@ def main():
         else:
             known[rel] = {"sha256": sha, "mtime_ns": os.stat(path).st_mtime_ns}
             changed += 1
+
+    # Write the dates, and the key of all sources that make signoff's steps record
     os.makedirs(os.path.dirname(os.path.abspath(database)), exist_ok=True)
     with open(database + ".new", "w") as f:
         json.dump(known, f, indent=0, sort_keys=True)
