@@ -16,8 +16,9 @@ later review of the top's clock tree change (every clock net over 60 um
 buffered, run k), and R29 to R36 from a review of the split of the top's
 tree into region roots (run m), and R37 to R45 from a review of the
 post-tree steps of trials t1 to t6 (delay cells for hold, scan chains by
-clock leaf, memories clocked ahead), and R46 to R50 from a review of the
-mirrored lane memories ``u_kv1`` and ``u_kv5`` (trial n15), each worked
+clock leaf, memories clocked ahead), R46 to R50 from a review of the
+mirrored lane memories ``u_kv1`` and ``u_kv5`` (trial n15), and R51 to
+R56 from a review of the cloned clock gates (trial n21), each worked
 against the requirements and the plan alone; some are open, and say so.
 
 .. list-table::
@@ -568,3 +569,71 @@ specification alone.
        groups of eight, one group every 8 um. The specification and the record give these
        figures.
      - ``doc/specification.rst``
+   * - R51
+     - The last clock pin over 60 ps at TT in trial n21 (64.0 ps at
+       ``u_feeder/read_qm_s2[1]``, global-route parasitics) hangs on an
+       80.8 um repeater net with two sinks. A clone in a memory band fed
+       from the spine crosses a tile row of 67.5 um, where the top has no
+       rows, so no repeater can stand on that crossing.
+     - high
+     - The crossings are trunk nets above the leaves, which the tree
+       lays on the clock wire layer (M5 and up). The slew is to be
+       measured on the routed trial with its own extraction, and sign-off's
+       clock check at TT decides.
+     - trial n21 routed (``runs/top_rebuild.rst``), open
+   * - R52
+     - Every clone checks its enable at its own clock pin, so the enable
+       of the largest feeder group (about 179 x 52 um, up to 16 clones)
+       now reaches gates spread over about 157 x 26 um, and each gating
+       check loses the gate's delay and output net against a register
+       path.
+     - medium
+     - Sign-off's slack check times the clock gating checks of every
+       clone at SS. Trial n21's only setup miss at global route
+       (-7.4 ps) ends at a data register (``bcast_data[3]``), not at a
+       gate.
+     - trial n21 at global route; sign-off of the routed trial, open
+   * - R53
+     - The tree builder balances each clone's clock input against the
+       free-running registers, the tile pins and the memory buffers. If
+       the gate's own delay is not allowed for, each gated register
+       arrives late by that delay and costs hold cells on paths from
+       free registers and tile outputs.
+     - medium
+     - The arrivals are reported per unit at SS on global-route
+       parasitics: in trial n21 ``u_feeder``'s registers arrive from
+       790.7 to 1,150.8 ps (mean 912.5 ps) against 879 to 887 ps for the
+       other spine units and 667 ps plus the tile's own insertion at the
+       tile pins, with 2,784 hold cells. The late tail inside
+       ``u_feeder`` is open.
+     - trial n21 (``runs/top_rebuild.rst``), open
+   * - R54
+     - The RTL holds one clock gate per group and the layout up to 16
+       copies of it. If the equivalence check treated a gate as a state
+       point, every register behind a clone would fail to compare.
+     - high
+     - The clones keep the original's hierarchy and its clock, enable
+       and test-enable nets, and each register keeps its name. Sign-off's
+       rtl check on the routed trial decides.
+     - sign-off of the routed trial, open
+   * - R55
+     - The gates' test enable is ``test_mode``, so every clone passes the
+       clock in capture whatever its enable holds, and a stuck enable on
+       one clone is not observed by scan. Cloning turns one such site per
+       gate into one per clone.
+     - low
+     - The requirements set no stuck-at coverage target, and the plan
+       ties the test enable to ``test_mode``. The specification states
+       that clock gate enables are not covered by scan capture.
+     - ``doc/specification.rst``
+   * - R56
+     - The plan gives no gate cloning, no 30 um gate span and no 30 um
+       leaf cluster, and the branches that reach the 165 clones toggle
+       every cycle, while the wide net beyond each old gate stopped with
+       it.
+     - low
+     - The specification states the cloning rule (Clock tree). The 30 um
+       figures come from trials n6d, n13, n15 and n21, not from a
+       derivation. The clock power is part of the top's power figure in
+       sign-off's power check, which sets no bound of its own.
+     - ``doc/specification.rst``, ``runs/top_rebuild.rst``

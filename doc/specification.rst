@@ -661,4 +661,6 @@ shift       shift     both clocks at 10 ns (100 MHz), ``scan_en`` and
 Scan flip-flops (SDFH) replace the plain ones after synthesis. Chains stay
 inside one clock domain. Each tile has four chains and its own scan ports,
 and the top concatenates them with its own segments. ``test_mode`` forces
-every clock gate open through the ICG test enable.
+every clock gate open through the ICG test enable, so a capture cycle
+clocks the gated registers whatever their enable holds, and a stuck-at
+fault on a gate's enable input is not observed by scan.
