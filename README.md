@@ -167,10 +167,13 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make tile`, `make top` | the physical flow of each level to GDS, with each level's ECO (threshold-voltage swaps on the routed database; the top's timed by its own extraction, `flow/scripts/eco_top.tcl`) and the tile's views |
 | `make views` | the hand-off views of both levels into `build/views`; `make views-check` checks them and `make views-check-cases` shows each check failing on a bad input |
 | `make checks` | the project's own checks: SLVT share, accumulate loop, utilization, flat timing in both modes at both corners, skew, combined IR drop, floorplan and scan check, scan shift simulation and four-state reset simulation; `make checks-cases` runs the bad inputs |
-| `make signoff` | the whole rebuild from a clean checkout: both levels to GDS, the views, `signoff run` on both levels and `make checks` |
+| `make signoff` | the whole rebuild from a clean checkout: both levels to GDS, the views, `signoff run` on both levels and `make checks`; run again on the same build folder, it passes over each step that passed on the same sources and resumes the flow at the first stage whose inputs changed in content (`scripts/restamp.py`) |
 | `make docs` | the specification as HTML in `build/docs` |
 
-`build/` holds every generated file and is never committed.
+`build/` holds every generated file and is never committed. The top's
+stages run at fixed thread counts (four, and twelve in detailed route),
+since their results repeat exactly only at a fixed count; its detailed
+route peaks at about 36 GB.
 
 | Folder | Contents |
 |---|---|
