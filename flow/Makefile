@@ -32,10 +32,12 @@ TOP_LATE = $(ORFS_COMMON) DONT_USE_CELLS='$(TOP_DONT_USE_CELLS)' \
 TILE_RESULTS = $(WORK_HOME)/results/asap7/kpm_tile/base
 TOP_RESULTS = $(WORK_HOME)/results/asap7/kpm_top/base
 # The top's stages run at pinned thread counts, since their results repeat
-# exactly only at a fixed count: four threads up to global route, twelve in
-# detailed route (36 GB at its peak on the 47 GB machine)
+# exactly only at a fixed count: four threads up to global route, eight in
+# detailed route. Once fewer than 100 markers remain, the detailed router
+# reroutes whole guide boxes of the nets at each marker; on twelve threads
+# that took the top from 34 GB to 46 GB and the machine's 47 GB ended it.
 TOP_CORES = 4
-TOP_ROUTE_CORES = 12
+TOP_ROUTE_CORES = 8
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: tile-synth tile-count32 tile-floorplan tile-place tile-ci tile-abstract

@@ -171,9 +171,10 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make docs` | the specification as HTML in `build/docs` |
 
 `build/` holds every generated file and is never committed. The top's
-stages run at fixed thread counts (four, and twelve in detailed route),
-since their results repeat exactly only at a fixed count; its detailed
-route peaks at about 36 GB.
+stages run at fixed thread counts (four, and eight in detailed route),
+since their results repeat exactly only at a fixed count. On twelve
+threads the top's detailed route grew past the machine's 47 GB once its
+markers fell below 100.
 
 | Folder | Contents |
 |---|---|
