@@ -525,7 +525,8 @@ specification alone.
        other fix is to keep the two memories upright and move column 3
        about 14 um east (pin side at tile x 88.8 um, ``u_wm0`` still
        15.7 um clear).
-     - trial n15 (``runs/top_rebuild.rst``), open
+     - trial n21, routed in detail with no marker left
+       (``runs/top_rebuild.rst``)
    * - R47
      - Two pin-side clearances of 15 um need 30.0 um, and the gap between
        ``u_kv1`` and ``u_wm0`` is 29.73 um, so the two regions overlap by
@@ -548,7 +549,8 @@ specification alone.
      - Run k's other 12 markers lie in the spine beside ``u_feeder`` (x
        286 to 297 um, M2 to M6), none on ``u_tile2`` or ``u_tile6``. The
        markers of the next routed top are to be binned by tile and tile x.
-     - run k (``runs/top_rebuild.rst``), open for the next route
+     - trial n21, routed in detail with no marker left, none to bin
+       (``runs/top_rebuild.rst``)
    * - R49
      - Mirrored, ``u_kv1`` and ``u_kv5`` stand farthest from the far end
        of their tiles: 108.2 um sideways to byte 0 against at most
