@@ -101,4 +101,5 @@ top, trial n19 (top_rebuild)   clock tree           -48.3      -179.2     +1.5  
 top, trial n15 (top_rebuild)   detailed route       n/a        n/a        n/a      n/a       5,366  stopped at index 2 for n21
 top, trial n21 (top_rebuild)   clock tree           -41.4      -122.8     +6.2     n/a       n/a    2,784 hold cells, 165 gated groups
 top, trial n21 (top_rebuild)   global route         -7.4       -7.4       +10.0    0         n/a    1 TT slew pin, DRT started
+top, trial n21 (top_rebuild)   detailed route       -85.6      n/a        -15.4    n/a       0      own extraction before the ECO, 8 threads
 =============================  ===================  =========  =========  =======  ========  =====  =================================

@@ -83,7 +83,7 @@ proc kpm_path_pins {paths} {
     set outputs {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output"} {
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
         lappend outputs $pin
       }
     }
