@@ -10,7 +10,7 @@ mutual-maximum check, and sends up to 64 matches in confidence order on a
 copies of one hardened tile, `kpm_tile` (16 multiply lanes with two slots
 each), and 18 `fakeram7_256x256` memories.
 
-![kpm_top, run k routed in detail (flow of commit 60b3cf2, placement of run h): tiles about the spine, memory bands north and south, memory buses on M7 across the tiles](runs/pictures/kpm_top_k_final.png)
+![kpm_top, trial n21 routed in detail (commit 355f5fd RTL, flow of commit f9ca465): tiles about the spine, memory bands north and south](runs/pictures/kpm_top_n21_small.png)
 
 ## Status
 
@@ -18,12 +18,26 @@ The design is **not signed off**. `kpm_tile` is routed and signed off:
 rebuilt from the committed files on 2026-12-24 (flow of commit 9b65800),
 its whole `signoff` run gave `SIGNOFF PASS` with +1.6 ps setup and
 +6.9 ps hold. `kpm_top` was routed, filled and streamed to GDS once
-(flow of commit c1a5d47, picture above), and that run's whole `signoff`
-run gave `SIGNOFF FAIL` (`runs/top_signoff.rst`). The top is being
-rebuilt with the fixes of those misses (`runs/top_rebuild.rst`); run k
-is the first rebuild routed in detail, and no rebuild is signed off.
+(flow of commit c1a5d47), and that run's whole `signoff` run gave
+`SIGNOFF FAIL` (`runs/top_signoff.rst`). The top is being rebuilt with
+the fixes of those misses (`runs/top_rebuild.rst`), and no rebuild is
+signed off yet.
 
-- Run k (placement of run h, flow of commit 60b3cf2) is the first rebuild
+- **Trial n21** (RTL of commit 355f5fd, mirrored `u_kv1` and `u_kv5`,
+  clock gates cloned for groups of 30 um, flow of commit f9ca465) is the
+  first rebuild routed in detail with no marker left: 35,296, 4,862,
+  2,533 and 80 markers after its first four passes, then 10, 8, 8 and 0
+  (2 h 45 min on eight threads). Its ECO, timed by its own extraction,
+  took setup from -85.6 to -21.0 ps at SS and hold from -15.4 to
+  +5.0 ps at FF. Its sign-off run had not been made at this commit.
+- The router's guide-box passes, which start once fewer than 100 markers
+  remain, peaked at 46.1 GB on the 47 GB machine; on twelve threads the
+  same pass was killed for lack of memory. The top's detailed route runs
+  on eight threads and must run alone.
+- `make signoff` resumes a kept build folder in a later session: each
+  source file takes back the date of its content (`scripts/restamp.py`),
+  and steps that passed on the same sources are passed over.
+- Run k (placement of run h, flow of commit 60b3cf2) was the first rebuild
   routed in detail: 81 markers after iteration index 13 (2 h 18 min on
   12 threads, 36.4 GB), all at the spine-facing pin edges of `u_tile1` and
   `u_tile5`; it was filled and streamed to GDS. Its ECO, timed by its own
@@ -117,8 +131,8 @@ Every known miss is listed in `signoff/pending`.
 | Planned size: tile 26,000 cells, top about 90,000 (bars twice that) | tile 44,653; top 93,473 after synthesis with the kept flip-flops | `runs/tile_lanes.rst`, `runs/top_rebuild.rst` (commit 904945c) |
 | Tile: 2:1 at 62%, pins on one long edge, M1 to M6 | 135.216 x 67.500 um (9,127 um2), 62.4% at the start and 67.4% routed, all pins on the north edge in lane order | `runs/tile_place.rst`, `runs/tile_route.rst` |
 | Top: 1.3:1, streams on the west edge, channels at most 10 um | 584.064 x 449.280 um (262,408 um2), channels 8.64 um, all ports west; rows at each memory's pin side and in the band gaps, none in the tile rows | `runs/top_floorplan.rst`, `runs/top_rebuild.rst` |
-| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +1.6 ps (sign-off of the rebuilt tile, flow of commit 9b65800); top, first run: -70.1 ps (sign-off, 99 memory data pins); rebuild run h at its clock tree: -0.96 ps (placement estimate, commit 3cc8495; run b had -63.7 ps on the state memories' write data, fixed by commit f545a74, whose copies synthesis merged until commit 471b9a0); run n5 at its clock tree: -1.1 ps (placement estimate, commit 471b9a0); run k routed, own extraction: -68.0 ps before its ECO, -47.3 ps after; run n13 at global route (commit 5a9d4d0): 0.0 ps; trial n21 at global route (commit 355f5fd, flow of commit f9ca465): -7.4 ps on one endpoint | `runs/tile_route.rst`, `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
-| Hold at FF, 8 ps uncertainty | tile +6.9 ps (sign-off of the rebuilt tile); top, first run: -15.1 ps (sign-off, 104 memory pins); rebuild run h at its clock tree: +10.0 ps after 10,796 hold buffers (16,165 in the first run), most of them at the memories' inputs; run m4 at its clock tree: +10.0 ps after 7,520; run n5 at its clock tree (commit 471b9a0): +10.0 ps after 2,629 HB4xp67 cells; run k routed, own extraction: -38.6 ps before its ECO, -18.9 ps after; runs n13 and n21 at global route: +10.0 ps | as above, `runs/top_rebuild.rst` |
+| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +1.6 ps (sign-off of the rebuilt tile, flow of commit 9b65800); top, first run: -70.1 ps (sign-off, 99 memory data pins); rebuild run h at its clock tree: -0.96 ps (placement estimate, commit 3cc8495; run b had -63.7 ps on the state memories' write data, fixed by commit f545a74, whose copies synthesis merged until commit 471b9a0); run n5 at its clock tree: -1.1 ps (placement estimate, commit 471b9a0); run k routed, own extraction: -68.0 ps before its ECO, -47.3 ps after; run n13 at global route (commit 5a9d4d0): 0.0 ps; trial n21 at global route (commit 355f5fd, flow of commit f9ca465): -7.4 ps on one endpoint; trial n21 routed, own extraction: -85.6 ps before its ECO, -21.0 ps after | `runs/tile_route.rst`, `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
+| Hold at FF, 8 ps uncertainty | tile +6.9 ps (sign-off of the rebuilt tile); top, first run: -15.1 ps (sign-off, 104 memory pins); rebuild run h at its clock tree: +10.0 ps after 10,796 hold buffers (16,165 in the first run), most of them at the memories' inputs; run m4 at its clock tree: +10.0 ps after 7,520; run n5 at its clock tree (commit 471b9a0): +10.0 ps after 2,629 HB4xp67 cells; run k routed, own extraction: -38.6 ps before its ECO, -18.9 ps after; runs n13 and n21 at global route: +10.0 ps; trial n21 routed, own extraction: -15.4 ps before its ECO, +5.0 ps after | as above, `runs/top_rebuild.rst` |
 | Accumulate loop meets setup in every lane, no exception | worst +172.4 ps over 16 lanes (rebuilt tile, `make check-acc-loop`) | `runs/top_rebuild.rst` |
 | SLVT at most 35% of cells | tile 23.3% of 48,900 cells (rebuilt tile after its ECO); top 9.9% (first run, `make check-slvt`); rebuild run h 15.7% at placement | `runs/top_rebuild.rst` |
 | Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS (sign-off); top, first run (flat, FF): memories 60 ps from the registers against 30 (`make check-skew` fails); rebuild run e at its clock tree, SS, placement parasitics: top registers of `core_clk` 580 to 746 ps (mean 656), memories 625 to 713 ps (mean 675), tile clock pins 381 to 468 ps with about 200 ps inside; rebuild run m4 at its clock tree (SS, placement parasitics, clock wires on M5): spine leaves 741 to 821 ps (mean 783), band leaves 744 to 858 ps (means 797 and 807), memories 775 to 837 ps, tile clock pins 596 to 618 ps | `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
@@ -136,18 +150,19 @@ flow of commit 9b65800; the top's rebuild figures name their runs in
 `runs/top_rebuild.rst`. Figures that rest on the memories' typical-only
 timing view with a 10% derate are estimates.
 
-Open work: the current RTL through detailed route, ECO and sign-off
-(trial n21, with `u_kv1` and `u_kv5` mirrored, is being routed in
-detail, and only that route can show whether run k's markers are gone);
-the last clock pin over 60 ps at TT and the last setup miss (trial n21 at
-global route); the ECO'd top's sign-off; the skew within `u_feeder`'s registers (642 to
-936 ps at SS in run n13 at global route); the skew judged flat at FF
-(`make check-skew`); the rtl check on the final rebuild; the views of a
-routed rebuild and their check; review points R16, R23 to R27, R29 to
-R36, R37 to R45 and R46 to R50 where they say open.
+Open work: the sign-off run of trial n21 after its ECO, and its setup
+miss (-21.0 ps by the ECO's own extraction); the last clock pin over
+60 ps at TT (trial n21 at global route, to be measured routed); the skew
+within `u_feeder`'s registers (790.7 to 1,150.8 ps at SS in trial n21 at
+global route); the skew judged flat at FF (`make check-skew`); the rtl
+check on the final rebuild; the views of a routed rebuild and their
+check; the whole `make signoff` from a clean checkout and the release;
+review points R16, R23 to R27, R29 to R36, R37 to R45, R49 and R51 to
+R54 where they say open.
 CI (`.ci/run` in a clean clone with an empty HOME) passed in 16.7
-minutes at commit 355f5fd, and again at commit eebd42a (23.7 minutes
-beside a detailed route on 12 threads), with `make test` running four targets at a
+minutes at commit 355f5fd, at commit eebd42a (23.7 minutes beside a
+detailed route on 12 threads) and at commit eab541c (28.9 minutes beside
+a detailed route and a tile build), with `make test` running four targets at a
 time beside the top's mutants (1,000 s on 11 jobs); the mutants left the
 same four survivors as before (91, 94, 100 and 109), whose proofs are in
 `runs/top_bench.rst`.
