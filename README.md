@@ -131,12 +131,12 @@ Every known miss is listed in `signoff/pending`.
 | Planned size: tile 26,000 cells, top about 90,000 (bars twice that) | tile 44,653; top 93,473 after synthesis with the kept flip-flops | `runs/tile_lanes.rst`, `runs/top_rebuild.rst` (commit 904945c) |
 | Tile: 2:1 at 62%, pins on one long edge, M1 to M6 | 135.216 x 67.500 um (9,127 um2), 62.4% at the start and 67.4% routed, all pins on the north edge in lane order | `runs/tile_place.rst`, `runs/tile_route.rst` |
 | Top: 1.3:1, streams on the west edge, channels at most 10 um | 584.064 x 449.280 um (262,408 um2), channels 8.64 um, all ports west; rows at each memory's pin side and in the band gaps, none in the tile rows | `runs/top_floorplan.rst`, `runs/top_rebuild.rst` |
-| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +1.6 ps (sign-off of the rebuilt tile, flow of commit 9b65800); top, first run: -70.1 ps (sign-off, 99 memory data pins); rebuild run h at its clock tree: -0.96 ps (placement estimate, commit 3cc8495; run b had -63.7 ps on the state memories' write data, fixed by commit f545a74, whose copies synthesis merged until commit 471b9a0); run n5 at its clock tree: -1.1 ps (placement estimate, commit 471b9a0); run k routed, own extraction: -68.0 ps before its ECO, -47.3 ps after; run n13 at global route (commit 5a9d4d0): 0.0 ps; trial n21 at global route (commit 355f5fd, flow of commit f9ca465): -7.4 ps on one endpoint; trial n21 routed, own extraction: -85.6 ps before its ECO, -21.0 ps after | `runs/tile_route.rst`, `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
+| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +1.6 ps (sign-off of the rebuilt tile, flow of commit 9b65800); top, first run: -70.1 ps (sign-off, 99 memory data pins); rebuild run h at its clock tree: -0.96 ps (placement estimate, commit 3cc8495; run b had -63.7 ps on the state memories' write data, fixed by commit f545a74, whose copies synthesis merged until commit 471b9a0); run n5 at its clock tree: -1.1 ps (placement estimate, commit 471b9a0); run k routed, own extraction: -68.0 ps before its ECO, -47.3 ps after; run n13 at global route (commit 5a9d4d0): 0.0 ps; trial n21 at global route (commit 355f5fd, flow of commit f9ca465): -7.4 ps on one endpoint; trial n21 routed, own extraction: -85.6 ps before its ECO, -21.0 ps after, and sign-off's slack check on it -21.0 ps over 19 endpoints with hold met | `runs/tile_route.rst`, `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
 | Hold at FF, 8 ps uncertainty | tile +6.9 ps (sign-off of the rebuilt tile); top, first run: -15.1 ps (sign-off, 104 memory pins); rebuild run h at its clock tree: +10.0 ps after 10,796 hold buffers (16,165 in the first run), most of them at the memories' inputs; run m4 at its clock tree: +10.0 ps after 7,520; run n5 at its clock tree (commit 471b9a0): +10.0 ps after 2,629 HB4xp67 cells; run k routed, own extraction: -38.6 ps before its ECO, -18.9 ps after; runs n13 and n21 at global route: +10.0 ps; trial n21 routed, own extraction: -15.4 ps before its ECO, +5.0 ps after | as above, `runs/top_rebuild.rst` |
 | Accumulate loop meets setup in every lane, no exception | worst +172.4 ps over 16 lanes (rebuilt tile, `make check-acc-loop`) | `runs/top_rebuild.rst` |
 | SLVT at most 35% of cells | tile 23.3% of 48,900 cells (rebuilt tile after its ECO); top 9.9% (first run, `make check-slvt`); rebuild run h 15.7% at placement | `runs/top_rebuild.rst` |
 | Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS (sign-off); top, first run (flat, FF): memories 60 ps from the registers against 30 (`make check-skew` fails); rebuild run e at its clock tree, SS, placement parasitics: top registers of `core_clk` 580 to 746 ps (mean 656), memories 625 to 713 ps (mean 675), tile clock pins 381 to 468 ps with about 200 ps inside; rebuild run m4 at its clock tree (SS, placement parasitics, clock wires on M5): spine leaves 741 to 821 ps (mean 783), band leaves 744 to 858 ps (means 797 and 807), memories 775 to 837 ps, tile clock pins 596 to 618 ps | `runs/top_signoff.rst`, `runs/top_rebuild.rst` |
-| Clock slew at most 60 ps at TT | top, first run: 173 ps on 115 pins, caused by memory clock pins joined to register leaves; the rebuild drives each memory and each tile from its own buffer: at SS on placement parasitics, memory clock pins 61.6 ps (run e) and tile clock pins 29.3 to 31.4 ps (run d); at TT on global-route parasitics (probe, not the check): run n13 71 pins over 60 ps (up to 157.0 ps), trial n21 with its clock gates cloned 1 pin (64.0 ps) | `runs/top_rebuild.rst` |
+| Clock slew at most 60 ps at TT | top, first run: 173 ps on 115 pins, caused by memory clock pins joined to register leaves; the rebuild drives each memory and each tile from its own buffer: at SS on placement parasitics, memory clock pins 61.6 ps (run e) and tile clock pins 29.3 to 31.4 ps (run d); at TT on global-route parasitics (probe, not the check): run n13 71 pins over 60 ps (up to 157.0 ps), trial n21 with its clock gates cloned 1 pin (64.0 ps); trial n21 routed, after its ECO, on its own extraction (probe): none | `runs/top_rebuild.rst` |
 | IR drop 1% tile, 2% top, 3% together | tile 0.40% (sign-off); top, first run: 22.8% and 22.1%; rebuilt grid on the rebuild's floorplan: 1.49% VDD and 1.38% VSS (OpenROAD's analysis, first run's currents, not yet routed) | `runs/top_rebuild.rst` |
 | Score read to column-sum register at most 7 cycles | 5, asserted in every lane of the eight tiles in each top bench run (`make score-latency` sees the assertion fire with one more spine register; CI at commit ad40887) | `doc/specification.rst`, `tests/equiv/score_latency.sh` |
 | Scan shift through every chain | tile: 4 chains pass on the rebuilt tile; top, first run: 5 chains pass on the final netlist (Verilator) and on the global-route netlist (Icarus) | `runs/tile_scan.rst`, `runs/top_scan.rst` |
