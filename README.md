@@ -161,8 +161,9 @@ review points R16, R23 to R27, R29 to R36, R37 to R45, R49 and R51 to
 R54 where they say open.
 CI (`.ci/run` in a clean clone with an empty HOME) passed in 16.7
 minutes at commit 355f5fd, at commit eebd42a (23.7 minutes beside a
-detailed route on 12 threads) and at commit eab541c (28.9 minutes beside
-a detailed route and a tile build), with `make test` running four targets at a
+detailed route on 12 threads) at commit eab541c (28.9 minutes beside
+a detailed route and a tile build) and at commit 2874089 (19.7 minutes),
+with `make test` running four targets at a
 time beside the top's mutants (1,000 s on 11 jobs); the mutants left the
 same four survivors as before (91, 94, 100 and 109), whose proofs are in
 `runs/top_bench.rst`.
