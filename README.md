@@ -113,8 +113,8 @@ signed off yet.
   M1 to M3. Trial n21 (commit 355f5fd on the mirrored floorplan) clones
   each clock gate for groups of at most 30 um (commit f9ca465): at global
   route it read setup -7.4 ps on one endpoint, hold +10.0 ps, no overflow
-  and one clock pin over 60 ps at TT (64.0 ps). It is the rebuild now
-  being routed in detail, and the test of the mirrored lane memories.
+  and one clock pin over 60 ps at TT (64.0 ps). Routed in detail (first
+  bullet), it has no clock pin over 60 ps at TT.
 - The RTL changed six times since the freeze of commit 89d351a, each
   time for timing or electrical reasons, and the top bench passes bit for
   bit on each (`bench_frame_cycles` 1,218,580): commits f545a74, ece40ab
