@@ -354,8 +354,8 @@ module kpm_feeder
   logic        bcast_weight_s [1:3];
   logic [1:0]  bcast_memory_s [1:3];
   logic [4:0]  bcast_byte_s [1:2];
-  logic        copy_s [1:3];
-  logic        copy_high_s [1:3];
+  logic        copy_s [1:2];
+  logic        copy_high_s [1:2];
   logic        rmax_load_s [1:3];
   logic [15:0] rmax_value_s [1:3];
   logic        bias_row_s [1:3];
@@ -370,11 +370,12 @@ module kpm_feeder
         capture_s[stage] <= CAP_NONE;
         drain_low_s[stage] <= DRAIN_NONE;
         drain_high_s[stage] <= DRAIN_NONE;
-        copy_s[stage] <= 1'b0;
         rmax_load_s[stage] <= 1'b0;
         bias_row_s[stage] <= 1'b0;
         bias_capture_s[stage] <= 1'b0;
       end
+      copy_s[1] <= 1'b0;
+      copy_s[2] <= 1'b0;
     end else begin
       op_s[1] <= cmd_op;
       sop_s[1] <= cmd_sop;
@@ -382,6 +383,7 @@ module kpm_feeder
       drain_low_s[1] <= cmd_drain_low;
       drain_high_s[1] <= cmd_drain_high;
       copy_s[1] <= cmd_copy;
+      copy_s[2] <= copy_s[1];
       rmax_load_s[1] <= cmd_rmax_load;
       bias_row_s[1] <= cmd_bias_row;
       bias_capture_s[1] <= cmd_bias_capture;
@@ -391,7 +393,6 @@ module kpm_feeder
         capture_s[stage] <= capture_s[stage - 1];
         drain_low_s[stage] <= drain_low_s[stage - 1];
         drain_high_s[stage] <= drain_high_s[stage - 1];
-        copy_s[stage] <= copy_s[stage - 1];
         rmax_load_s[stage] <= rmax_load_s[stage - 1];
         bias_row_s[stage] <= bias_row_s[stage - 1];
         bias_capture_s[stage] <= bias_capture_s[stage - 1];
@@ -408,6 +409,7 @@ module kpm_feeder
     bcast_byte_s[1] <= cmd_bcast_byte;
     bcast_byte_s[2] <= bcast_byte_s[1];
     copy_high_s[1] <= cmd_copy_high;
+    copy_high_s[2] <= copy_high_s[1];
     rmax_value_s[1] <= cmd_rmax_value;
     bias_slot_s[1] <= cmd_bias_slot;
     for (int stage = 2; stage <= 3; stage++) begin
@@ -416,7 +418,6 @@ module kpm_feeder
       half_s[stage] <= half_s[stage - 1];
       bcast_weight_s[stage] <= bcast_weight_s[stage - 1];
       bcast_memory_s[stage] <= bcast_memory_s[stage - 1];
-      copy_high_s[stage] <= copy_high_s[stage - 1];
       rmax_value_s[stage] <= rmax_value_s[stage - 1];
       bias_slot_s[stage] <= bias_slot_s[stage - 1];
     end
@@ -684,6 +685,26 @@ module kpm_feeder
 
   // Assemble every memory word in the lane memory write registers: copies,
   // result bytes, message bytes and the normalisation tables
+  // The third stage of the copy command is one register for each quarter
+  // of each word, so that the load select is decided beside the 64
+  // registers that it drives. One copy register for all eight words went
+  // through about 600 ps of repeaters to the far words and missed setup
+  // at the slow corner. The copies are a packed array, so that synthesis
+  // keeps each of them.
+  logic [TILES-1:0][3:0] word_load;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      word_load <= '0;
+    end else begin
+      for (int t = 0; t < TILES; t++) begin
+        for (int q = 0; q < 4; q++) begin
+          word_load[t][q] <= copy_s[2] && copy_high_s[2] == (t >= HALF);
+        end
+      end
+    end
+  end
+
   for (genvar t = 0; t < TILES; t++) begin : g_word
     localparam int M = t % HALF;
     localparam bit HIGH = t >= HALF;
@@ -694,7 +715,7 @@ module kpm_feeder
     logic shift;
     logic word_clk;
 
-    assign load = copy_s[3] && copy_high_s[3] == HIGH;
+    assign load = word_load[t][0];
     assign column = t == 0 && res_table_s[WORD_STAGE];
     assign row = t == 1 && row_table_s[SUM_STAGE];
     assign shift = (result_for_word && result_high == HIGH) || (!HIGH && result_for_sum && set_message_memory == 2'(M));
@@ -707,16 +728,21 @@ module kpm_feeder
     );
 
     logic [255:0] word;
+    logic [255:0] word_other;
+
+    always_comb begin
+      if (column) begin
+        word_other = result_word;
+      end else if (row) begin
+        word_other = {max_index, max_value[7:0], word[255:16]};
+      end else begin
+        word_other = {res_byte[8*M +: 8], word[255:8]};
+      end
+    end
 
     always_ff @(posedge word_clk) begin
-      if (load) begin
-        word <= read_word[M];
-      end else if (column) begin
-        word <= result_word;
-      end else if (row) begin
-        word <= {max_index, max_value[7:0], word[255:16]};
-      end else begin
-        word <= {res_byte[8*M +: 8], word[255:8]};
+      for (int q = 0; q < 4; q++) begin
+        word[64*q +: 64] <= word_load[t][q] ? read_word[M][64*q +: 64] : word_other[64*q +: 64];
       end
     end
 

@@ -112,6 +112,11 @@ export KPM_MEMORY_SLACK_RESERVE = 30
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(KPM_ROOT)/flow/kpm_top/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(KPM_ROOT)/flow/kpm_top/grt_post.tcl
+# Slew margin of the repair after the flow's own at global route: the
+# estimate there read 1.3 to 1.8 times less slew than the routed trial
+# n21 on long nets, and 4,041 pins of its global route stood above 65%
+# of the limit
+export KPM_GRT_SLEW_MARGIN = 35
 # Give the tile back its own view before detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(KPM_ROOT)/flow/kpm_top/tile_view.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

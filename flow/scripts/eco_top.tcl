@@ -11,7 +11,10 @@
 #   setup at the slow corner: LVT cells of failing paths to SLVT, then the
 #     capturing register of a path with no LVT cell left;
 #   hold at the fast corner: LVT cells of failing paths to RVT, each kept
-#     only while setup through it stays above its margin.
+#     only while setup through it stays above its margin;
+#   clock leaves to another flavor where an endpoint gains;
+#   slew: LVT drivers of pins over their slew limit to SLVT, while hold
+#     and setup through them stay at their margins or no worse.
 # A repair that inserts cells needs a new detailed route, and OpenROAD's
 # detailed router routes a read-back database again from the start: on
 # the routed tile, 68 hold buffers took it to 475,846 markers in its
@@ -282,6 +285,75 @@ foreach {delay scene margin capture_to launch_to} [list max slow $setup_margin R
     }
   }
 }
+
+# Slew: the drivers of pins over their slew limit to SLVT
+# The global router's estimate read 1.3 to 1.8 times less slew than the
+# routed top on long nets (trial n21: 212 ps at global route, 382 ps
+# routed, on a 171 um net across a tile), so a few pins stay over the
+# limit after the flow's repair. An LVT driver takes its SLVT twin, whose
+# stronger drive sharpens the edge, while hold through it at the fast
+# corner and setup stay at their margins or no worse than before.
+proc kpm_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set slew_swaps 0
+set slew_refused 0
+set slew_before [llength [kpm_slew_pins]]
+for {set round 1} {$round <= 3} {incr round} {
+  set round_swaps 0
+  set drivers [dict create]
+  foreach name [kpm_slew_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    if {[llength $driver] == 1 && ![get_property $driver is_port]} {
+      dict set drivers [get_full_name $driver] 1
+    }
+  }
+  foreach name [dict keys $drivers] {
+    set driver [get_pins $name]
+    set inst [get_cells -of_objects $driver]
+    set twin [kpm_twin $inst L SL]
+    if {$twin eq ""} {
+      continue
+    }
+    set master [get_property $inst ref_name]
+    set hold_before [kpm_slack min fast -through $driver]
+    set setup_before [kpm_slack max slow -through $driver]
+    replace_cell $inst $twin
+    set hold_after [kpm_slack min fast -through $driver]
+    set setup_after [kpm_slack max slow -through $driver]
+    if {$hold_after >= min($hold_before, $hold_margin) && $setup_after >= min($setup_before, $setup_margin)} {
+      incr round_swaps
+    } else {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      incr slew_refused
+    }
+  }
+  incr slew_swaps $round_swaps
+  puts [format "ECO: slew round %d swapped %d drivers to SLVT, %d pins over their slew limit" \
+    $round $round_swaps [llength [kpm_slew_pins]]]
+  if {$round_swaps == 0} {
+    break
+  }
+}
+puts [format "ECO: slew: %d pins over their limit before, %d after; %d drivers to SLVT, %d kept by timing" \
+  $slew_before [llength [kpm_slew_pins]] $slew_swaps $slew_refused]
 
 # Count the flavors
 set counts [dict create L 0 SL 0 R 0]
