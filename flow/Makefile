@@ -132,9 +132,12 @@ top-route:
 top-final:
 	$(TOP_LATE) finish
 
-# ECO on the routed top, timed with its own extraction: threshold-voltage
-# swaps for setup and hold, then the final report and GDS of the eco variant
+# ECO on the routed top, timed with its own extraction (a session of its
+# own): threshold-voltage swaps for setup, hold and slew, then the final
+# report and GDS of the eco variant
 top-eco:
+	$(TOP_LATE) NUM_CORES=$(TOP_CORES) run FLOW_VARIANT=eco RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract \
+	  KPM_ECO_SOURCE=$(TOP_RESULTS)
 	$(TOP_LATE) NUM_CORES=$(TOP_CORES) run FLOW_VARIANT=eco RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_top \
 	  KPM_ECO_SOURCE=$(TOP_RESULTS) KPM_ECO_SDC=$(KPM_ROOT)/constraints/kpm_top.func.sdc \
 	  KPM_ECO_SETUP_MARGIN=5 KPM_ECO_HOLD_MARGIN=5

@@ -10,6 +10,12 @@ TILE_VIEWS = $(WORK_HOME)/results/asap7/kpm_tile/$(KPM_TILE_VARIANT)
 # The flow reads the tile's view without its M6 obstruction, which the
 # floorplan puts back from the hand-off view (flow/kpm_top/macros.tcl)
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/kpm_tile.route.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+# The ECO's hold swaps bring RVT cells, whose layouts the GDS merge of the
+# eco variant must read: without them it made empty cells in their place
+# (trial n21: 598 cells missing from its GDS in sign-off's lvs check)
+ifneq ($(filter eco%,$(FLOW_VARIANT)),)
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+endif
 export KPM_TILE_LEF = $(TILE_VIEWS)/kpm_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/kpm_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 # The RVT layouts, for the ECO's hold swaps (flow/scripts/eco_top.tcl)
@@ -112,11 +118,6 @@ export KPM_MEMORY_SLACK_RESERVE = 30
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(KPM_ROOT)/flow/kpm_top/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(KPM_ROOT)/flow/kpm_top/grt_post.tcl
-# Slew margin of the repair after the flow's own at global route: the
-# estimate there read 1.3 to 1.8 times less slew than the routed trial
-# n21 on long nets, and 4,041 pins of its global route stood above 65%
-# of the limit
-export KPM_GRT_SLEW_MARGIN = 35
 # Give the tile back its own view before detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(KPM_ROOT)/flow/kpm_top/tile_view.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -5,25 +5,27 @@
 # (HB4xp67, the weakest drive) then stand at the driver's end of a net and
 # drive the whole wire. In trial n21 such cells at the north edge of the
 # south tile row drove 70 to 80 um across a tile: 388 to 423 ps at SS
-# after routing, against the limit of 320 ps. The global-route estimate
-# also reads less slew than the routed top on long nets: 212 ps against
-# 382 ps on a 171 um net across a tile (trial n21). Slew is therefore
-# repaired again at a wider margin (KPM_GRT_SLEW_MARGIN, percent), then
-# hold, whose new cells get one more slew repair.
-# The guides are written again, since the flow wrote them before this hook.
+# after routing, against the limit of 320 ps, where the global route's
+# estimate with the platform's wire values had read 217 to 242 ps. With
+# the wire values of flow/kpm_top/grt.tcl, slew is repaired again here at
+# the flow's margin, then setup, then hold, whose new cells get one more
+# slew repair. The guides are written again, since the flow wrote them
+# before this hook.
 proc kpm_grt_repair {what} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   if {$what eq "slew"} {
-    log_cmd repair_design -verbose -slew_margin $::env(KPM_GRT_SLEW_MARGIN)
+    repair_design_helper
   } else {
-    log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    repair_timing_helper -$what
   }
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
 kpm_grt_repair slew
+report_worst_slack -max
+kpm_grt_repair setup
 kpm_grt_repair hold
 kpm_grt_repair slew
 report_check_types -max_slew -max_capacitance -violators

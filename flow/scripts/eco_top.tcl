@@ -1,10 +1,10 @@
 # Threshold-voltage ECO on the routed top, timed as sign-off times it
 
-# Reads the routed top flat, extracts its parasitics in this session and
-# times it with them. The flow's own SPEF, read into OpenROAD, lost the
-# pins under kept modules (STA-1648) and its slack differed from
-# sign-off's by 100 ps; a flat read of the extracted SPEF with its own
-# path divider names every pin.
+# Reads the routed top flat and times it with the parasitics that
+# flow/scripts/eco_extract.tcl extracted from it. The flow's own SPEF,
+# read into OpenROAD, lost the pins under kept modules (STA-1648) and its
+# slack differed from sign-off's by 100 ps; a flat read of the extracted
+# SPEF with its own path divider names every pin.
 #
 # The ECO only swaps cells for their twins of another threshold voltage,
 # which share footprint and pins, so no cell moves and no wire changes:
@@ -55,11 +55,17 @@ set ::clock_tree_built 1
 read_sdc $::env(KPM_ECO_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract and read the result flat
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Read the extracted wires flat
+# The extraction ran in a session of its own (flow/scripts/eco_extract.tcl)
+# on the same routed database, since extract_parasitics drops the
+# router's patches from the database in memory: trial n21's ECO'd
+# database kept 6 of the 189,845 patch rectangles of the routed one, and
+# its GDS lacked 17 M2 wire ends, which sign-off's lvs check found.
+# The swaps below change no wire, so the extraction holds for them.
 set spef $eco_dir/eco.spef
-write_spef $spef
+if {![file exists $spef]} {
+  error "ECO: no extraction $spef"
+}
 sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
 read_spef $spef
 sta::set_path_divider /
