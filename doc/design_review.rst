@@ -581,8 +581,11 @@ specification alone.
      - The crossings are trunk nets above the leaves, which the tree
        lays on the clock wire layer (M5 and up). The slew is to be
        measured on the routed trial with its own extraction, and sign-off's
-       clock check at TT decides.
-     - trial n21 routed (``runs/top_rebuild.rst``), open
+       clock check at TT decides. Routed in detail and ECO'd, trial n21
+       has no clock pin over 60 ps at TT by its own extraction, and
+       sign-off's clocks check passes every item on it, TT clock slew
+       among them.
+     - trial n21 routed (``runs/top_rebuild.rst``), closed
    * - R52
      - Every clone checks its enable at its own clock pin, so the enable
        of the largest feeder group (about 179 x 52 um, up to 16 clones)
@@ -593,8 +596,12 @@ specification alone.
      - Sign-off's slack check times the clock gating checks of every
        clone at SS. Trial n21's only setup miss at global route
        (-7.4 ps) ends at a data register (``bcast_data[3]``), not at a
-       gate.
-     - trial n21 at global route; sign-off of the routed trial, open
+       gate. Sign-off's slack check on the routed and ECO'd trial
+       failed 19 endpoints, all word registers' data inputs from the
+       copy command register; every clock gating check met setup and
+       hold.
+     - trial n21 at global route and routed (``runs/top_rebuild.rst``),
+       closed
    * - R53
      - The tree builder balances each clone's clock input against the
        free-running registers, the tile pins and the memory buffers. If
