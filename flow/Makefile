@@ -160,7 +160,8 @@ tile-eco:
 VIEWS_OUT ?= $(KPM_ROOT)/build/views
 TOP_VIEW_RUN = $(TOP) run FLOW_VARIANT=eco LOG_DIR=$(VIEWS_OUT)/logs REPORTS_DIR=$(VIEWS_OUT)/reports \
 	KPM_VIEWS_OUT=$(VIEWS_OUT)/kpm_top \
-	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TILE_VIEWS)/kpm_tile_typical.lib $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib'
+	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(foreach f,$$(TC_NLDM_LIB_FILES),$$(if $$(findstring _LVT_,$$(f)),$$(subst _LVT_,_RVT_,$$(f)))) \
+	  $$(TILE_VIEWS)/kpm_tile_typical.lib $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib'
 
 .PHONY: top-views top-abstract top-timing-views
 

@@ -113,8 +113,8 @@ mode and history terms                      feed-forward row loads nothing into 
 inverted or stuck at 1                      capture, which comes after the last of the row's
                                             32 drains (rows of 64 or 128 steps), so
                                             ``drain_bias`` always equals it
-109, ``cand_ib`` load enable inverted       ``cand_rarg`` changes only at step 4, so the
-                                            value loaded at step 44 equals that of step 45
+109 (108 from commit d3e662d), ``cand_ib``  ``cand_rarg`` changes only at step 4, so the
+load enable inverted                        value loaded at step 44 equals that of step 45
 ==========================================  ================================================
 
 Each survivor repeats all seven runs, 13.4 million cycles at about 18,000
@@ -245,6 +245,10 @@ read, and neither mutant changes an output.
 
 Mutant 109, ``cand_ib`` load enable inverted
 --------------------------------------------
+
+The same mutant is drawn as number 108 from commit d3e662d on, whose
+change to ``kpm_feeder`` renumbered the draw; CI at commit 7d08a9e left
+survivors 91, 94, 100 and 108, the same four mutants as before.
 
 ``cand_ib`` reaches the outputs only through ``candidate`` in
 ``kpm_match``, which a cell stores only when ``insert`` is high. ``insert``

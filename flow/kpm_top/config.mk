@@ -30,6 +30,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/kpm_tile_slow.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/kpm_tile_fast.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+# The ECO's RVT cells need their timing too, in the eco variant's final
+# report and views: without it they read as cells with no Liberty
+# (trial n21's final report), and the views could not be written
+ifneq ($(filter eco%,$(FLOW_VARIANT)),)
+KPM_RVT_OF = $(foreach f,$(1),$(if $(findstring _LVT_,$(f)),$(subst _LVT_,_RVT_,$(f))))
+export SLOW_LIB_FILES += $(call KPM_RVT_OF,$(WC_NLDM_LIB_FILES))
+export FAST_LIB_FILES += $(call KPM_RVT_OF,$(BC_NLDM_LIB_FILES))
+endif
 
 # Synthesis
 # The tile is read as its Liberty view, so its own sources stay out.

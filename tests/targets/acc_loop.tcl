@@ -22,7 +22,7 @@ foreach path [list $netlist $spef $sdc] {
 }
 
 # Read the slow corner's cell libraries
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] {
     if {![string match *FAKE* $lib]} {
       read_liberty $lib

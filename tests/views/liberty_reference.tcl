@@ -20,8 +20,9 @@ proc need {path} {
   return $path
 }
 
-# Read the cell and memory libraries of the corner
-foreach vt {LVT SLVT} {
+# Read the cell and memory libraries of the corner: LVT and SLVT of the
+# flow, RVT of the top's ECO
+foreach vt {LVT SLVT RVT} {
   foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_*.lib*] {
     if {[string match *FAKE* $lib]} {
       continue
