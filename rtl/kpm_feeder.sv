@@ -351,8 +351,8 @@ module kpm_feeder
   logic        half_s [1:3];
   logic [1:0]  drain_low_s [1:3];
   logic [1:0]  drain_high_s [1:3];
-  logic        bcast_weight_s [1:3];
-  logic [1:0]  bcast_memory_s [1:3];
+  logic        bcast_weight_s [1:2];
+  logic [1:0]  bcast_memory_s [1:2];
   logic [4:0]  bcast_byte_s [1:2];
   logic        copy_s [1:2];
   logic        copy_high_s [1:2];
@@ -405,7 +405,9 @@ module kpm_feeder
     slot_s[1] <= cmd_slot;
     half_s[1] <= cmd_half;
     bcast_weight_s[1] <= cmd_bcast_weight;
+    bcast_weight_s[2] <= bcast_weight_s[1];
     bcast_memory_s[1] <= cmd_bcast_memory;
+    bcast_memory_s[2] <= bcast_memory_s[1];
     bcast_byte_s[1] <= cmd_bcast_byte;
     bcast_byte_s[2] <= bcast_byte_s[1];
     copy_high_s[1] <= cmd_copy_high;
@@ -416,8 +418,6 @@ module kpm_feeder
       clear_s[stage] <= clear_s[stage - 1];
       slot_s[stage] <= slot_s[stage - 1];
       half_s[stage] <= half_s[stage - 1];
-      bcast_weight_s[stage] <= bcast_weight_s[stage - 1];
-      bcast_memory_s[stage] <= bcast_memory_s[stage - 1];
       rmax_value_s[stage] <= rmax_value_s[stage - 1];
       bias_slot_s[stage] <= bias_slot_s[stage - 1];
     end
@@ -446,22 +446,30 @@ module kpm_feeder
   // select, so that the byte is picked beside the word registers
   // and only eight bits of each source cross to the broadcast register. One
   // select fanned out over all five words took about 300 ps of buffering.
+  // The choice of the source is the third stage's one-hot pick, one
+  // register for each source, so that each byte is masked beside its word
+  // and the broadcast register only ORs the five: a source select at the
+  // broadcast register travelled to the state memories at the die's
+  // corners and back, 66.7 ps short at SS in trial n22's global route.
   logic [4:0][4:0] bcast_byte_copy;
+  logic [4:0]      bcast_pick;
   logic [4:0][7:0] bcast_source;
 
   always_ff @(posedge core_clk) begin
     for (int source = 0; source < 5; source++) begin
       bcast_byte_copy[source] <= bcast_byte_s[2];
+      bcast_pick[source] <= (source == HALF) ? bcast_weight_s[2] :
+        !bcast_weight_s[2] && bcast_memory_s[2] == 2'(source);
     end
   end
 
   for (genvar m = 0; m < HALF; m++) begin : g_bcast_source
-    assign bcast_source[m] = read_word[m][8 * bcast_byte_copy[m] +: 8];
+    assign bcast_source[m] = bcast_pick[m] ? read_word[m][8 * bcast_byte_copy[m] +: 8] : 8'd0;
   end
-  assign bcast_source[HALF] = weight_word[8 * bcast_byte_copy[HALF] +: 8];
+  assign bcast_source[HALF] = bcast_pick[HALF] ? weight_word[8 * bcast_byte_copy[HALF] +: 8] : 8'd0;
 
   always_ff @(posedge core_clk) begin
-    bcast_data <= bcast_weight_s[3] ? bcast_source[HALF] : bcast_source[bcast_memory_s[3]];
+    bcast_data <= bcast_source[0] | bcast_source[1] | bcast_source[2] | bcast_source[3] | bcast_source[HALF];
   end
 
   // Count the valid lanes of each tile and slot
