@@ -22,14 +22,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_RO
 set_global_routing_layer_adjustment M8 1.0
 
 # Estimate the wires as the routed top extracts them
-# The platform's layer values come from small designs. On the routed trial
-# n21, the wires of nets that run at least 50 um on one layer extracted
-# at these values (the platform's extraction rules, as the ECO extracts;
-# scripts/fit_wire_rc.py on that SPEF and the routed DEF);
-# the capacitance is the 75th percentile, since the long nets over the
-# tiles and in the channels run beside other wires on both sides (M7:
-# median 0.193, 90th percentile 0.260 fF/um, against the platform's
-# 0.147), and the resistance the median. With the platform's values the
+# The platform's layer values are a correlation on other designs. On the
+# routed trial n21, the wires of nets that run at least 50 um on one layer
+# extracted at these values (the platform's extraction rules, as the ECO
+# extracts; scripts/fit_wire_rc.py on that SPEF and the routed DEF): the
+# capacitance is the 75th percentile of those long nets, which read more
+# than the fit over all nets (M7: median 0.193, 90th percentile 0.260,
+# fit 0.190 fF/um, against the platform's 0.147), and the resistance
+# their median. With the platform's values the
 # global route read 212 ps of slew where the routed top read 382 ps, and
 # setup 78 ps better than the routed top. The repairs of this stage use
 # these values.
