@@ -102,4 +102,9 @@ top, trial n15 (top_rebuild)   detailed route       n/a        n/a        n/a   
 top, trial n21 (top_rebuild)   clock tree           -41.4      -122.8     +6.2     n/a       n/a    2,784 hold cells, 165 gated groups
 top, trial n21 (top_rebuild)   global route         -7.4       -7.4       +10.0    0         n/a    1 TT slew pin, DRT started
 top, trial n21 (top_rebuild)   detailed route       -85.6      n/a        -15.4    n/a       0      own extraction before the ECO, 8 threads
+top, trial n21 (top_rebuild)   ECO, own extraction  -21.0      n/a        +5.0     n/a       0      1,075 SLVT, 577 RVT, 12 leaves
+top, trial n21 (top_rebuild)   sign-off (no drc)    -21.0      n/a        +3.0     n/a       0      rtl, lvs, ir, electrical open
+top, n21 ECO eco2 (top_r.)     ECO, own extraction  -21.0      n/a        +5.0     n/a       0      own session: lvs passes, slew 17
+top, trial n22 (top_rebuild)   clock tree           -91.1      -563.5     +10.0    n/a       n/a    2,823 hold cells, word_load copies
+top, trial n22 (top_rebuild)   global route         -66.7      -68.6      +10.0    0         n/a    fitted wire values, bcast_data[7]
 =============================  ===================  =========  =========  =======  ========  =====  =================================
