@@ -76,8 +76,11 @@ The design is **not signed off**. `kpm_tile` is routed and signed off.
 - CI passed at commit 7d08a9e in 20.6 minutes.
 
 Open: setup at the broadcast register until trial n23's fix is routed;
-the slew misses after the new repairs; the rtl check (54 registers, 14
-memory and tile inputs, cause not shown); drc and the router's rule check
+the slew misses after the new repairs; the rtl check, which fails on
+trial n21's final netlist (54 registers, 14 memory and tile inputs) but
+passes on the synthesized netlists of trials n21 and n22, which equiv
+proves equal to the final one (a `tool:` row in `signoff/pending`; no own
+check stands in yet); drc and the router's rule check
 on a routed rebuild; the skew within `u_feeder`'s registers and `make
 check-skew`; the views of a routed rebuild; the whole `make signoff` from
 a clean checkout and the release; review points R16, R23 to R27, R29 to
