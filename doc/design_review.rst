@@ -623,8 +623,11 @@ specification alone.
      - high
      - The clones keep the original's hierarchy and its clock, enable
        and test-enable nets, and each register keeps its name. Sign-off's
-       rtl check on the routed trial decides.
-     - sign-off of the routed trial, open
+       rtl check on the routed trial decides. On trial n21 the equiv
+       check (final against synthesized netlist, clones included) passes
+       every item; the rtl check fails 54 registers and 14 macro inputs
+       on the final netlist, and passes on the synthesized netlist.
+     - trial n21's sign-off (``runs/top_rebuild.rst``), open
    * - R55
      - The gates' test enable is ``test_mode``, so every clone passes the
        clock in capture whatever its enable holds, and a stuck enable on
