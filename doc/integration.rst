@@ -443,8 +443,8 @@ ir           VDD 1.47% against 2%; VSS not computed, since a feed point of
              the first grid lay on no VSS strap (feed points regenerated)
 lvs          598 RVT cells and 17 wire ends missing from its GDS; with the
              ECO and merge fixed, the same routed trial passes every lvs item
+             and the drc check (531 sampled windows)
 routing      no open and no short; the router's rule check did not finish
-drc          not run on a routed rebuild yet
 rtl          54 registers and 14 memory and tile inputs differ from the RTL,
              cause not shown
 ===========  ==================================================================
