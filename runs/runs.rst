@@ -107,4 +107,6 @@ top, trial n21 (top_rebuild)   sign-off (no drc)    -21.0      n/a        +3.0  
 top, n21 ECO eco2 (top_r.)     ECO, own extraction  -21.0      n/a        +5.0     n/a       0      own session: lvs passes, slew 17
 top, trial n22 (top_rebuild)   clock tree           -91.1      -563.5     +10.0    n/a       n/a    2,823 hold cells, word_load copies
 top, trial n22 (top_rebuild)   global route         -66.7      -68.6      +10.0    0         n/a    fitted wire values, bcast_data[7]
+top, trial n23 (top_rebuild)   clock tree           0.0        0.0        +10.0    n/a       n/a    1,763 hold cells, broadcast pick
+top, trial n23 (top_rebuild)   global route         +0.04      0.0        +10.0    0         n/a    fitted wire values, not routed
 =============================  ===================  =========  =========  =======  ========  =====  =================================
