@@ -73,10 +73,13 @@ The design is **not signed off**. `kpm_tile` is routed and signed off.
   the fitted wire values, misses setup at one endpoint only,
   `bcast_data[7]` (-66.7 ps), where the broadcast source select ran from
   the broadcast register to the memories at the die's corners and back;
-  commit 400380d registers a one-hot pick beside each source (trial n23).
+  commit 400380d registers a one-hot pick beside each source. Trial n23
+  (that commit) met setup (+0.04 ps) and hold (+10.0 ps) at global route
+  with the fitted wire values, no overflow and 1,763 hold cells from the
+  tree; it is not routed in detail yet.
 - CI passed at commit 7d08a9e in 20.6 minutes.
 
-Open: setup at the broadcast register until trial n23's fix is routed;
+Open: the detailed route, ECO and sign-off of trial n23's RTL and flow;
 the slew misses after the new repairs; the rtl check, which fails on
 trial n21's final netlist (54 registers, 14 memory and tile inputs) but
 passes on the synthesized netlists of trials n21 and n22, which equiv
