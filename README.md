@@ -77,7 +77,9 @@ The design is **not signed off**. `kpm_tile` is routed and signed off.
   (that commit) met setup (+0.04 ps) and hold (+10.0 ps) at global route
   with the fitted wire values, no overflow and 1,763 hold cells from the
   tree; it is not routed in detail yet.
-- CI passed at commit 7d08a9e in 20.6 minutes.
+- CI passed at commit 7d08a9e in 20.6 minutes and at commit 5be161a in
+  24.8 minutes (beside a detailed route and a global route); the top's
+  mutants leave the same four survivors, proved in `runs/top_bench.rst`.
 
 Open: the detailed route, ECO and sign-off of trial n23's RTL and flow;
 the slew misses after the new repairs; the rtl check, which fails on
