@@ -625,9 +625,11 @@ specification alone.
        and test-enable nets, and each register keeps its name. Sign-off's
        rtl check on the routed trial decides. On trial n21 the equiv
        check (final against synthesized netlist, clones included) passes
-       every item; the rtl check fails 54 registers and 14 macro inputs
-       on the final netlist, and passes on the synthesized netlist.
-     - trial n21's sign-off (``runs/top_rebuild.rst``), open
+       every item, and the rtl check passes on every stage's database
+       from placement to the routed one with its 165 clones and on the
+       database of the fixed ECO; it failed only on the old ECO's
+       database, whose faults are fixed.
+     - trial n21's sign-off (``runs/top_rebuild.rst``), closed
    * - R55
      - The gates' test enable is ``test_mode``, so every clone passes the
        clock in capture whatever its enable holds, and a stuck enable on

@@ -445,8 +445,9 @@ lvs          598 RVT cells and 17 wire ends missing from its GDS; with the
              ECO and merge fixed, the same routed trial passes every lvs item
              and the drc check (531 sampled windows)
 routing      no open and no short; the router's rule check did not finish
-rtl          54 registers and 14 memory and tile inputs differ from the RTL,
-             cause not shown
+rtl          54 registers and 14 memory and tile inputs differ from the RTL
+             on the old ECO's database; the rtl check passes on the routed
+             database and on the fixed ECO's
 ===========  ==================================================================
 
 Its clocks, power (312.5 mW), placement, crossings, gate-level simulation

@@ -40,7 +40,7 @@ run. Figures that rest on the memories' typical-only timing view with a
 | No unknown control output after reset (four-state) | passes on the tile and the top RTL, and the fault case fails as it must (rerun at commit fb6e195) | `tests/reset4` |
 | Coverage 90% of lines and branches | tile 100% and 100%; top 99.6% and 99.4% | `runs/top_bench.rst` |
 | Mutants | tile 100%; top 30 of 30 and 16 of 20 in control; survivors 91, 94, 100 and 108 (109 before commit d3e662d) proved in `runs/top_bench.rst`, 9 set aside by `signoff` | CI at commit 7d08a9e |
-| Sign-off | tile: SIGNOFF PASS (28 passed); top: trial n21 without drc: 15 checks pass, rtl fails, slack, electrical, ir, lvs and routing open; ECO'd again with the fixed ECO, lvs and drc pass (below) | tile sign-off; `runs/top_rebuild.rst` |
+| Sign-off | tile: SIGNOFF PASS (28 passed); top: trial n21 without drc: 15 checks pass, rtl fails, slack, electrical, ir, lvs and routing open; ECO'd again with the fixed ECO, lvs, drc and rtl pass (below) | tile sign-off; `runs/top_rebuild.rst` |
 
 ## Status
 
@@ -55,7 +55,9 @@ The design is **not signed off**. `kpm_tile` is routed and signed off.
   size and structure pass; slack (-21.0 ps), electrical (48 SS slew
   pins), ir (VSS not computed), lvs, routing (rule check not finished)
   and rtl are open or fail. Its routed database ECO'd again with the
-  fixed ECO (below) passes sign-off's lvs and drc checks.
+  fixed ECO (below) passes sign-off's lvs, drc and rtl checks; the rtl
+  check also passes on each of its stages from placement to the routed
+  database, so its failure came from the old ECO's database alone.
 - **Causes found on trial n21 and fixed** (`runs/top_rebuild.rst`):
   the copy command's one register drove all eight words (now one register
   a quarter word, commit d3e662d); the global route estimated long nets
@@ -82,11 +84,7 @@ The design is **not signed off**. `kpm_tile` is routed and signed off.
   mutants leave the same four survivors, proved in `runs/top_bench.rst`.
 
 Open: the detailed route, ECO and sign-off of trial n23's RTL and flow;
-the slew misses after the new repairs; the rtl check, which fails on
-trial n21's final netlist (54 registers, 14 memory and tile inputs) but
-passes on the synthesized netlists of trials n21 and n22, which equiv
-proves equal to the final one (a `tool:` row in `signoff/pending`; no own
-check stands in yet); the router's rule check on a routed rebuild; the skew within `u_feeder`'s registers and `make
+the slew misses after the new repairs; the router's rule check on a routed rebuild; the skew within `u_feeder`'s registers and `make
 check-skew`; the views of a routed rebuild; the whole `make signoff` from
 a clean checkout and the release; review points R16, R23 to R27, R29 to
 R36, R37 to R45, R49, R53 and R54 where they say open. Every known miss is
