@@ -87,7 +87,7 @@ Open: the detailed route, ECO and sign-off of trial n23's RTL and flow;
 the slew misses after the new repairs; the router's rule check on a routed rebuild; the skew within `u_feeder`'s registers and `make
 check-skew`; the views of a routed rebuild; the whole `make signoff` from
 a clean checkout and the release; review points R16, R23 to R27, R29 to
-R36, R37 to R45, R49, R53 and R54 where they say open. Every known miss is
+R36, R37 to R45, R49 and R53 where they say open. Every known miss is
 listed in `signoff/pending`.
 
 ## Using the repository
