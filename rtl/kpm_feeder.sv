@@ -442,31 +442,51 @@ module kpm_feeder
   end
 
   // Select the broadcast byte
-  // Each source word has its own copy of the third stage of the byte
+  // Each source word has its own copies of the third stage of the byte
   // select, so that the byte is picked beside the word registers
   // and only eight bits of each source cross to the broadcast register. One
   // select fanned out over all five words took about 300 ps of buffering.
+  // Within a source, each quarter word has its own copy of the byte's low
+  // three select bits, and the quarter is chosen after them: one copy of
+  // all five bits drove each select bit to about a hundred multiplexers
+  // through one buffer, 347.5 ps of slew at SS in trial n22.
   // The choice of the source is the third stage's one-hot pick, one
   // register for each source, so that each byte is masked beside its word
   // and the broadcast register only ORs the five: a source select at the
   // broadcast register travelled to the state memories at the die's
   // corners and back, 66.7 ps short at SS in trial n22's global route.
-  logic [4:0][4:0] bcast_byte_copy;
-  logic [4:0]      bcast_pick;
-  logic [4:0][7:0] bcast_source;
+  logic [4:0][3:0][2:0] bcast_low_copy;
+  logic [4:0][1:0]      bcast_quarter_copy;
+  logic [4:0]           bcast_pick;
+  logic [4:0][7:0]      bcast_source;
+  logic [4:0][255:0]    bcast_word;
 
   always_ff @(posedge core_clk) begin
     for (int source = 0; source < 5; source++) begin
-      bcast_byte_copy[source] <= bcast_byte_s[2];
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        bcast_low_copy[source][quarter] <= bcast_byte_s[2][2:0];
+      end
+      bcast_quarter_copy[source] <= bcast_byte_s[2][4:3];
       bcast_pick[source] <= (source == HALF) ? bcast_weight_s[2] :
         !bcast_weight_s[2] && bcast_memory_s[2] == 2'(source);
     end
   end
 
-  for (genvar m = 0; m < HALF; m++) begin : g_bcast_source
-    assign bcast_source[m] = bcast_pick[m] ? read_word[m][8 * bcast_byte_copy[m] +: 8] : 8'd0;
+  for (genvar m = 0; m < HALF; m++) begin : g_bcast_word
+    assign bcast_word[m] = read_word[m];
   end
-  assign bcast_source[HALF] = bcast_pick[HALF] ? weight_word[8 * bcast_byte_copy[HALF] +: 8] : 8'd0;
+  assign bcast_word[HALF] = weight_word;
+
+  for (genvar source = 0; source < 5; source++) begin : g_bcast_source
+    logic [3:0][7:0] quarter_byte;
+
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      assign quarter_byte[quarter] =
+        bcast_word[source][64 * quarter + 8 * bcast_low_copy[source][quarter] +: 8];
+    end
+
+    assign bcast_source[source] = bcast_pick[source] ? quarter_byte[bcast_quarter_copy[source]] : 8'd0;
+  end
 
   always_ff @(posedge core_clk) begin
     bcast_data <= bcast_source[0] | bcast_source[1] | bcast_source[2] | bcast_source[3] | bcast_source[HALF];
