@@ -70,11 +70,20 @@ The design is **not signed off**. `kpm_tile` is routed and signed off.
   cells); the eco variant's final report, views and flat timing read no
   RVT Liberty (commit 1b9e698); the IR feed points were those of the
   first grid.
-- **Trial n22** (commit 321c930) rebuilds the top from synthesis with
-  these fixes through the flow's own make targets. Its global route, with
-  the fitted wire values, misses setup at one endpoint only,
-  `bcast_data[7]` (-66.7 ps), where the broadcast source select ran from
-  the broadcast register to the memories at the die's corners and back;
+- **Trial n22** (flow of commit 321c930, RTL of commit d3e662d) rebuilt
+  the top from synthesis with these fixes through the flow's own make
+  targets. Its global route, with the fitted wire values, missed setup at
+  one endpoint only, `bcast_data[7]` (-66.7 ps), where the broadcast
+  source select ran from the broadcast register to the memories at the
+  die's corners and back. Routed in detail with no marker (2 h 32 min,
+  37.4 GB) and ECO'd, sign-off reads setup met at every corner, hold
+  -6.7 ps at one endpoint (`scan_in[3]` wired straight to a tile pin), one
+  clock pin at 66.9 ps at TT, and 73 slew pins at SS on three nets, two of
+  them byte selects of the broadcast multiplexer (one buffer to about a
+  hundred loads); lvs passes, and `make views` builds every view, whose
+  name and pin checks pass (17 scan arcs of the slow model are outside
+  5 ps of flat timing). Commit 253e0d0 gives each quarter word its own
+  copy of the low byte-select bits (bench passes; not yet placed);
   commit 400380d registers a one-hot pick beside each source. Trial n23
   (that commit) met setup (+0.04 ps) and hold (+10.0 ps) at global route
   with the fitted wire values, no overflow and 1,763 hold cells from the
@@ -83,9 +92,10 @@ The design is **not signed off**. `kpm_tile` is routed and signed off.
   24.8 minutes (beside a detailed route and a global route); the top's
   mutants leave the same four survivors, proved in `runs/top_bench.rst`.
 
-Open: the detailed route, ECO and sign-off of trial n23's RTL and flow;
-the slew misses after the new repairs; the router's rule check on a routed rebuild; the skew within `u_feeder`'s registers and `make
-check-skew`; the views of a routed rebuild; the whole `make signoff` from
+Open: the detailed route, ECO and sign-off of the current RTL (trial
+n23's broadcast pick, commit 253e0d0's select copies); the hold path from
+`scan_in[3]` into `u_tile0`; trial n22's one clock pin at TT; the router's rule check on a routed rebuild; the skew within `u_feeder`'s registers and `make
+check-skew`; the Liberty model's scan arcs into the tiles; the whole `make signoff` from
 a clean checkout and the release; review points R16, R23 to R27, R29 to
 R36, R37 to R45, R49 and R53 where they say open. Every known miss is
 listed in `signoff/pending`.
