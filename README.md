@@ -82,21 +82,23 @@ The design is **not signed off**. `kpm_tile` is routed and signed off.
   them byte selects of the broadcast multiplexer (one buffer to about a
   hundred loads); lvs passes, and `make views` builds every view, whose
   name and pin checks pass (17 scan arcs of the slow model are outside
-  5 ps of flat timing). Commit 253e0d0 gives each quarter word its own
-  copy of the low byte-select bits (bench passes; not yet placed);
-  commit 400380d registers a one-hot pick beside each source. Trial n23
-  (that commit) met setup (+0.04 ps) and hold (+10.0 ps) at global route
-  with the fitted wire values, no overflow and 1,763 hold cells from the
-  tree; it is not routed in detail yet.
+  5 ps of flat timing).
+- **Trial n23** (commit 400380d, a one-hot source pick registered beside
+  each broadcast source) met setup (+0.04 ps) and hold (+10.0 ps) at
+  global route with the fitted wire values, no overflow and 1,763 hold
+  cells from the tree; it is not routed in detail yet. Commit 253e0d0
+  then gives each quarter word its own copy of the low byte-select bits
+  (bench passes; not yet placed).
 - CI passed at commit 7d08a9e in 20.6 minutes and at commit 5be161a in
   24.8 minutes (beside a detailed route and a global route); the top's
   mutants leave the same four survivors, proved in `runs/top_bench.rst`.
 
 Open: the detailed route, ECO and sign-off of the current RTL (trial
 n23's broadcast pick, commit 253e0d0's select copies); the hold path from
-`scan_in[3]` into `u_tile0`; trial n22's one clock pin at TT; the router's rule check on a routed rebuild; the skew within `u_feeder`'s registers and `make
-check-skew`; the Liberty model's scan arcs into the tiles; the whole `make signoff` from
-a clean checkout and the release; review points R16, R23 to R27, R29 to
+`scan_in[3]` into `u_tile0`; trial n22's one clock pin at TT; the
+router's rule check on a routed rebuild; the skew within `u_feeder`'s
+registers and `make check-skew`; the Liberty model's scan arcs into the
+tiles; the whole `make signoff` from a clean checkout and the release; review points R16, R23 to R27, R29 to
 R36, R37 to R45, R49 and R53 where they say open. Every known miss is
 listed in `signoff/pending`.
 
