@@ -451,7 +451,11 @@ rtl          54 registers and 14 memory and tile inputs differ from the RTL
 ===========  ==================================================================
 
 Its clocks, power (312.5 mW), placement, crossings, gate-level simulation
-and every constraint check pass. The first routed top's misses (setup
+and every constraint check pass. Trial n22, rebuilt from synthesis with
+the fixes of trial n21's misses, routed in detail with no marker; after
+its ECO it meets setup at every corner, misses hold by 6.7 ps on the
+path from ``scan_in[3]`` straight into ``u_tile0``, has one clock pin at
+66.9 ps at TT and 73 slew pins at SS on three nets, and passes lvs. The first routed top's misses (setup
 -70.1 ps, clock slew 173 ps at TT, IR drop 22.8%, 37,847 drc markers) are
 fixed in the rebuild.
 
