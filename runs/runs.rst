@@ -110,4 +110,6 @@ top, trial n22 (top_rebuild)   global route         -66.7      -68.6      +10.0 
 top, trial n23 (top_rebuild)   clock tree           0.0        0.0        +10.0    n/a       n/a    1,763 hold cells, broadcast pick
 top, trial n23 (top_rebuild)   global route         +0.04      0.0        +10.0    0         n/a    fitted wire values, not routed
 top, trial n22 (top_rebuild)   detailed route       n/a        n/a        n/a      n/a       0      2 h 32 min on 8 threads, 37.4 GB
+top, trial n22 (top_rebuild)   ECO, own extraction  +7.5       n/a        -1.2     n/a       0      58 SLVT, 697 RVT, 18 leaves
+top, trial n22 (top_rebuild)   sign-off (timing)    +7.5       n/a        -6.7     n/a       0      73 SS slew pins, lvs passes
 =============================  ===================  =========  =========  =======  ========  =====  =================================
