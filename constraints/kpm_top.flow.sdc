@@ -13,3 +13,12 @@ unset_case_analysis [get_ports test_mode]
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -max -4000 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
+
+# core scan inputs: a hold margin for the flow
+# In trial n22, scan_in[3] ran straight into u_tile0's scan input with no
+# register of the top between, and the routed path read 16.7 ps less hold
+# than its global route had (+10.0 ps there, -6.7 ps at sign-off); the
+# ECO, which only swaps cells, could not mend it. The flow repairs the
+# paths from the four core scan inputs 20 ps early; sign-off keeps the
+# specification's budget of 0.
+set_input_delay {*}$core_outside -min -20 $core_scan_inputs
