@@ -445,6 +445,7 @@ lvs          598 RVT cells and 17 wire ends missing from its GDS; with the
              ECO and merge fixed, the same routed trial passes every lvs item
              and the drc check (531 sampled windows)
 routing      no open and no short; the router's rule check did not finish
+             (it passes on trial n22)
 rtl          54 registers and 14 memory and tile inputs differ from the RTL
              on the old ECO's database; the rtl check passes on the routed
              database and on the fixed ECO's
@@ -455,7 +456,8 @@ and every constraint check pass. Trial n22, rebuilt from synthesis with
 the fixes of trial n21's misses, routed in detail with no marker; after
 its ECO it meets setup at every corner, misses hold by 6.7 ps on the
 path from ``scan_in[3]`` straight into ``u_tile0``, has one clock pin at
-66.9 ps at TT and 73 slew pins at SS on three nets, and passes lvs. The first routed top's misses (setup
+66.9 ps at TT and 73 slew pins at SS on three nets, and passes lvs and
+the routing check. The first routed top's misses (setup
 -70.1 ps, clock slew 173 ps at TT, IR drop 22.8%, 37,847 drc markers) are
 fixed in the rebuild.
 

@@ -80,7 +80,7 @@ The design is **not signed off**. `kpm_tile` is routed and signed off.
   -6.7 ps at one endpoint (`scan_in[3]` wired straight to a tile pin), one
   clock pin at 66.9 ps at TT, and 73 slew pins at SS on three nets, two of
   them byte selects of the broadcast multiplexer (one buffer to about a
-  hundred loads); lvs passes, and `make views` builds every view, whose
+  hundred loads); lvs and routing pass, and `make views` builds every view, whose
   name and pin checks pass (17 scan arcs of the slow model are outside
   5 ps of flat timing).
 - **Trial n23** (commit 400380d, a one-hot source pick registered beside
@@ -95,8 +95,8 @@ The design is **not signed off**. `kpm_tile` is routed and signed off.
 
 Open: the detailed route, ECO and sign-off of the current RTL (trial
 n23's broadcast pick, commit 253e0d0's select copies); the hold path from
-`scan_in[3]` into `u_tile0`; trial n22's one clock pin at TT; the
-router's rule check on a routed rebuild; the skew within `u_feeder`'s
+`scan_in[3]` into `u_tile0` (the flow repairs it 20 ps early from commit
+13a0df3); trial n22's one clock pin at TT; the skew within `u_feeder`'s
 registers and `make check-skew`; the Liberty model's scan arcs into the
 tiles; the whole `make signoff` from a clean checkout and the release; review points R16, R23 to R27, R29 to
 R36, R37 to R45, R49 and R53 where they say open. Every known miss is
