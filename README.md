@@ -16,9 +16,10 @@ each), and 18 `fakeram7_256x256` memories.
 
 The tile's figures come from its rebuild (RTL of commit 2e791dd, flow of
 commit 9b65800). The top's come from trial n21 (RTL of commit 355f5fd,
-flow of commit f9ca465, routed in detail and ECO'd) and its sign-off run
-(`runs/top_rebuild.rst`, run without drc), unless a row names another
-run. Figures that rest on the memories' typical-only timing view with a
+flow of commit f9ca465, routed in detail and ECO'd, sign-off run without
+drc) and trial n22 (RTL of commit d3e662d, flow of commit 321c930, routed
+and ECO'd, sign-off's timing, lvs, routing and ir checks), as each row
+names (`runs/top_rebuild.rst`). Figures that rest on the memories' typical-only timing view with a
 10% derate are estimates.
 
 | Target (specification) | Measured | Source |
@@ -28,19 +29,19 @@ run. Figures that rest on the memories' typical-only timing view with a
 | Planned size: tile 26,000 cells, top about 90,000 (bars twice that) | tile 44,653; top 91,295 after synthesis, 105,796 placed | `runs/tile_lanes.rst`, trial n21's sign-off (size passes) |
 | Tile: 2:1 at 62%, pins on one long edge, M1 to M6 | 135.216 x 67.500 um (9,127 um2), 62.4% at the start and 67.4% routed, all pins on the north edge in lane order | `runs/tile_place.rst`, `runs/tile_route.rst` |
 | Top: 1.3:1, streams on the west edge, channels at most 10 um | 584.064 x 449.280 um (262,408 um2), channels 8.64 um, all ports west; rows at each memory's pin side and in the band gaps, none in the tile rows | `runs/top_floorplan.rst`, `runs/top_rebuild.rst` |
-| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +1.6 ps; top: trial n21 -21.0 ps over 19 endpoints (copy command to the word registers; fixed in RTL at commit d3e662d), first routed top -70.1 ps | tile sign-off; trial n21's sign-off; `runs/top_signoff.rst` |
-| Hold at FF, 8 ps uncertainty | tile +6.9 ps; top: trial n21 +3.0 ps, with 2,784 hold cells from the tree and 258 at global route (first run: 16,165) | as above |
+| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +1.6 ps; top: trial n22 +7.5 ps after its ECO, met at every corner; trial n21 -21.0 ps over 19 endpoints (copy command to the word registers, fixed at commit d3e662d); first routed top -70.1 ps | tile sign-off; trials n22 and n21 sign-off; `runs/top_signoff.rst` |
+| Hold at FF, 8 ps uncertainty | tile +6.9 ps; top: trial n22 -6.7 ps at one endpoint (`scan_in[3]` straight into `u_tile0`), every other met; trial n21 +3.0 ps, with 2,784 hold cells from the tree and 258 at global route (first run: 16,165) | as above |
 | Accumulate loop meets setup in every lane, no exception | worst +172.4 ps over 16 lanes (rebuilt tile, `make check-acc-loop`) | `runs/top_rebuild.rst` |
-| SLVT at most 35% of cells | tile 23.3% of 48,900 cells; top: trial n21 15.4% of 105,796 cells after its ECO | `runs/top_rebuild.rst` |
+| SLVT at most 35% of cells | tile 23.3% of 48,900 cells; top: trial n22 13.8% of 106,747 cells after its ECO (trial n21 15.4%) | `runs/top_rebuild.rst` |
 | Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS; top: trial n21 latency 753 ps at SS, port skew 42 ps (sign-off's clocks check passes); the top's registers arrive from 0 to 1,055 ps at SS in flat timing, so `make check-skew` is open | sign-off; `tests/sta/run_flat.sh` |
-| Clock slew at most 60 ps at TT | trial n21: 46.7 ps, every pin met (first run: 173 ps on 115 pins) | trial n21's sign-off (clocks) |
+| Clock slew at most 60 ps at TT | trial n21: 46.7 ps, every pin met; trial n22: one pin at 66.9 ps (`u_feeder/ctrl_drain[1]`) (first run: 173 ps on 115 pins) | sign-off's clocks check |
 | IR drop 1% tile, 2% top, 3% together | tile 0.40%; top: trial n21 1.47% on VDD, VSS not computed (feed points of the first grid, regenerated at commit 1b9e698); first run 22.8% | sign-off |
 | Score read to column-sum register at most 7 cycles | 5, asserted in every lane of the eight tiles in each top bench run (`make score-latency` sees the assertion fire with one more spine register) | `doc/specification.rst`, `tests/equiv/score_latency.sh` |
 | Scan shift through every chain | tile: 4 chains pass on the rebuilt tile; top, first run: 5 chains pass on the final netlist (Verilator) and on the global-route netlist (Icarus) | `runs/tile_scan.rst`, `runs/top_scan.rst` |
 | No unknown control output after reset (four-state) | passes on the tile and the top RTL, and the fault case fails as it must (rerun at commit fb6e195) | `tests/reset4` |
 | Coverage 90% of lines and branches | tile 100% and 100%; top 99.6% and 99.4% | `runs/top_bench.rst` |
 | Mutants | tile 100%; top 30 of 30 and 16 of 20 in control; survivors 91, 94, 100 and 108 (109 before commit d3e662d) proved in `runs/top_bench.rst`, 9 set aside by `signoff` | CI at commit 7d08a9e |
-| Sign-off | tile: SIGNOFF PASS (28 passed); top: trial n21 without drc: 15 checks pass, rtl fails, slack, electrical, ir, lvs and routing open; ECO'd again with the fixed ECO, lvs, drc and rtl pass (below) | tile sign-off; `runs/top_rebuild.rst` |
+| Sign-off | tile: SIGNOFF PASS (28 passed); top: trial n21 without drc: 15 checks pass, rtl fails, slack, electrical, ir, lvs and routing open; ECO'd again with the fixed ECO, lvs, drc and rtl pass; trial n22: lvs and routing pass, slack, clocks and electrical open (below) | tile sign-off; `runs/top_rebuild.rst` |
 
 ## Status
 
