@@ -35,13 +35,13 @@ names (`runs/top_rebuild.rst`). Figures that rest on the memories' typical-only 
 | SLVT at most 35% of cells | tile 23.3% of 48,900 cells; top: trial n22 13.8% of 106,747 cells after its ECO (trial n21 15.4%) | `runs/top_rebuild.rst` |
 | Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS; top: trial n21 latency 753 ps at SS, port skew 42 ps (sign-off's clocks check passes); the top's registers arrive from 0 to 1,055 ps at SS in flat timing, so `make check-skew` is open | sign-off; `tests/sta/run_flat.sh` |
 | Clock slew at most 60 ps at TT | trial n21: 46.7 ps, every pin met; trial n22: one pin at 66.9 ps (`u_feeder/ctrl_drain[1]`) (first run: 173 ps on 115 pins) | sign-off's clocks check |
-| IR drop 1% tile, 2% top, 3% together | tile 0.40%; top: trial n21 1.47% on VDD, VSS not computed (feed points of the first grid, regenerated at commit 1b9e698); first run 22.8% | sign-off |
+| IR drop 1% tile, 2% top, 3% together | tile 0.40%; top: trial n22 1.05% on VDD and 1.05% on VSS (trial n21 1.47% on VDD); first run 22.8%; the combined figure (`make check-ir`) not run on a rebuild | sign-off |
 | Score read to column-sum register at most 7 cycles | 5, asserted in every lane of the eight tiles in each top bench run (`make score-latency` sees the assertion fire with one more spine register) | `doc/specification.rst`, `tests/equiv/score_latency.sh` |
 | Scan shift through every chain | tile: 4 chains pass on the rebuilt tile; top, first run: 5 chains pass on the final netlist (Verilator) and on the global-route netlist (Icarus) | `runs/tile_scan.rst`, `runs/top_scan.rst` |
 | No unknown control output after reset (four-state) | passes on the tile and the top RTL, and the fault case fails as it must (rerun at commit fb6e195) | `tests/reset4` |
 | Coverage 90% of lines and branches | tile 100% and 100%; top 99.6% and 99.4% | `runs/top_bench.rst` |
 | Mutants | tile 100%; top 30 of 30 and 16 of 20 in control; survivors 91, 94, 100 and 108 (109 before commit d3e662d) proved in `runs/top_bench.rst`, 9 set aside by `signoff` | CI at commit 7d08a9e |
-| Sign-off | tile: SIGNOFF PASS (28 passed); top: trial n21 without drc: 15 checks pass, rtl fails, slack, electrical, ir, lvs and routing open; ECO'd again with the fixed ECO, lvs, drc and rtl pass; trial n22: lvs and routing pass, slack, clocks and electrical open (below) | tile sign-off; `runs/top_rebuild.rst` |
+| Sign-off | tile: SIGNOFF PASS (28 passed); top: trial n21 without drc: 15 checks pass, rtl fails, slack, electrical, ir, lvs and routing open; ECO'd again with the fixed ECO, lvs, drc and rtl pass; trial n22: lvs, routing and ir pass, slack, clocks and electrical open (below) | tile sign-off; `runs/top_rebuild.rst` |
 
 ## Status
 
@@ -81,9 +81,9 @@ The design is **not signed off**. `kpm_tile` is routed and signed off.
   -6.7 ps at one endpoint (`scan_in[3]` wired straight to a tile pin), one
   clock pin at 66.9 ps at TT, and 73 slew pins at SS on three nets, two of
   them byte selects of the broadcast multiplexer (one buffer to about a
-  hundred loads); lvs and routing pass, and `make views` builds every view, whose
-  name and pin checks pass (17 scan arcs of the slow model are outside
-  5 ps of flat timing).
+  hundred loads); lvs, routing and ir (1.05% on each rail) pass, and `make views` builds every view, whose
+  name and pin checks pass; the Liberty check fails on 17, 9 and 2 scan
+  arcs into the tiles at slow, typical and fast.
 - **Trial n23** (commit 400380d, a one-hot source pick registered beside
   each broadcast source) met setup (+0.04 ps) and hold (+10.0 ps) at
   global route with the fitted wire values, no overflow and 1,763 hold
