@@ -155,32 +155,35 @@ the Liberty view, as the ``min_clock_tree_path`` and
 the mean of the two, as you would for any macro pin.
 
 ==============  =======  ========================  ===========================
-Clock           Corner   Current routed top        Release run
+Clock           Corner   Routed trial n22          Release run
 ==============  =======  ========================  ===========================
-``core_clk``    slow     370 to 634 ps             to be filled from the
+``core_clk``    slow     627 to 901 ps             to be filled from the
                                                    release run
-``core_clk``    typical  317 to 504 ps             to be filled from the
+``core_clk``    typical  472 to 660 ps             to be filled from the
                                                    release run
-``core_clk``    fast     282 to 435 ps             to be filled from the
+``core_clk``    fast     384 to 535 ps             to be filled from the
                                                    release run
-``fabric_clk``  slow     106 to 135 ps             to be filled from the
+``fabric_clk``  slow     95 to 114 ps              to be filled from the
                                                    release run
-``fabric_clk``  typical  81 to 103 ps              to be filled from the
+``fabric_clk``  typical  72 to 90 ps               to be filled from the
                                                    release run
-``fabric_clk``  fast     67 to 85 ps               to be filled from the
+``fabric_clk``  fast     60 to 77 ps               to be filled from the
                                                    release run
 ==============  =======  ========================  ===========================
+
+The trial n22 ranges are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of its Liberty views (``make views`` on the
+ECO'd trial). The first routed top had 370 to 634 ps of ``core_clk`` at
+the slow corner.
 
 Each range runs from the earliest to the latest register, over rising and
-falling edges, without on-chip variation. The flat timing with the
-sign-off constraints and 5% OCV puts ``core_clk`` at the slow corner at
-137 to 605 ps for the top's registers, 418 to 655 ps for the memories and
-500 to 582 ps for the tiles' clock pins.
-
-The spread of ``core_clk`` is wide in the current top because the feeder's
-gated registers are clocked about 300 ps after the tiles. The release run
-has a new top clock tree, so balance your tree against its figures, not
-the current ones.
+falling edges, without on-chip variation. On the first routed top, flat
+timing with the sign-off constraints and 5% OCV put ``core_clk`` at the
+slow corner at 137 to 605 ps for the top's registers, 418 to 655 ps for
+the memories and 500 to 582 ps for the tiles' clock pins; the rebuild's
+tree clocks the feeder's gated registers later than the rest (trial n21:
+0 to 1,055 ps over the top's registers in flat timing), which is open.
+Balance your tree against the release run's figures.
 
 Resets
 ======
