@@ -205,9 +205,10 @@ checks-cases:
 # not build the tile again. Each step that passes records the key of the
 # sources' content (scripts/restamp.py) in build/steps; a later run with the
 # same key, such as the same commit resumed in a later session on the same
-# build folder, passes over that step. Any change of any source file's
-# content makes every step again, where the flow's own stages then rebuild
-# only what the changed files feed.
+# build folder, passes over that step. Any change of a source file's
+# content, records and documents (runs/, doc/, README.md) aside, makes
+# every step again, where the flow's own stages then rebuild only what the
+# changed files feed.
 SIGNOFF_STEPS = tile top views signoff-tile signoff-top checks
 STEP_STAMPS = build/steps
 

@@ -24,6 +24,10 @@ def source_files(root):
         return files
 
 
+# Files that no step of make signoff reads
+RECORDS = ("runs/", "doc/", "README.md")
+
+
 def digest(path):
     h = hashlib.sha256()
     with open(path, "rb") as f:
@@ -53,7 +57,10 @@ def main():
         if os.path.islink(path) or not os.path.isfile(path):
             continue
         sha = digest(path)
-        tree.update(f"{rel}\0{sha}\n".encode())
+        # Records and documents feed no step, so a change of them alone
+        # leaves the key, and the steps that passed, as they were
+        if not rel.startswith(RECORDS):
+            tree.update(f"{rel}\0{sha}\n".encode())
         entry = known.get(rel)
         if entry and entry["sha256"] == sha:
             os.utime(path, ns=(entry["mtime_ns"], entry["mtime_ns"]))
