@@ -119,7 +119,16 @@ tile-route:
 tile-final:
 	$(TILE) finish
 
-tile-views:
+# The tile's ECO and views are made again only when the routed tile is
+# newer than them. As run targets they were made on every make tile: the
+# views' files, which the top's stages read, took new dates, and the eco
+# variant's second GDS merge read the views' LEFs beside its DEF and
+# stopped on a second kpm_tile macro.
+TILE_ECO_DIR = $(WORK_HOME)/results/asap7/kpm_tile/eco
+
+tile-views: $(TILE_ECO_DIR)/kpm_tile_typical.lib
+
+$(TILE_ECO_DIR)/kpm_tile_typical.lib: $(TILE_ECO_DIR)/6_final.gds
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-abstract TILE_VIEW_SOURCE=6_final.odb TILE_VIEW_VARIANT=eco
 
 top-cts:
@@ -135,7 +144,12 @@ top-final:
 # ECO on the routed top, timed with its own extraction (a session of its
 # own): threshold-voltage swaps for setup, hold and slew, then the final
 # report and GDS of the eco variant
-top-eco:
+# made again only when the routed top is newer than the ECO's GDS
+TOP_ECO_DIR = $(WORK_HOME)/results/asap7/kpm_top/eco
+
+top-eco: $(TOP_ECO_DIR)/6_final.gds
+
+$(TOP_ECO_DIR)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(TOP_LATE) NUM_CORES=$(TOP_CORES) run FLOW_VARIANT=eco RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract \
 	  KPM_ECO_SOURCE=$(TOP_RESULTS)
 	$(TOP_LATE) NUM_CORES=$(TOP_CORES) run FLOW_VARIANT=eco RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_top \
@@ -151,7 +165,10 @@ top-report:
 
 # ECO on the routed tile: swap cells of the failing paths to SLVT, then
 # write the final report and GDS of the eco variant
-tile-eco:
+tile-eco: $(TILE_ECO_DIR)/6_final.gds
+
+$(TILE_ECO_DIR)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+	rm -f $(TILE_ECO_DIR)/kpm_tile.lef $(TILE_ECO_DIR)/kpm_tile.route.lef $(TILE_ECO_DIR)/kpm_tile_*.lib
 	$(TILE) run FLOW_VARIANT=eco RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt \
 	  KPM_ECO_SOURCE=$(TILE_RESULTS) KPM_ECO_SDC=$(KPM_ROOT)/constraints/kpm_tile.func.sdc KPM_ECO_MARGIN=5
 	$(TILE) FLOW_VARIANT=eco do-6_report do-gds
