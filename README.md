@@ -90,6 +90,10 @@ The design is **not signed off**. `kpm_tile` is routed and signed off.
   cells from the tree; it is not routed in detail yet. Commit 253e0d0
   then gives each quarter word its own copy of the low byte-select bits
   (bench passes; not yet placed).
+- A `make signoff` run from a clean clone with its own build folder
+  started on 2026-12-25 at 23:09 and was resumed at commit e5f82dd; its
+  tile step passed, and its top step resumes in a later session (the
+  top's detailed route runs alone).
 - CI passed at commit 7d08a9e in 20.6 minutes and at commit 5be161a in
   24.8 minutes (beside a detailed route and a global route); the top's
   mutants leave the same four survivors, proved in `runs/top_bench.rst`.
