@@ -94,9 +94,12 @@ The design is **not signed off**. `kpm_tile` is routed and signed off.
   started on 2026-12-25 at 23:09 and was resumed at commit e5f82dd; its
   tile step passed, and its top step resumes in a later session (the
   top's detailed route runs alone).
-- CI passed at commit 7d08a9e in 20.6 minutes and at commit 5be161a in
-  24.8 minutes (beside a detailed route and a global route); the top's
-  mutants leave the same four survivors, proved in `runs/top_bench.rst`.
+- CI passed at commit 7d08a9e in 20.6 minutes, at commit 5be161a in
+  24.8 minutes (beside a detailed route and a global route) and at commit
+  597a35b (RTL of commit 253e0d0) in 17.1 minutes beside the `make
+  signoff` run; the top's mutants leave the same four survivors, proved
+  in `runs/top_bench.rst`. Later commits change the make targets of the
+  tile and top ECOs, the step key and records.
 
 Open: the detailed route, ECO and sign-off of the current RTL (trial
 n23's broadcast pick, commit 253e0d0's select copies); the hold path from
