@@ -105,7 +105,8 @@ compute-side FIFO ends.
 =========  ====  ===================  =============================  ===================================
 State      Hold  ``s_axis_tready``    FIFO ends held in reset        Next state
 =========  ====  ===================  =============================  ===================================
-RUN        0     room or dropping     none                           STOP on a compute reset request
+RUN        0     room or dropping,    none                           STOP on a compute reset request
+                 and no request
 STOP       1     0                    output read end                HOLD once the compute domain
                                                                      acknowledges the reset
 HOLD       1     0                    output read end, input write   RELEASE once the request is gone
@@ -169,7 +170,12 @@ by the following needs, each of which 16 cycles covers:
   a 40 ns reset gives at least 34 ``core_clk`` cycles of ``core_reset_n``
   from a running state. A compute reset that arrives while an earlier one
   is still being released waits for RUN first and gives at least
-  26 cycles. Every unit must be cleared within 26 cycles of reset. The
+  26 cycles. RUN offers ``s_axis_tready`` only while no request stands,
+  so it stays low during the short RUN between the two resets. As for
+  any compute reset, a beat may still transfer on the first four
+  ``fabric_clk`` edges after the second assertion, before the request
+  has reached the fabric domain, and none transfers after them until
+  the second reset has been released. Every unit must be cleared within 26 cycles of reset. The
   deepest fixed latency in ``kpm_pkg`` is ``RECIP_LAT`` (18).
 * The fabric-domain logic needs one edge in reset. ``fabric_reset_n``
   stays low for at least 17 F.

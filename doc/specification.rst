@@ -330,7 +330,10 @@ status beat accepted on the output stream, with ``m_axis_tready`` held
 high.
 
 LANES is chosen after the first synthesis of ``kpm_tile`` at both values,
-as whichever gives a cell count nearer 26,000.
+as whichever gives a cell count nearer 26,000. ``kpm_top`` is built at
+LANES = 16. Its feeder, reduction and tiles take no LANES parameter from
+it, so its own LANES parameter accepts 16 only, and any other value stops
+elaboration with an error.
 
 Weight stream
 =============

@@ -173,10 +173,14 @@ module kpm_axis_in (
     drop <= drop_next;
   end
 
-  // Offer ready only in the running state. The reset gate drops ready as
-  // soon as the fabric reset is asserted, not at the next edge.
+  // Offer ready only in the running state and with no compute reset
+  // requested. RELEASE moves to RUN once the core is up even when a new
+  // request has come meanwhile, and RUN then moves to STOP: a beat taken in
+  // that one RUN cycle would be discarded by HOLD's write reset. The reset
+  // gate drops ready as soon as the fabric reset is asserted, not at the
+  // next edge.
   always_ff @(posedge fabric_clk) begin
-    ready <= state_next == RUN && (drop_next || write_room_next);
+    ready <= state_next == RUN && core_request_fabric_n && (drop_next || write_room_next);
   end
 
   assign s_axis_tready = ready & fabric_reset_n;

@@ -133,6 +133,13 @@ module kpm_top
   logic [255:0]         wm_wdata;
   logic [1:0][255:0]    wm_rdata;
 
+  // The feeder, the reduction and the tiles are built at their default of
+  // 16 lanes, and no parameter reaches them: kpm_top is built at 16 lanes
+  // only, and any other value stops elaboration
+  if (LANES != 16) begin : g_lanes_check
+    $error("kpm_top: LANES = %0d, but kpm_top is built at 16 lanes only", LANES);
+  end
+
   // Tiles
   logic [7:0][8*LANES-1:0] lane_data;
   logic [7:0]           bcast_data;
