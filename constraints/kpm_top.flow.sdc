@@ -15,10 +15,12 @@ set_input_delay {*}$core_outside -max -4000 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
 
 # core scan inputs: a hold margin for the flow
-# In trial n22, scan_in[3] ran straight into u_tile0's scan input with no
-# register of the top between, and the routed path read 16.7 ps less hold
-# than its global route had (+10.0 ps there, -6.7 ps at sign-off); the
-# ECO, which only swaps cells, could not mend it. The flow repairs the
-# paths from the four core scan inputs 20 ps early; sign-off keeps the
+# Sign-off times these hold paths in the shift mode, whose mean clock
+# arrival, which the port budget counts from, lies about 52 ps earlier at
+# FF than with test_mode free as here: registers behind clock gates whose
+# test enable the mode holds at 1 leave the mean. In trial n22 the flow,
+# repairing 20 ps early, saw scan_in[3] into u_tile0 at +18.1 ps and
+# sign-off at -6.7 ps. The flow therefore repairs these paths 60 ps
+# early, the 52 ps and the hold uncertainty; sign-off keeps the
 # specification's budget of 0.
-set_input_delay {*}$core_outside -min -20 $core_scan_inputs
+set_input_delay {*}$core_outside -min -60 $core_scan_inputs
