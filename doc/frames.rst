@@ -14,11 +14,11 @@ ring (16 KB) holds no word that the next pass needs.
 The output of a frame is one packet: a match beat for each selected match,
 highest confidence first, then the status beat with ``m_axis_tlast``.
 
-Once a frame has received its last weight byte, the next packet of any
-type waits at the head of the input FIFO until that frame's status beat
-has been sent, and is then taken with no frame open. ``s_axis_tready``
-falls once the FIFO is full. Before the last weight byte, every packet is
-taken at once and judged against the open frame.
+Once a frame has received its last weight byte, a configuration waits at
+the head of the input FIFO until that frame's status beat has entered the
+output FIFO, and any other packet is dropped up to ``s_axis_tlast``.
+Before the last weight byte, every packet is taken at once and judged
+against the open frame.
 
 Errors
 ------

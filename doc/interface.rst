@@ -138,8 +138,11 @@ Configuration packet after the open frame    It waits at the head of the input
 has all its weights, while it computes       FIFO until the frame's status beat
                                              has entered the output FIFO.
                                              ``s_axis_tready`` falls once the
-                                             FIFO is full. The open frame's
-                                             result does not change.
+                                             head register holds the
+                                             configuration's header and the
+                                             FIFO holds the 8 beats after it.
+                                             The open frame's result does not
+                                             change.
 Descriptor, weight or unknown packet after   Dropped up to ``s_axis_tlast``,
 the open frame has all its weights, while    with no flag and no status beat of
 it computes                                  its own. The frame closes at its
@@ -169,7 +172,9 @@ exceeds the bytes still owed                 whole packet is dropped up to
 ``s_axis_tlast`` before the header's length  Flag 0, and the frame ends.
 No ``s_axis_tlast`` on the beat at the       Flag 1 at that beat. The beats up
 header's length                              to ``s_axis_tlast`` are dropped and
-                                             the frame ends.
+                                             the frame ends. This holds for the
+                                             packet that carries the frame's
+                                             last weight byte too.
 Weight packet of length 0 (``s_axis_tlast``  Accepted, no effect.
 on the header)
 Packet type other than 1 to 4                Flag 2 and the frame ends, or
