@@ -59,8 +59,7 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous. Each
 is asserted asynchronously into a reset synchronizer and released through
-it. The minimum reset length is 16 fabric clock cycles with both clocks
-running.
+it. The minimum reset length is derived in *Minimum reset length*.
 
 =====================  ==================================================
 Reset                  Effect

@@ -192,9 +192,10 @@ Resets
 may assert them in any cycle and release them in any order, because the
 block synchronizes each one itself and leaves reset after the later
 release. Hold each reset low for at least 16 ``fabric_clk`` cycles (40 ns)
-with both clocks running. The length covers the compute reset handshake
-across the two clocks, which the specification derives in *Clocks and
-reset sequencing*.
+with both clocks running. This length holds at the rated clocks, 1 GHz
+and 400 MHz, and covers the compute reset handshake across the two
+clocks, which the specification derives in *Clocks and reset
+sequencing*.
 
 ==================  =========================================================
 Reset               What it does alone

@@ -315,6 +315,8 @@ reset ends                                   the source holds the beat. It
                                              the input FIFO has room.
 Reset shorter than 16 ``fabric_clk``         Not supported. The minimum length
 cycles, or with a clock stopped              holds with both clocks running.
+                                             These reset figures hold at the
+                                             rated clocks, 1 GHz and 400 MHz.
 ===========================================  ===================================
 
 Tile

@@ -180,6 +180,8 @@ by the following needs, each of which 16 cycles covers:
 * The fabric-domain logic needs one edge in reset. ``fabric_reset_n``
   stays low for at least 17 F.
 
+These reset figures hold at the rated clocks, 1 GHz and 400 MHz.
+
 Packet-open bits
 ----------------
 

@@ -421,7 +421,7 @@ The 16 cycles leave 6 fabric cycles of margin. A ``fabric_rst_n`` lowers
 needs only the last three steps. The release runs the same stages in the
 opposite direction, so ``s_axis_tready`` rises about 11 fabric cycles
 after the later release, within the 16 that the Interface document
-allows.
+allows. These reset figures hold at the rated clocks, 1 GHz and 400 MHz.
 
 Floorplan
 =========
