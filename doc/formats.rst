@@ -153,7 +153,7 @@ Bytes    Field
 =======  ==============================================================
 0        type: 1 configuration, 2 descriptors A, 3 descriptors B,
          4 weights
-1        block index (descriptor packets), otherwise 0
+1        block index (descriptor packets), otherwise 0 and ignored
 2..3     payload length in beats
 4..15    reserved, 0
 =======  ==============================================================
@@ -189,7 +189,8 @@ Weight records
 The weight stream is a sequence of records, one for each use of a matrix.
 A record for a matrix of R output rows and C inputs is::
 
-    word 0:           bytes 0..1 multiplier m, byte 2 shift s, rest 0
+    word 0:           bytes 0..1 multiplier m, byte 2 shift s (bits 5:0
+                      used), rest 0 and ignored
     for each group g of 8 rows (g = 0 .. R/8 - 1):
         one word:     bias of rows 8g .. 8g+7, INT32 each
         8 * C bytes:  rows 8g .. 8g+7, each W[o][0..C-1]

@@ -334,9 +334,9 @@ Every ``ctrl_*`` input and ``rmax_data``     Sampled together in cycle t and
 Capture presented with the last operation    Defined. The capture takes the
 of a sum, ``ctrl_clear`` in the next cycle   value after that operation.
 A tree operation on both paths in one        Not allowed. The top never issues
-cycle, two of COLSUM, ROWSUM and SOFTMAX     them, the result is not specified,
-in one cycle, or a drain in the cycle in     and the testbench checks the tile
-which a capture or SOFTMAX loads ``drain``   ports with assertions.
+cycle, two of COLSUM, ROWSUM and SOFTMAX     them, and the result is not
+in one cycle, or a drain that *Operations*   specified.
+in the *Tile* chapter does not allow
 ``rst_n`` low                                The operation registers at the
                                              tile edge hold NOP from the first
                                              edge in reset, and the pipeline

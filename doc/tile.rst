@@ -42,11 +42,13 @@ scan_in            in    4
 scan_out           out   4
 =================  ====  ============  ==================================
 
-A lane ``k`` is valid in an operation when ``k < ctrl_count``. The top
-gives each slot its own count, so with 16 lanes and 20 valid keypoints in
-a tile's word, slot 0 has count 16 and slot 1 count 4. Invalid lanes add 0 to every
-sum and never win a maximum. With no valid lane, ``red_max`` is -32768 and
-``red_idx`` is 0, and the top ignores that tile.
+A lane ``k`` is valid in an operation when ``k < ctrl_count``.
+``ctrl_count`` limits only the tree results and SOFTMAX's ``e``. MAC,
+LOAD, COLMAX, COLSUM, the captures and the drains act on every lane. The
+top gives each slot its own count, so with 16 lanes and 20 valid keypoints
+in a tile's word, slot 0 has count 16 and slot 1 count 4. Invalid lanes
+add 0 to every tree sum and never win a tree maximum. With no valid lane,
+``red_max`` is -32768 and ``red_idx`` is 0, and the top ignores that tile.
 
 Lane state
 ----------
@@ -115,24 +117,29 @@ with ``ctrl_clear`` in the following cycle.
 lane's drain moves down by one lane; 2 BYTES, ``res_data`` = low bytes of
 lanes 3, 2, 1, 0 (lane 0 in bits 7:0), then every lane's drain moves down
 by four lanes. ``res_valid`` is 1 for each drained word. A drain must not
-fall in the cycle in which a capture or SOFTMAX loads ``drain``.
+stand at the pins two cycles after a DRAIN or COLUMN capture or one cycle
+after a SOFTMAX, because its shift would then fall at the edge at which
+that load writes ``drain``.
 
 Latency
 -------
 
 Cycle ``t`` is the cycle in which an operation stands at the tile's pins.
 
-==========================================  ==============================
-Event                                       Cycle
-==========================================  ==============================
-tile input registers                        edge ending cycle t
-``acc`` updated (MAC, COLSUM)               edge ending cycle t + 3
-capture of that ``acc``                     edge ending cycle t + 4
-``red_max``, ``red_idx``, ``red_sum``       at the pins in cycle t + 5
-``held``, ``cmax``, ``carg`` updated        edge ending cycle t + 2
-``drain`` loaded by SOFTMAX                 edge ending cycle t + 3
-``res_data``, ``res_valid``                 at the pins in cycle t + 3
-==========================================  ==============================
+====================================================  ==============================
+Event                                                 Cycle
+====================================================  ==============================
+tile input registers                                  edge ending cycle t
+``held``, ``score``, ``cmax`` read by an operation    cycle t + 2
+``held``, ``cmax``, ``carg`` updated                  edge ending cycle t + 2
+``drain`` shifted by WORD or BYTES                    edge ending cycle t + 2
+``res_data``, ``res_valid``                           at the pins in cycle t + 3
+``acc`` updated (MAC, COLSUM)                         edge ending cycle t + 3
+``drain`` loaded by SOFTMAX                           edge ending cycle t + 3
+``acc`` and ``carg`` read by a capture                edge ending cycle t + 4
+``score`` or ``drain`` loaded by a capture            edge ending cycle t + 4
+``red_max``, ``red_idx``, ``red_sum``                 at the pins in cycle t + 5
+====================================================  ==============================
 
 ``rmax_data`` and ``ctrl_slot`` are sampled with the operation in cycle
 t. The broadcast byte
