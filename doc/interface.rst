@@ -138,8 +138,11 @@ Configuration packet after the open frame    It waits at the head of the input
 has all its weights, while it computes       FIFO until the frame's status beat
                                              has entered the output FIFO.
                                              ``s_axis_tready`` falls once the
-                                             FIFO is full. The open frame's
-                                             result does not change.
+                                             head register holds the
+                                             configuration's header and the
+                                             FIFO holds the 8 beats after it.
+                                             The open frame's result does not
+                                             change.
 Descriptor, weight or unknown packet after   Dropped up to ``s_axis_tlast``,
 the open frame has all its weights, while    with no flag and no status beat of
 it computes                                  its own. The frame closes at its
@@ -169,7 +172,9 @@ exceeds the bytes still owed                 whole packet is dropped up to
 ``s_axis_tlast`` before the header's length  Flag 0, and the frame ends.
 No ``s_axis_tlast`` on the beat at the       Flag 1 at that beat. The beats up
 header's length                              to ``s_axis_tlast`` are dropped and
-                                             the frame ends.
+                                             the frame ends. This holds for the
+                                             packet that carries the frame's
+                                             last weight byte too.
 Weight packet of length 0 (``s_axis_tlast``  Accepted, no effect.
 on the header)
 Packet type other than 1 to 4                Flag 2 and the frame ends, or
@@ -310,6 +315,8 @@ reset ends                                   the source holds the beat. It
                                              the input FIFO has room.
 Reset shorter than 16 ``fabric_clk``         Not supported. The minimum length
 cycles, or with a clock stopped              holds with both clocks running.
+                                             These reset figures hold at the
+                                             rated clocks, 1 GHz and 400 MHz.
 ===========================================  ===================================
 
 Tile
@@ -327,9 +334,9 @@ Every ``ctrl_*`` input and ``rmax_data``     Sampled together in cycle t and
 Capture presented with the last operation    Defined. The capture takes the
 of a sum, ``ctrl_clear`` in the next cycle   value after that operation.
 A tree operation on both paths in one        Not allowed. The top never issues
-cycle, two of COLSUM, ROWSUM and SOFTMAX     them, the result is not specified,
-in one cycle, or a drain in the cycle in     and the testbench checks the tile
-which a capture or SOFTMAX loads ``drain``   ports with assertions.
+cycle, two of COLSUM, ROWSUM and SOFTMAX     them, and the result is not
+in one cycle, or a drain that *Operations*   specified.
+in the *Tile* chapter does not allow
 ``rst_n`` low                                The operation registers at the
                                              tile edge hold NOP from the first
                                              edge in reset, and the pipeline
