@@ -176,7 +176,7 @@ by the following needs, each of which 16 cycles covers:
   ``fabric_clk`` edges after the second assertion, before the request
   has reached the fabric domain, and none transfers after them until
   the second reset has been released. Every unit must be cleared within 26 cycles of reset. The
-  deepest fixed latency in ``kpm_pkg`` is ``RECIP_LAT`` (18).
+  deepest fixed latency in ``kpm_pkg`` is ``RECIP_LAT`` (17).
 * The fabric-domain logic needs one edge in reset. ``fabric_reset_n``
   stays low for at least 17 F.
 
