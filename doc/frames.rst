@@ -23,26 +23,37 @@ against the open frame.
 Errors
 ------
 
-==========================  =============================================
-Case                        Outcome
-==========================  =============================================
-header length > beats       short packet (flag 0)
-before ``s_axis_tlast``
-no ``s_axis_tlast`` at the  long packet (flag 1); beats up to
-header's length             ``s_axis_tlast`` are dropped
-packet type, block index    unexpected packet (flag 2); the packet is
-or order that the frame     dropped up to ``s_axis_tlast``
-does not expect, or a
-weight packet longer than
-the bytes still owed
-configuration with a count  bad configuration (flag 3)
-over 256, a weight count
-other than 317,248, or a
-length other than 1
-configuration packet while  unexpected packet (flag 2) for the open
-the open frame still owes   frame, which ends; the configuration then
-descriptors or weights      opens the next frame
-==========================  =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 45
+
+   * - Case
+     - Outcome
+   * - header length > beats
+       before ``s_axis_tlast``
+     - short packet (flag 0)
+   * - no ``s_axis_tlast`` at the
+       header's length
+     - long packet (flag 1); beats up to
+       ``s_axis_tlast`` are dropped
+   * - packet type, block index
+       or order that the frame
+       does not expect, or a
+       weight packet longer than
+       the bytes still owed
+     - unexpected packet (flag 2); the packet is
+       dropped up to ``s_axis_tlast``
+   * - configuration with a count
+       over 256, a weight count
+       other than 317,248, or a
+       length other than 1
+     - bad configuration (flag 3)
+   * - configuration packet while
+       the open frame still owes
+       descriptors or weights
+     - unexpected packet (flag 2) for the open
+       frame, which ends; the configuration then
+       opens the next frame
 
 Any error ends the open frame: its computation stops, its status beat
 goes out with zero matches and the error flags, and the block returns to

@@ -39,28 +39,65 @@ Obstructions (LEF)   M1 to M8 over the block's area, M9 left open for the
 The pins form one run of 30.7 um about the die's mid-height, placed by
 ``flow/kpm_top/pins.tcl``. From north to south:
 
-=================================  ==========  =================  ==========
-Pins                               Count       y range (um)       Direction
-=================================  ==========  =================  ==========
-``s_axis_tdata[127:0]``            128         221.760 to         in
-                                               240.072
-``s_axis_tvalid``,                 2           221.472 to         in
-``s_axis_tlast``                               221.640
-``s_axis_tready``                  1           221.328            out
-``fabric_clk``, ``fabric_rst_n``,  4           220.752 to         in
-``core_clk``, ``core_rst_n``                   221.208
-``scan_en``, ``test_mode``         2           220.464 to         in
-                                               220.632
-``scan_in[4:0]``                   5           219.744 to         in
-                                               220.344
-``scan_out[4:0]``                  5           219.024 to         out
-                                               219.624
-``m_axis_tready``                  1           218.880            in
-``m_axis_tlast``,                  2           218.592 to         out
-``m_axis_tvalid``                              218.760
-``m_axis_tdata[63:0]``             64          209.376 to         out
-                                               218.472
-=================================  ==========  =================  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 33 10 17 10
+
+   * - Pins
+     - Count
+     - y range (um)
+     - Direction
+   * - ``s_axis_tdata[127:0]``
+     - 128
+     - 221.760 to
+       240.072
+     - in
+   * - ``s_axis_tvalid``,
+       ``s_axis_tlast``
+     - 2
+     - 221.472 to
+       221.640
+     - in
+   * - ``s_axis_tready``
+     - 1
+     - 221.328
+     - out
+   * - ``fabric_clk``, ``fabric_rst_n``,
+       ``core_clk``, ``core_rst_n``
+     - 4
+     - 220.752 to
+       221.208
+     - in
+   * - ``scan_en``, ``test_mode``
+     - 2
+     - 220.464 to
+       220.632
+     - in
+   * - ``scan_in[4:0]``
+     - 5
+     - 219.744 to
+       220.344
+     - in
+   * - ``scan_out[4:0]``
+     - 5
+     - 219.024 to
+       219.624
+     - out
+   * - ``m_axis_tready``
+     - 1
+     - 218.880
+     - in
+   * - ``m_axis_tlast``,
+       ``m_axis_tvalid``
+     - 2
+     - 218.592 to
+       218.760
+     - out
+   * - ``m_axis_tdata[63:0]``
+     - 64
+     - 209.376 to
+       218.472
+     - out
 
 Buses run from their high bit in the north to bit 0 in the south. The
 exact shapes are in the LEF view, and the pin check holds them equal to
@@ -86,14 +123,24 @@ The block has one supply, VDD at 0.7 V nominal (0.63 V at the slow
 corner), and VSS. Both are pinned on the block's M9 straps, which run north
 to south over the full height. Connect the SoC grid to every strap.
 
-===================  =========================  ==============================
-Item                 Current routed top         Release run
-===================  =========================  ==============================
-M9 straps            27 VDD and 27 VSS, 1.6 um  to be filled from the release
-                     wide, 21.6 um pitch        run
-Feed points in the   every 50 um on the M9      to be filled from the release
-block's analysis     straps                     run
-===================  =========================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 19 25 30
+
+   * - Item
+     - Current routed top
+     - Release run
+   * - M9 straps
+     - 27 VDD and 27 VSS, 1.6 um
+       wide, 21.6 um pitch
+     - to be filled from the release
+       run
+   * - Feed points in the
+       block's analysis
+     - every 50 um on the M9
+       straps
+     - to be filled from the release
+       run
 
 The block's own IR analysis feeds its straps at the points above, which
 stand in for your grid. Your grid must hold the straps at that spacing
@@ -230,19 +277,34 @@ external delays count from the mean clock arrival at the block's
 clocked at that mean arrival. Each internal budget is 2,500 ps less the
 external delay and the uncertainty:
 
-========================  ===============  ===============  ================
-Ports                     External delay   Internal budget  Path inside the
-                          (max, min)                        block
-========================  ===============  ===============  ================
-``s_axis_tdata``,         1,150 ps, 0 ps   1,275 ps         pin to the setup
-``s_axis_tvalid``,                                          of the first
-``s_axis_tlast``,                                           register
-``m_axis_tready``
-``s_axis_tready``,        1,250 ps, 0 ps   1,175 ps         clock through
-``m_axis_tdata``,                                           the register to
-``m_axis_tvalid``,                                          the pin
-``m_axis_tlast``
-========================  ===============  ===============  ================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 15 15 16
+
+   * - Ports
+     - External delay
+       (max, min)
+     - Internal budget
+     - Path inside the
+       block
+   * - ``s_axis_tdata``,
+       ``s_axis_tvalid``,
+       ``s_axis_tlast``,
+       ``m_axis_tready``
+     - 1,150 ps, 0 ps
+     - 1,275 ps
+     - pin to the setup
+       of the first
+       register
+   * - ``s_axis_tready``,
+       ``m_axis_tdata``,
+       ``m_axis_tvalid``,
+       ``m_axis_tlast``
+     - 1,250 ps, 0 ps
+     - 1,175 ps
+     - clock through
+       the register to
+       the pin
 
 The inputs are taken as driven by a ``BUFx4_ASAP7_75t_L`` and every output
 as driving 4 fF. Hold is met with a 0 ps external delay at the fast
@@ -256,16 +318,32 @@ clock-to-output arc less that mean. The figures hold no on-chip
 variation. The sign-off run, which applies 5% OCV, meets every stream
 port at both corners.
 
-================================  =======  =================  =================
-Ports                             Corner   Used               Release run
-================================  =======  =================  =================
-stream inputs, setup              slow     582 of 1,275 ps    to be filled from
-(``s_axis_tvalid`` worst)                                     the release run
-stream outputs, clock to pin      slow     209 of 1,175 ps    to be filled from
-(``s_axis_tready`` worst)                                     the release run
-stream inputs, hold margin at     fast     15 ps              to be filled from
-0 ps external delay                                           the release run
-================================  =======  =================  =================
+.. list-table::
+   :header-rows: 1
+   :widths: 32 7 17 17
+
+   * - Ports
+     - Corner
+     - Used
+     - Release run
+   * - stream inputs, setup
+       (``s_axis_tvalid`` worst)
+     - slow
+     - 582 of 1,275 ps
+     - to be filled from
+       the release run
+   * - stream outputs, clock to pin
+       (``s_axis_tready`` worst)
+     - slow
+     - 209 of 1,175 ps
+     - to be filled from
+       the release run
+   * - stream inputs, hold margin at
+       0 ps external delay
+     - fast
+     - 15 ps
+     - to be filled from
+       the release run
 
 The two resets have no timing requirement at the pin. Their assertion is
 asynchronous, and their release is timed inside each domain from the
@@ -311,32 +389,48 @@ databases into ``build/views`` (``VIEWS_OUT`` names another folder), and
 ``make views-check`` checks them. Give ``NUM_CORES`` for the OpenROAD
 sessions. The routed databases come from ``make top``.
 
-==================================  ==========================================
-File                                Contents
-==================================  ==========================================
-``kpm_top/kpm_top.gds``             the routed top with the tile's GDS merged
-                                    in. The memories are empty cells, to be
-                                    replaced by the memory's own GDS.
-``kpm_top/kpm_top.lef``             abstract: outline, signal pins on M4, VDD
-                                    and VSS on M9, obstructions on M1 to M8
-``kpm_top/kpm_top_slow.lib``,       timing models at SS 0.63 V 100 C, TT
-``kpm_top_typical.lib``,            0.7 V 25 C and FF 0.77 V 0 C, each written
-``kpm_top_fast.lib``                in a session with that corner alone
-``kpm_top/kpm_top.synth.v``         netlist after synthesis, before scan
-                                    insertion
-``kpm_top/kpm_top.v``               final netlist, scan inserted, the tiles
-                                    as instances of ``kpm_tile``
-``kpm_top/kpm_top.spef``            the top's extracted parasitics
-``kpm_top/kpm_top.func.sdc``,       constraints of each mode
-``kpm_top.shift.sdc``
-``kpm_tile/kpm_tile.lef``,          the tile's abstract, timing models at the
-``kpm_tile_*.lib``,                 three corners and GDS
-``kpm_tile.gds``
-``kpm_tile/kpm_tile.v``,            the tile's final netlist and extracted
-``kpm_tile.spef``                   parasitics
-``manifest.txt``                    the commit and databases the views came
-                                    from
-==================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42
+
+   * - File
+     - Contents
+   * - ``kpm_top/kpm_top.gds``
+     - the routed top with the tile's GDS merged
+       in. The memories are empty cells, to be
+       replaced by the memory's own GDS.
+   * - ``kpm_top/kpm_top.lef``
+     - abstract: outline, signal pins on M4, VDD
+       and VSS on M9, obstructions on M1 to M8
+   * - ``kpm_top/kpm_top_slow.lib``,
+       ``kpm_top_typical.lib``,
+       ``kpm_top_fast.lib``
+     - timing models at SS 0.63 V 100 C, TT
+       0.7 V 25 C and FF 0.77 V 0 C, each written
+       in a session with that corner alone
+   * - ``kpm_top/kpm_top.synth.v``
+     - netlist after synthesis, before scan
+       insertion
+   * - ``kpm_top/kpm_top.v``
+     - final netlist, scan inserted, the tiles
+       as instances of ``kpm_tile``
+   * - ``kpm_top/kpm_top.spef``
+     - the top's extracted parasitics
+   * - ``kpm_top/kpm_top.func.sdc``,
+       ``kpm_top.shift.sdc``
+     - constraints of each mode
+   * - ``kpm_tile/kpm_tile.lef``,
+       ``kpm_tile_*.lib``,
+       ``kpm_tile.gds``
+     - the tile's abstract, timing models at the
+       three corners and GDS
+   * - ``kpm_tile/kpm_tile.v``,
+       ``kpm_tile.spef``
+     - the tile's final netlist and extracted
+       parasitics
+   * - ``manifest.txt``
+     - the commit and databases the views came
+       from
 
 The GDS and SPEF files are links into the flow results. The ASAP7
 extraction rules have one corner, so one SPEF of each level serves every

@@ -75,42 +75,84 @@ Configuration and status
 The configuration packet is the block's only write access, and the status
 beat is its only read access.
 
-=====================  ==================================  ======================
-Field                  Rule                                Checked
-=====================  ==================================  ======================
-nA, nB                 0 to 256, hold for the frame        yes, bad configuration
-                       that the packet opens               over 256
-weight byte count      must be 317,248                     yes, bad configuration
-                                                           otherwise
-attention shift of     0 to 15, used for that layer's      no, bits 3:0 are used
-layers 0 to 3          scores
-``m_score``,           score scale of the final score      no, bits 5:0 of
-``s_score``            matrix, ``s_score`` 0 to 47         ``s_score`` are used
-reserved bytes         sent as 0, ignored                  no
-header length          1 for a configuration packet        yes, bad configuration
-                                                           otherwise
-=====================  ==================================  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 21 34 22
+
+   * - Field
+     - Rule
+     - Checked
+   * - nA, nB
+     - 0 to 256, hold for the frame
+       that the packet opens
+     - yes, bad configuration
+       over 256
+   * - weight byte count
+     - must be 317,248
+     - yes, bad configuration
+       otherwise
+   * - attention shift of
+       layers 0 to 3
+     - 0 to 15, used for that layer's
+       scores
+     - no, bits 3:0 are used
+   * - ``m_score``,
+       ``s_score``
+     - score scale of the final score
+       matrix, ``s_score`` 0 to 47
+     - no, bits 5:0 of
+       ``s_score`` are used
+   * - reserved bytes
+     - sent as 0, ignored
+     - no
+   * - header length
+     - 1 for a configuration packet
+     - yes, bad configuration
+       otherwise
 
 Every status beat carries the frame number, which counts status beats
 modulo 2**15 from 0 after a fabric reset. The other fields depend on how
 the frame ended:
 
-=============================  =======  ================  ========================
-Frame ended by                 Matches  Flags             nA, nB
-=============================  =======  ================  ========================
-completion                     0 to 64  0                 from the configuration
-error in an open frame         0        one bit           from the configuration
-bad configuration              0        bit 3             low 9 bits of the counts
-                                                          received, or 0 and 0
-                                                          when the header length
-                                                          is not 1
-short configuration packet     0        bit 0             0 and 0
-long configuration packet      0        bit 1, with bit   low 9 bits of the counts
-                                        3 when the        received
-                                        counts are bad
-compute reset with the output  0        bit 4             0 and 0
-packet open
-=============================  =======  ================  ========================
+.. list-table::
+   :header-rows: 1
+   :widths: 29 7 16 24
+
+   * - Frame ended by
+     - Matches
+     - Flags
+     - nA, nB
+   * - completion
+     - 0 to 64
+     - 0
+     - from the configuration
+   * - error in an open frame
+     - 0
+     - one bit
+     - from the configuration
+   * - bad configuration
+     - 0
+     - bit 3
+     - low 9 bits of the counts
+       received, or 0 and 0
+       when the header length
+       is not 1
+   * - short configuration packet
+     - 0
+     - bit 0
+     - 0 and 0
+   * - long configuration packet
+     - 0
+     - bit 1, with bit
+       3 when the
+       counts are bad
+     - low 9 bits of the counts
+       received
+   * - compute reset with the output
+       packet open
+     - 0
+     - bit 4
+     - 0 and 0
 
 A frame with ``nA = 0`` or ``nB = 0`` is complete when its descriptors and
 weights have arrived, and its status beat carries 0 matches and flags 0.
@@ -127,68 +169,93 @@ weight bytes until 317,248 have arrived. Its computation starts with the
 last descriptor block, so a frame can compute while it still owes
 weights.
 
-===========================================  ===================================
-Case                                         Outcome
-===========================================  ===================================
-Configuration packet while the open frame    The open frame ends with flag 2
-still owes descriptors or weights, whether   and a status beat. The configuration
-or not it computes                           is then checked and opens the next
-                                             frame.
-Configuration packet after the open frame    It waits at the head of the input
-has all its weights, while it computes       FIFO until the frame's status beat
-                                             has entered the output FIFO.
-                                             ``s_axis_tready`` falls once the
-                                             head register holds the
-                                             configuration's header and the
-                                             FIFO holds the 8 beats after it.
-                                             The open frame's result does not
-                                             change.
-Descriptor, weight or unknown packet after   Dropped up to ``s_axis_tlast``,
-the open frame has all its weights, while    with no flag and no status beat of
-it computes                                  its own. The frame closes at its
-                                             last weight byte, so the packet
-                                             meets no open frame. The
-                                             computation goes on and its result
-                                             does not change. The model does the
-                                             same.
-Bad configuration                            A status beat goes out at once and
-                                             no frame opens, so every packet up
-                                             to the next configuration is
-                                             dropped. The next configuration
-                                             waits at the head of the input FIFO
-                                             until that status beat has entered
-                                             the output FIFO.
-Descriptor block of the wrong image or       Flag 2. The packet is dropped up to
-index, a repeated block, a block after the   ``s_axis_tlast`` and the frame ends.
-last one owed, or a descriptor header whose
-length is not 128
-Weight packet before the last descriptor     Flag 2. The packet is dropped up to
-block                                        ``s_axis_tlast`` and the frame ends.
-Weight packet whose header length times 16   Flag 2, decided at the header. The
-exceeds the bytes still owed                 whole packet is dropped up to
-                                             ``s_axis_tlast``, so none of its
-                                             bytes enters the weight ring, and
-                                             the frame ends.
-``s_axis_tlast`` before the header's length  Flag 0, and the frame ends.
-No ``s_axis_tlast`` on the beat at the       Flag 1 at that beat. The beats up
-header's length                              to ``s_axis_tlast`` are dropped and
-                                             the frame ends. This holds for the
-                                             packet that carries the frame's
-                                             last weight byte too.
-Weight packet of length 0 (``s_axis_tlast``  Accepted, no effect.
-on the header)
-Packet type other than 1 to 4                Flag 2 and the frame ends, or
-                                             dropped when no frame is open.
-Any packet other than a configuration with   Dropped up to ``s_axis_tlast``. No
-no frame open                                status beat goes out and no flag is
-                                             kept.
-Input FIFO full                              ``s_axis_tready`` is 0 and the
-                                             source holds its beat. The FIFO
-                                             also fills while the weight ring
-                                             is full, because a weight beat
-                                             waits there until the passes have
-                                             read the words ahead of it.
-===========================================  ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 43 35
+
+   * - Case
+     - Outcome
+   * - Configuration packet while the open frame
+       still owes descriptors or weights, whether
+       or not it computes
+     - The open frame ends with flag 2
+       and a status beat. The configuration
+       is then checked and opens the next
+       frame.
+   * - Configuration packet after the open frame
+       has all its weights, while it computes
+     - It waits at the head of the input
+       FIFO until the frame's status beat
+       has entered the output FIFO.
+       ``s_axis_tready`` falls once the
+       head register holds the
+       configuration's header and the
+       FIFO holds the 8 beats after it.
+       The open frame's result does not
+       change.
+   * - Descriptor, weight or unknown packet after
+       the open frame has all its weights, while
+       it computes
+     - Dropped up to ``s_axis_tlast``,
+       with no flag and no status beat of
+       its own. The frame closes at its
+       last weight byte, so the packet
+       meets no open frame. The
+       computation goes on and its result
+       does not change. The model does the
+       same.
+   * - Bad configuration
+     - A status beat goes out at once and
+       no frame opens, so every packet up
+       to the next configuration is
+       dropped. The next configuration
+       waits at the head of the input FIFO
+       until that status beat has entered
+       the output FIFO.
+   * - Descriptor block of the wrong image or
+       index, a repeated block, a block after the
+       last one owed, or a descriptor header whose
+       length is not 128
+     - Flag 2. The packet is dropped up to
+       ``s_axis_tlast`` and the frame ends.
+   * - Weight packet before the last descriptor
+       block
+     - Flag 2. The packet is dropped up to
+       ``s_axis_tlast`` and the frame ends.
+   * - Weight packet whose header length times 16
+       exceeds the bytes still owed
+     - Flag 2, decided at the header. The
+       whole packet is dropped up to
+       ``s_axis_tlast``, so none of its
+       bytes enters the weight ring, and
+       the frame ends.
+   * - ``s_axis_tlast`` before the header's length
+     - Flag 0, and the frame ends.
+   * - No ``s_axis_tlast`` on the beat at the
+       header's length
+     - Flag 1 at that beat. The beats up
+       to ``s_axis_tlast`` are dropped and
+       the frame ends. This holds for the
+       packet that carries the frame's
+       last weight byte too.
+   * - Weight packet of length 0 (``s_axis_tlast``
+       on the header)
+     - Accepted, no effect.
+   * - Packet type other than 1 to 4
+     - Flag 2 and the frame ends, or
+       dropped when no frame is open.
+   * - Any packet other than a configuration with
+       no frame open
+     - Dropped up to ``s_axis_tlast``. No
+       status beat goes out and no flag is
+       kept.
+   * - Input FIFO full
+     - ``s_axis_tready`` is 0 and the
+       source holds its beat. The FIFO
+       also fills while the weight ring
+       is full, because a weight beat
+       waits there until the passes have
+       read the words ahead of it.
 
 An error always ends the open frame with a status beat of zero matches,
 and the block then waits for a configuration. The frame ends at the first
@@ -198,22 +265,29 @@ with two flags is that of a long configuration packet with bad counts.
 Output stream
 -------------
 
-===========================================  ===================================
-Case                                         Outcome
-===========================================  ===================================
-``m_axis_tready`` low on a match beat or on  The beat stays offered with its
-the status beat                              data. When the output FIFO fills,
-                                             the list drain and the sequencer
-                                             wait. Nothing is dropped and the
-                                             order does not change.
-Next frame's configuration while the         The next frame may start as soon as
-current status beat is held by               the status beat has entered the
-backpressure                                 output FIFO. Its beats follow the
-                                             status beat in order. The cycle at
-                                             which ``s_axis_tready`` rises is
-                                             not specified, and the testbench
-                                             must not depend on it.
-===========================================  ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 43 35
+
+   * - Case
+     - Outcome
+   * - ``m_axis_tready`` low on a match beat or on
+       the status beat
+     - The beat stays offered with its
+       data. When the output FIFO fills,
+       the list drain and the sequencer
+       wait. Nothing is dropped and the
+       order does not change.
+   * - Next frame's configuration while the
+       current status beat is held by
+       backpressure
+     - The next frame may start as soon as
+       the status beat has entered the
+       output FIFO. Its beats follow the
+       status beat in order. The cycle at
+       which ``s_axis_tready`` rises is
+       not specified, and the testbench
+       must not depend on it.
 
 Match selection
 ---------------
@@ -223,25 +297,32 @@ index ``i``, one for each row whose maximum column names that row back.
 A candidate moves ahead of an entry only when its confidence is strictly
 greater.
 
-===========================================  ===================================
-Case                                         Outcome
-===========================================  ===================================
-Equal confidences                            The match beats leave in order of
-                                             ``i``, lowest first. The order is
-                                             not free.
-More than 64 candidates                      The 64 highest are sent. A
-                                             candidate whose confidence equals
-                                             that of the 64th entry is dropped,
-                                             so at the cut the lower ``i`` are
-                                             kept. The status beat reports the
-                                             64 sent.
-Equal scores in one row of the final score   The row maximum takes the lowest
-matrix                                       column index ``j``.
-Equal scores in one column                   The column maximum takes the
-                                             lowest row index ``i``, so of two
-                                             rows with the same maximum column
-                                             only the lower can match.
-===========================================  ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 43 35
+
+   * - Case
+     - Outcome
+   * - Equal confidences
+     - The match beats leave in order of
+       ``i``, lowest first. The order is
+       not free.
+   * - More than 64 candidates
+     - The 64 highest are sent. A
+       candidate whose confidence equals
+       that of the 64th entry is dropped,
+       so at the cut the lower ``i`` are
+       kept. The status beat reports the
+       64 sent.
+   * - Equal scores in one row of the final score
+       matrix
+     - The row maximum takes the lowest
+       column index ``j``.
+   * - Equal scores in one column
+     - The column maximum takes the
+       lowest row index ``i``, so of two
+       rows with the same maximum column
+       only the lower can match.
 
 Resets
 ------
@@ -252,72 +333,93 @@ transfer of its header until the transfer of its ``s_axis_tlast`` beat.
 Both open bits are kept in the fabric domain and cleared only by
 ``fabric_rst_n``.
 
-===========================================  ===================================
-Case                                         Outcome
-===========================================  ===================================
-``core_rst_n`` alone, input in mid-packet    ``s_axis_tready`` falls within
-                                             four ``fabric_clk`` edges of the
-                                             assertion, before the compute
-                                             domain enters reset, and stays low
-                                             until it leaves reset.
-                                             Beats accepted before the reset and
-                                             still in the input FIFO are
-                                             discarded, whole packets included.
-                                             The rest of the interrupted packet
-                                             is then accepted and dropped up to
-                                             ``s_axis_tlast``, and every packet
-                                             up to the next configuration is
-                                             dropped.
-``core_rst_n`` alone while an input beat is  The beat may still transfer on the
-offered                                      first four ``fabric_clk`` edges
-                                             after the assertion. It then counts
-                                             as accepted and is discarded with
-                                             the input FIFO. Otherwise it is not
-                                             accepted during the reset, and
-                                             afterwards it is dropped if it
-                                             belongs to the interrupted packet,
-                                             or else taken as a header.
-``core_rst_n`` alone while an output beat    The beat stays offered with its
-is offered                                   data until it transfers, because
-                                             the output register is on
-                                             ``fabric_rst_n``. Beats go on
-                                             leaving normally for up to four
-                                             ``fabric_clk`` edges after the
-                                             assertion. Every other beat still
-                                             in the output FIFO is discarded,
-                                             the frame's own status beat
-                                             included.
-``core_rst_n`` alone with the output packet  After the held beat, if any, a
-open                                         status beat with flag 4 and
-                                             ``m_axis_tlast`` closes the packet
-                                             and takes the next frame number.
-``core_rst_n`` alone with the output packet  Nothing is sent for the abandoned
-closed                                       frame, and the frame number does
-                                             not advance.
-``core_rst_n`` alone while the next          The configuration is discarded
-frame's configuration waits in the input     with the FIFO. You must send it
-FIFO                                         again.
-``fabric_rst_n``, alone or together with     Everything is reset, the compute
-``core_rst_n``                               domain included. ``m_axis_tvalid``
-                                             and ``s_axis_tready`` fall at the
-                                             assertion itself, without a clock
-                                             edge, so an offered output beat is
-                                             withdrawn and no input beat
-                                             transfers. Both streams restart at
-                                             a packet boundary and the frame
-                                             number restarts at 0.
-Both resets released, in either order        The block leaves reset after the
-                                             later release. The order is free.
-A beat offered in the first cycle after a    ``s_axis_tready`` is still 0 and
-reset ends                                   the source holds the beat. It
-                                             rises within 16 ``fabric_clk``
-                                             cycles of the later release, when
-                                             the input FIFO has room.
-Reset shorter than 16 ``fabric_clk``         Not supported. The minimum length
-cycles, or with a clock stopped              holds with both clocks running.
-                                             These reset figures hold at the
-                                             rated clocks, 1 GHz and 400 MHz.
-===========================================  ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 43 35
+
+   * - Case
+     - Outcome
+   * - ``core_rst_n`` alone, input in mid-packet
+     - ``s_axis_tready`` falls within
+       four ``fabric_clk`` edges of the
+       assertion, before the compute
+       domain enters reset, and stays low
+       until it leaves reset.
+       Beats accepted before the reset and
+       still in the input FIFO are
+       discarded, whole packets included.
+       The rest of the interrupted packet
+       is then accepted and dropped up to
+       ``s_axis_tlast``, and every packet
+       up to the next configuration is
+       dropped.
+   * - ``core_rst_n`` alone while an input beat is
+       offered
+     - The beat may still transfer on the
+       first four ``fabric_clk`` edges
+       after the assertion. It then counts
+       as accepted and is discarded with
+       the input FIFO. Otherwise it is not
+       accepted during the reset, and
+       afterwards it is dropped if it
+       belongs to the interrupted packet,
+       or else taken as a header.
+   * - ``core_rst_n`` alone while an output beat
+       is offered
+     - The beat stays offered with its
+       data until it transfers, because
+       the output register is on
+       ``fabric_rst_n``. Beats go on
+       leaving normally for up to four
+       ``fabric_clk`` edges after the
+       assertion. Every other beat still
+       in the output FIFO is discarded,
+       the frame's own status beat
+       included.
+   * - ``core_rst_n`` alone with the output packet
+       open
+     - After the held beat, if any, a
+       status beat with flag 4 and
+       ``m_axis_tlast`` closes the packet
+       and takes the next frame number.
+   * - ``core_rst_n`` alone with the output packet
+       closed
+     - Nothing is sent for the abandoned
+       frame, and the frame number does
+       not advance.
+   * - ``core_rst_n`` alone while the next
+       frame's configuration waits in the input
+       FIFO
+     - The configuration is discarded
+       with the FIFO. You must send it
+       again.
+   * - ``fabric_rst_n``, alone or together with
+       ``core_rst_n``
+     - Everything is reset, the compute
+       domain included. ``m_axis_tvalid``
+       and ``s_axis_tready`` fall at the
+       assertion itself, without a clock
+       edge, so an offered output beat is
+       withdrawn and no input beat
+       transfers. Both streams restart at
+       a packet boundary and the frame
+       number restarts at 0.
+   * - Both resets released, in either order
+     - The block leaves reset after the
+       later release. The order is free.
+   * - A beat offered in the first cycle after a
+       reset ends
+     - ``s_axis_tready`` is still 0 and
+       the source holds the beat. It
+       rises within 16 ``fabric_clk``
+       cycles of the later release, when
+       the input FIFO has room.
+   * - Reset shorter than 16 ``fabric_clk``
+       cycles, or with a clock stopped
+     - Not supported. The minimum length
+       holds with both clocks running.
+       These reset figures hold at the
+       rated clocks, 1 GHz and 400 MHz.
 
 Tile
 ====
@@ -325,29 +427,38 @@ Tile
 The tile's ports, operations and latencies are given in the
 specification's *Tile* chapter. The following rules complete them:
 
-===========================================  ===================================
-Case                                         Outcome
-===========================================  ===================================
-Every ``ctrl_*`` input and ``rmax_data``     Sampled together in cycle t and
-                                             applied to the operation of cycle
-                                             t, ``ctrl_count`` included.
-Capture presented with the last operation    Defined. The capture takes the
-of a sum, ``ctrl_clear`` in the next cycle   value after that operation.
-A tree operation on both paths in one        Not allowed. The top never issues
-cycle, two of COLSUM, ROWSUM and SOFTMAX     them, and the result is not
-in one cycle, or a drain that *Operations*   specified.
-in the *Tile* chapter does not allow
-``rst_n`` low                                The operation registers at the
-                                             tile edge hold NOP from the first
-                                             edge in reset, and the pipeline
-                                             behind them is empty within four
-                                             cycles. From then on ``res_valid``
-                                             is 0 until a new drain. ``acc``,
-                                             ``held``, ``score``, ``cmax``,
-                                             ``carg`` and ``drain`` are not
-                                             reset, so every sum starts with
-                                             ``ctrl_clear``. ``red_max``,
-                                             ``red_idx``, ``red_sum`` and
-                                             ``res_data`` are undefined until
-                                             an operation produces them.
-===========================================  ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 43 35
+
+   * - Case
+     - Outcome
+   * - Every ``ctrl_*`` input and ``rmax_data``
+     - Sampled together in cycle t and
+       applied to the operation of cycle
+       t, ``ctrl_count`` included.
+   * - Capture presented with the last operation
+       of a sum, ``ctrl_clear`` in the next cycle
+     - Defined. The capture takes the
+       value after that operation.
+   * - A tree operation on both paths in one
+       cycle, two of COLSUM, ROWSUM and SOFTMAX
+       in one cycle, or a drain that *Operations*
+       in the *Tile* chapter does not allow
+     - Not allowed. The top never issues
+       them, and the result is not
+       specified.
+   * - ``rst_n`` low
+     - The operation registers at the
+       tile edge hold NOP from the first
+       edge in reset, and the pipeline
+       behind them is empty within four
+       cycles. From then on ``res_valid``
+       is 0 until a new drain. ``acc``,
+       ``held``, ``score``, ``cmax``,
+       ``carg`` and ``drain`` are not
+       reset, so every sum starts with
+       ``ctrl_clear``. ``red_max``,
+       ``red_idx``, ``red_sum`` and
+       ``res_data`` are undefined until
+       an operation produces them.

@@ -26,20 +26,30 @@ A step issued in cycle E reaches each unit at the delay given below. The
 feeder registers every memory output before it is used, and drives every
 memory input from a register.
 
-=============================================  ===========
-Event of a step issued in cycle E              Cycle
-=============================================  ===========
-state, query and weight memory access          E + 2
-lane memory access                             E + 3
-state, query or weight word in its register    E + 4
-operation, half lane row and broadcast byte    E + 5
-at the tile pins
-tile results at the reduction inputs           E + 10
-drained word at the post-processing input      E + 9
-reduction result, after the slot 1 operation   E + 12
-post-processing result written into a word     E + 15
-register (E + 18 for a message)
-=============================================  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 45 11
+
+   * - Event of a step issued in cycle E
+     - Cycle
+   * - state, query and weight memory access
+     - E + 2
+   * - lane memory access
+     - E + 3
+   * - state, query or weight word in its register
+     - E + 4
+   * - operation, half lane row and broadcast byte
+       at the tile pins
+     - E + 5
+   * - tile results at the reduction inputs
+     - E + 10
+   * - drained word at the post-processing input
+     - E + 9
+   * - reduction result, after the slot 1 operation
+     - E + 12
+   * - post-processing result written into a word
+       register (E + 18 for a message)
+     - E + 15
 
 Whole lane rows are registered in the spine every cycle, and each tile
 takes the half of its word that the step names after that register. A lane
@@ -131,20 +141,31 @@ of that image and the keys and values that the passes before it projected.
 A self layer runs the first list once for image A and once for image B, and
 a cross layer runs the second list.
 
-=======================================  =====================================
-Self layer, for each image I             Cross layer
-=======================================  =====================================
-copy X_I^T to rows 0-63                  copy X_B^T to rows 0-63
-Q_I^T to the query memories              K^T, V^T from X_B to rows 64-191
-K^T, V^T from X_I to rows 64-191         Q_B^T to the query memories
-attention of I                           copy X_A^T to rows 0-63, Q_A^T
-copy M_I^T to rows 64-127                attention of A
-W1 to rows 128-255, with GELU            K^T, V^T from X_A to rows 64-191
-W2 with residual into X_I^T              attention of B
-                                         copy M_A^T, W1, W2 of image A
-                                         copy X_B^T and M_B^T, W1, W2 of
-                                         image B
-=======================================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 39 37
+
+   * - Self layer, for each image I
+     - Cross layer
+   * - copy X_I^T to rows 0-63
+     - copy X_B^T to rows 0-63
+   * - Q_I^T to the query memories
+     - K^T, V^T from X_B to rows 64-191
+   * - K^T, V^T from X_I to rows 64-191
+     - Q_B^T to the query memories
+   * - attention of I
+     - copy X_A^T to rows 0-63, Q_A^T
+   * - copy M_I^T to rows 64-127
+     - attention of A
+   * - W1 to rows 128-255, with GELU
+     - K^T, V^T from X_A to rows 64-191
+   * - W2 with residual into X_I^T
+     - attention of B
+   * -
+     - copy M_A^T, W1, W2 of image A
+   * -
+     - copy X_B^T and M_B^T, W1, W2 of
+       image B
 
 After layer 3 the passes are: copy X_A^T, F_A^T to the query memories, copy
 X_B^T, F_B^T to lane rows 192-255, the score matrix, the copy of staged score

@@ -27,38 +27,53 @@ and the chip-level view is in the Integration notes.
 Targets
 =======
 
-=====================================  =====================================
-Target                                 Value
-=====================================  =====================================
-Compute clock (``core_clk``)           1 GHz at SS, 0.63 V, 100 C
-Fabric clock (``fabric_clk``)          400 MHz, asynchronous to ``core_clk``
-Clock uncertainty, setup               40 ps ``core_clk``, 75 ps
-                                       ``fabric_clk``
-Clock uncertainty, hold                8 ps, met at SS and FF
-Modes                                  functional (``func``), scan shift at
-                                       100 MHz (``shift``)
-Frame pair                             at most 720,000 ``core_clk`` cycles
-                                       at LANES = 32, 1,440,000 at 16
-Score-buffer read to column-sum        at most 7 cycles
-register
-Tile outline                           2:1 rectangle, 62% starting
-                                       utilization, pins on one long edge,
-                                       routing on M1 to M6
-Top outline                            1.3:1 rectangle, both streams on the
-                                       west edge, signals on M1 to M7, power
-                                       on M8 and M9, channels between tiles
-                                       at most 10 um
-Threshold voltage mix                  SLVT at most 35% of cells, LVT
-                                       unrestricted
-Static IR drop                         3% per rail in total, 1% in the tile
-                                       and 2% at the top
-Planned size                           tile 26,000 cells, top about 90,000
-                                       cells after its first synthesis;
-                                       twice that is the bar
-Outline at RTL freeze                  tile 135.216 x 67.500 um (at most
-                                       9,128 um2), top 584.064 x 449.280 um
-                                       (at most 262,409 um2)
-=====================================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 37 37
+
+   * - Target
+     - Value
+   * - Compute clock (``core_clk``)
+     - 1 GHz at SS, 0.63 V, 100 C
+   * - Fabric clock (``fabric_clk``)
+     - 400 MHz, asynchronous to ``core_clk``
+   * - Clock uncertainty, setup
+     - 40 ps ``core_clk``, 75 ps
+       ``fabric_clk``
+   * - Clock uncertainty, hold
+     - 8 ps, met at SS and FF
+   * - Modes
+     - functional (``func``), scan shift at
+       100 MHz (``shift``)
+   * - Frame pair
+     - at most 720,000 ``core_clk`` cycles
+       at LANES = 32, 1,440,000 at 16
+   * - Score-buffer read to column-sum
+       register
+     - at most 7 cycles
+   * - Tile outline
+     - 2:1 rectangle, 62% starting
+       utilization, pins on one long edge,
+       routing on M1 to M6
+   * - Top outline
+     - 1.3:1 rectangle, both streams on the
+       west edge, signals on M1 to M7, power
+       on M8 and M9, channels between tiles
+       at most 10 um
+   * - Threshold voltage mix
+     - SLVT at most 35% of cells, LVT
+       unrestricted
+   * - Static IR drop
+     - 3% per rail in total, 1% in the tile
+       and 2% at the top
+   * - Planned size
+     - tile 26,000 cells, top about 90,000
+       cells after its first synthesis;
+       twice that is the bar
+   * - Outline at RTL freeze
+     - tile 135.216 x 67.500 um (at most
+       9,128 um2), top 584.064 x 449.280 um
+       (at most 262,409 um2)
 
 The accumulate loop must meet setup in every lane without a timing
 exception. Every run of the flow reports the worst slack of that loop over
@@ -107,30 +122,64 @@ over all 256 lanes every K cycles (K is the contraction length). Results
 come out feature-major, which is the layout that the next pass reads as
 lane rows, so no transpose is needed.
 
-======================  ========================  ================  ========================
-Pass                    Lane row                  Second operand    Result
-======================  ========================  ================  ========================
-Projection,             one feature of all 256    weight byte,      one output feature of
-feed-forward            keypoints (X^T,           broadcast         all keypoints every K
-                        [X; M]^T, H^T)                              cycles
-Scores                  one feature of all 256    query byte        score row i every 64
-                        keys (K^T)                q_i[d],           cycles
-                                                  broadcast
-Softmax of row i        held score of each key    none              tile and top maximum,
-                                                                    then exponents and
-                                                                    their sum
-Message                 P row i of a block of 32  v_j[d], held in   m_i[d], one value a
-                        queries                   lane j            cycle, summed over lanes
-Normalisation, read 1   score row i               none              column maximum and its
-                                                                    row in each lane, row
-                                                                    maximum and its column
-                                                                    by reduction
-Normalisation, read 2   score row i               none              column exponent sums,
-                                                                    one score per column
-                                                                    per cycle
-Normalisation, read 3   score row i               ``rmax_data`` of  row exponent sums by
-                                                  row i             reduction
-======================  ========================  ================  ========================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 16 24
+
+   * - Pass
+     - Lane row
+     - Second operand
+     - Result
+   * - Projection,
+       feed-forward
+     - one feature of all 256
+       keypoints (X^T,
+       [X; M]^T, H^T)
+     - weight byte,
+       broadcast
+     - one output feature of
+       all keypoints every K
+       cycles
+   * - Scores
+     - one feature of all 256
+       keys (K^T)
+     - query byte
+       q_i[d],
+       broadcast
+     - score row i every 64
+       cycles
+   * - Softmax of row i
+     - held score of each key
+     - none
+     - tile and top maximum,
+       then exponents and
+       their sum
+   * - Message
+     - P row i of a block of 32
+       queries
+     - v_j[d], held in
+       lane j
+     - m_i[d], one value a
+       cycle, summed over lanes
+   * - Normalisation, read 1
+     - score row i
+     - none
+     - column maximum and its
+       row in each lane, row
+       maximum and its column
+       by reduction
+   * - Normalisation, read 2
+     - score row i
+     - none
+     - column exponent sums,
+       one score per column
+       per cycle
+   * - Normalisation, read 3
+     - score row i
+     - ``rmax_data`` of
+       row i
+     - row exponent sums by
+       reduction
 
 A running sum cannot be rescaled when its maximum rises, because the
 accumulate loop has no multiplier. Every softmax therefore finds its
@@ -232,23 +281,43 @@ Memories
 All 18 memories are ``fakeram7_256x256``, single-port, 256 words of 256
 bits, behind ``kpm_sram``.
 
-================  =====================================  ======================
-Instances         Contents                               Word layout
-================  =====================================  ======================
-u_kv0 to u_kv7    K^T and V^T of both images during      the 32 bytes of that
-(lane memories,   attention, lane-row copies for         tile's lanes for one
-one per tile)     projections and feed-forward (X^T,     row (lane k in byte k)
-                  M^T, H^T), P blocks, then the score
-                  matrix (one 32-column slice a tile)
-u_ds0 to u_ds3    descriptors, then the layer state      feature-major, 64 rows
-(state)           X^T of both images                     x 8 words per image
-u_qm0 to u_qm3    Q^T of both images, overwritten in     feature-major, 64 rows
-(query)           place by M^T as each block completes,  x 8 words per image
-                  then the final descriptors of image A
-u_wm0, u_wm1      16 KB weight ring, weights, biases     32 weight bytes a word
-(weights)         and requantization words in order of
-                  use
-================  =====================================  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 37 22
+
+   * - Instances
+     - Contents
+     - Word layout
+   * - u_kv0 to u_kv7
+       (lane memories,
+       one per tile)
+     - K^T and V^T of both images during
+       attention, lane-row copies for
+       projections and feed-forward (X^T,
+       M^T, H^T), P blocks, then the score
+       matrix (one 32-column slice a tile)
+     - the 32 bytes of that
+       tile's lanes for one
+       row (lane k in byte k)
+   * - u_ds0 to u_ds3
+       (state)
+     - descriptors, then the layer state
+       X^T of both images
+     - feature-major, 64 rows
+       x 8 words per image
+   * - u_qm0 to u_qm3
+       (query)
+     - Q^T of both images, overwritten in
+       place by M^T as each block completes,
+       then the final descriptors of image A
+     - feature-major, 64 rows
+       x 8 words per image
+   * - u_wm0, u_wm1
+       (weights)
+     - 16 KB weight ring, weights, biases
+       and requantization words in order of
+       use
+     - 32 weight bytes a word
 
 A feature row of one image is 256 bytes, or 8 words. The state and query
 memories hold 2 images x 64 rows x 8 words = 1,024 words each group, and a
@@ -297,29 +366,53 @@ The budget below counts ``core_clk`` cycles of one frame pair at 256 and
 because the keypoint-to-lane mapping needs a power of two, and at 16 a
 tile takes each lane-memory word in two halves.
 
-=============================================  ===============  ===============
-Work                                           LANES = 32       LANES = 16
-=============================================  ===============  ===============
-Projections Q, K, V, per image and layer       3 x 64 x 64 =    24,576
-                                               12,288
-Attention, 8 blocks, per image and layer       8 x (2,048 +     66,560
-                                               2,112) = 33,280
-Feed-forward, per image and layer              128 x 128 + 64   49,152
-                                               x 128 = 24,576
-Copies into lane memories, per image and       256 (320 for     512 (640)
-layer                                          image B of a
-                                               cross layer)
-Four layers, two images                        8 x 70,400 + 2   1,126,656
-                                               x 64 = 563,328
-Final projection (2 x 4,096), score matrix     26,600           53,200
-(256 x 64), three normalisation reads (about
-800), copies and list drain (about 1,200)
-Descriptor load, 2,064 beats at 2.5 ns         5,160            5,160
-Write stalls, pipeline fill and drain          7,000            14,000
-(allowance)
-Frame pair                                     602,100          1,199,000
-Limit                                          720,000          1,440,000
-=============================================  ===============  ===============
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 15
+
+   * - Work
+     - LANES = 32
+     - LANES = 16
+   * - Projections Q, K, V, per image and layer
+     - 3 x 64 x 64 =
+       12,288
+     - 24,576
+   * - Attention, 8 blocks, per image and layer
+     - 8 x (2,048 +
+       2,112) = 33,280
+     - 66,560
+   * - Feed-forward, per image and layer
+     - 128 x 128 + 64
+       x 128 = 24,576
+     - 49,152
+   * - Copies into lane memories, per image and
+       layer
+     - 256 (320 for
+       image B of a
+       cross layer)
+     - 512 (640)
+   * - Four layers, two images
+     - 8 x 70,400 + 2
+       x 64 = 563,328
+     - 1,126,656
+   * - Final projection (2 x 4,096), score matrix
+       (256 x 64), three normalisation reads (about
+       800), copies and list drain (about 1,200)
+     - 26,600
+     - 53,200
+   * - Descriptor load, 2,064 beats at 2.5 ns
+     - 5,160
+     - 5,160
+   * - Write stalls, pipeline fill and drain
+       (allowance)
+     - 7,000
+     - 14,000
+   * - Frame pair
+     - 602,100
+     - 1,199,000
+   * - Limit
+     - 720,000
+     - 1,440,000
 
 The margin is about 16% at either LANES value. Even if every pass lost
 one cycle in 32 to writes (18,400 cycles), the frame would stay under
@@ -342,15 +435,26 @@ The weights arrive in the input stream, in order of use, once for each
 image. The record sizes follow from *Arithmetic and formats* (Weight
 records):
 
-=============================================  ========  ============
-Use                                            Records   Bytes
-=============================================  ========  ============
-One image, one layer: 3 x 4,384 + 16,928 +     5         38,560
-8,480
-Four layers, two images                        40        308,480
-Final projection, two images: 2 x 4,384        2         8,768
-Frame pair                                     42        317,248
-=============================================  ========  ============
+.. list-table::
+   :header-rows: 1
+   :widths: 45 8 12
+
+   * - Use
+     - Records
+     - Bytes
+   * - One image, one layer: 3 x 4,384 + 16,928 +
+       8,480
+     - 5
+     - 38,560
+   * - Four layers, two images
+     - 40
+     - 308,480
+   * - Final projection, two images: 2 x 4,384
+     - 2
+     - 8,768
+   * - Frame pair
+     - 42
+     - 317,248
 
 That is 19,828 beats of 16 bytes. The input stream carries 16 bytes at
 400 MHz, which is 6.4 GB/s or 6.4 bytes per ``core_clk`` cycle. The
@@ -398,23 +502,32 @@ is a compute reset alone, because the fabric side must close the input
 before the compute domain enters reset. ``kpm_axis_in`` runs it as a
 handshake of one request and one acknowledge:
 
-=====================================================  ======================
-Step                                                   Budget
-=====================================================  ======================
-``core_rst_n`` request through a two-stage             3 fabric cycles
-synchronizer into the fabric domain, with up to one
-cycle of phase
-Handshake leaves the running state and                 1 fabric cycle
-``s_axis_tready`` falls at the same edge
-Hold through a two-stage synchronizer into the         5 core cycles, within
-compute domain (3), compute reset register (1) and     2 fabric cycles
-acknowledge register (1)
-Acknowledge through a two-stage synchronizer into the  3 fabric cycles
-fabric domain
-Handshake enters its hold state and resets the input   1 fabric cycle
-FIFO write end
-Total                                                  10 fabric cycles
-=====================================================  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 53 22
+
+   * - Step
+     - Budget
+   * - ``core_rst_n`` request through a two-stage
+       synchronizer into the fabric domain, with up to one
+       cycle of phase
+     - 3 fabric cycles
+   * - Handshake leaves the running state and
+       ``s_axis_tready`` falls at the same edge
+     - 1 fabric cycle
+   * - Hold through a two-stage synchronizer into the
+       compute domain (3), compute reset register (1) and
+       acknowledge register (1)
+     - 5 core cycles, within
+       2 fabric cycles
+   * - Acknowledge through a two-stage synchronizer into the
+       fabric domain
+     - 3 fabric cycles
+   * - Handshake enters its hold state and resets the input
+       FIFO write end
+     - 1 fabric cycle
+   * - Total
+     - 10 fabric cycles
 
 The 16 cycles leave 6 fabric cycles of margin. A ``fabric_rst_n`` lowers
 ``s_axis_tready`` and ``m_axis_tvalid`` as soon as it is asserted and

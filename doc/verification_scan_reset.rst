@@ -128,20 +128,29 @@ The clocks run at 1 GHz and 400 MHz with no common edge. The stream
 inputs are idle (``s_axis_tvalid`` at 0, ``m_axis_tready`` at 1) and the
 block is in functional mode. Each run goes through these phases:
 
-==================================  =====================================
-Phase                               Length
-==================================  =====================================
-both resets, from the unknown       16 fabric cycles
-state
-release in the given order          ``together``, ``fabric_first`` or
-                                    ``core_first``, the second release 8
-                                    fabric cycles after the first
-watch                               200 fabric cycles
-``core_rst_n`` alone                16 fabric cycles
-watch                               200 fabric cycles
-``fabric_rst_n`` alone              16 fabric cycles
-watch                               200 fabric cycles
-==================================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 37
+
+   * - Phase
+     - Length
+   * - both resets, from the unknown
+       state
+     - 16 fabric cycles
+   * - release in the given order
+     - ``together``, ``fabric_first`` or
+       ``core_first``, the second release 8
+       fabric cycles after the first
+   * - watch
+     - 200 fabric cycles
+   * - ``core_rst_n`` alone
+     - 16 fabric cycles
+   * - watch
+     - 200 fabric cycles
+   * - ``fabric_rst_n`` alone
+     - 16 fabric cycles
+   * - watch
+     - 200 fabric cycles
 
 The run passes when:
 

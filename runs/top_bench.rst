@@ -96,26 +96,35 @@ The column maximum faults of tile 6 lane 2 and tile 3 lane 5 now fail
 ``back_to_back``, and the input packet-open bit stuck at 1 fails
 ``resets,reset=core``. The five survivors change no output:
 
-==========================================  ================================================
-Survivor                                    Why no input reaches it
-==========================================  ================================================
-9, ``kpm_icg`` test enable stuck at 0       only seen with ``test_mode`` at 1, which the
-                                            functional bench holds at 0. ``signoff``
-                                            sets it aside only for an input that
-                                            ``[[inserted]]`` holds, which is ``scan_en``
-                                            alone.
-91, reciprocal start without its phase,     an extra start in a projection or
-mode and history terms                      feed-forward row loads nothing into the
-                                            ring, and at the start of an attention pass
-                                            ``half_one`` still holds the last half row of
-                                            the pass before, an even number
-94 and 100, ``drain_bias`` load enable      ``capture_bias`` changes at the next half row's
-inverted or stuck at 1                      capture, which comes after the last of the row's
-                                            32 drains (rows of 64 or 128 steps), so
-                                            ``drain_bias`` always equals it
-109 (108 from commit d3e662d), ``cand_ib``  ``cand_rarg`` changes only at step 4, so the
-load enable inverted                        value loaded at step 44 equals that of step 45
-==========================================  ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 42 48
+
+   * - Survivor
+     - Why no input reaches it
+   * - 9, ``kpm_icg`` test enable stuck at 0
+     - only seen with ``test_mode`` at 1, which the
+       functional bench holds at 0. ``signoff``
+       sets it aside only for an input that
+       ``[[inserted]]`` holds, which is ``scan_en``
+       alone.
+   * - 91, reciprocal start without its phase,
+       mode and history terms
+     - an extra start in a projection or
+       feed-forward row loads nothing into the
+       ring, and at the start of an attention pass
+       ``half_one`` still holds the last half row of
+       the pass before, an even number
+   * - 94 and 100, ``drain_bias`` load enable
+       inverted or stuck at 1
+     - ``capture_bias`` changes at the next half row's
+       capture, which comes after the last of the row's
+       32 drains (rows of 64 or 128 steps), so
+       ``drain_bias`` always equals it
+   * - 109 (108 from commit d3e662d), ``cand_ib``
+       load enable inverted
+     - ``cand_rarg`` changes only at step 4, so the
+       value loaded at step 44 equals that of step 45
 
 Each survivor repeats all seven runs, 13.4 million cycles at about 18,000
 cycles a second with the mutants compiled in, which is most of the 50
@@ -224,14 +233,24 @@ A command issued by ``kpm_seq_pass`` in cycle s sets
 from s + 5, and a drain reaches ``WORD_STAGE`` in cycle s + 9. Counted in
 ``period_phase`` of the row engine:
 
-==================  ================================  ===========================
-Rows                Drains at ``WORD_STAGE``          ``capture_bias`` constant
-==================  ================================  ===========================
-projection, score   phases 11 to 42 of P(k+1)         phase 4 of P(k+1) to phase
-matrix (row k)                                        3 of P(k+2)
-attention           phases 22 to 53, 56 to 64 of      from phase 4 of P1, at 0
-(odd row k)         P(k+1), 0 to 22 of P(k+2)         for the whole pass
-==================  ================================  ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 27
+
+   * - Rows
+     - Drains at ``WORD_STAGE``
+     - ``capture_bias`` constant
+   * - projection, score
+       matrix (row k)
+     - phases 11 to 42 of P(k+1)
+     - phase 4 of P(k+1) to phase
+       3 of P(k+2)
+   * - attention
+       (odd row k)
+     - phases 22 to 53, 56 to 64 of
+       P(k+1), 0 to 22 of P(k+2)
+     - from phase 4 of P1, at 0
+       for the whole pass
 
 A capture comes at the last phase of each period with an active row, so
 row k's capture is seen from phase 4 of P(k+1) and the next one not before
