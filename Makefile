@@ -9,14 +9,15 @@ CI_OUT = build/ci
 # input's content changed (scripts/restamp.py)
 RESTAMP = python3 scripts/restamp.py . build/restamp.json
 
-.PHONY: test model-check bench-tile bench-top column-tag score-latency pair-hold flow-ci flow-tile-ci early-top
+.PHONY: test model-check bench-tile bench-top column-tag score-latency pair-hold reset-release top-lanes
+.PHONY: flow-ci flow-tile-ci early-top
 .PHONY: tile top signoff-tile signoff-top flat scan reset4 all docs pictures
 
 # CI: model, benches, tile to global placement with its gates, early sign-off of both levels
 # The two flow targets share the tile's build folder, so flow-ci runs them
 # one after the other, each as a serial make, since the flow's stages may
 # not run in parallel; every other target may run beside them (make -j).
-test: model-check bench-tile bench-top column-tag score-latency pair-hold flow-ci
+test: model-check bench-tile bench-top column-tag score-latency pair-hold reset-release top-lanes flow-ci
 
 flow-ci:
 	$(MAKE) -j1 --no-print-directory flow-tile-ci
@@ -52,6 +53,19 @@ score-latency:
 pair-hold:
 	tests/equiv/pair_hold.sh
 	KPM_WORK=build/tests/pair_hold_bad tests/equiv/pair_hold.sh --bad
+
+# A second compute reset asserted 0 to 30 ns after a reset's release, with
+# a configuration header offered from it on, then with the input
+# handshake that took a beat in the short RUN between the two resets
+reset-release:
+	tests/reset_release/run_reset_release.sh
+	KPM_WORK=build/tests/reset_release_bad tests/reset_release/run_reset_release.sh --bad
+
+# kpm_top elaborated at 16 lanes and stopped at 32, then with the top that
+# let 32 through
+top-lanes:
+	tests/lanes/run_top_lanes.sh
+	KPM_WORK=build/tests/top_lanes_bad tests/lanes/run_top_lanes.sh --bad
 
 flow-tile-ci:
 	$(FLOW) tile-ci
