@@ -463,9 +463,7 @@ module kpm_feeder
 
   always_ff @(posedge core_clk) begin
     for (int source = 0; source < 5; source++) begin
-      for (int quarter = 0; quarter < 4; quarter++) begin
-        bcast_low_copy[source][quarter] <= bcast_byte_s[2][2:0];
-      end
+      bcast_low_copy[source] <= {4{bcast_byte_s[2][2:0]}};
       bcast_quarter_copy[source] <= bcast_byte_s[2][4:3];
       bcast_pick[source] <= (source == HALF) ? bcast_weight_s[2] :
         !bcast_weight_s[2] && bcast_memory_s[2] == 2'(source);
@@ -726,9 +724,7 @@ module kpm_feeder
       word_load <= '0;
     end else begin
       for (int t = 0; t < TILES; t++) begin
-        for (int q = 0; q < 4; q++) begin
-          word_load[t][q] <= copy_s[2] && copy_high_s[2] == (t >= HALF);
-        end
+        word_load[t] <= {4{copy_s[2] && copy_high_s[2] == (t >= HALF)}};
       end
     end
   end
