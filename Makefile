@@ -11,13 +11,13 @@ RESTAMP = python3 scripts/restamp.py . build/restamp.json
 
 .PHONY: test model-check bench-tile bench-top column-tag score-latency pair-hold reset-release top-lanes
 .PHONY: flow-ci flow-tile-ci early-top
-.PHONY: tile top signoff-tile signoff-top flat scan reset4 all docs pictures
+.PHONY: tile top signoff-tile signoff-top flat scan reset4 reset4-cases all docs pictures
 
 # CI: model, benches, tile to global placement with its gates, early sign-off of both levels
 # The two flow targets share the tile's build folder, so flow-ci runs them
 # one after the other, each as a serial make, since the flow's stages may
 # not run in parallel; every other target may run beside them (make -j).
-test: model-check bench-tile bench-top column-tag score-latency pair-hold reset-release top-lanes flow-ci
+test: model-check bench-tile bench-top column-tag score-latency pair-hold reset-release top-lanes reset4 reset4-cases flow-ci
 
 flow-ci:
 	$(MAKE) -j1 --no-print-directory flow-tile-ci
@@ -107,6 +107,11 @@ scan:
 reset4:
 	tests/reset4/run_reset4.sh kpm_tile
 	tests/reset4/run_reset4.sh kpm_top
+
+# The four-state reset simulation with one register's reset taken out at
+# each level, which must fail
+reset4-cases:
+	tests/reset4/break_reset.sh
 
 # Everything, from the committed files
 all: tile top signoff-tile signoff-top flat scan reset4

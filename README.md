@@ -38,7 +38,7 @@ names (`runs/top_rebuild.rst`). Figures that rest on the memories' typical-only 
 | IR drop 1% tile, 2% top, 3% together | tile 0.40%; top: trial n22 1.05% on VDD and 1.05% on VSS (trial n21 1.47% on VDD); first run 22.8%; the combined figure (`make check-ir`) not run on a rebuild | sign-off |
 | Score read to column-sum register at most 7 cycles | 5, asserted in every lane of the eight tiles in each top bench run (`make score-latency` sees the assertion fire with one more spine register) | `doc/specification.rst`, `tests/equiv/score_latency.sh` |
 | Scan shift through every chain | tile: 4 chains pass on the rebuilt tile; top, first run: 5 chains pass on the final netlist (Verilator) and on the global-route netlist (Icarus) | `runs/tile_scan.rst`, `runs/top_scan.rst` |
-| No unknown control output after reset (four-state) | passes on the tile and the top RTL, and the fault case fails as it must (rerun at commit fb6e195) | `tests/reset4` |
+| No unknown control output after reset (four-state) | passes on the tile RTL (commit fb6e195) and on the top RTL (commit 0a3e9d1; from commit d3e662d to then the top did not compile in Icarus), and the fault case fails as it must | `tests/reset4` |
 | Coverage 90% of lines and branches | tile 100% and 100%; top 99.6% and 99.4% | `runs/top_bench.rst` |
 | Mutants | tile 100%; top 30 of 30 and 16 of 20 in control; survivors 91, 94, 100 and 108 (109 before commit d3e662d) proved in `runs/top_bench.rst`, 9 set aside by `signoff` | CI at commit 7d08a9e |
 | Sign-off | tile: SIGNOFF PASS (28 passed); top: trial n21 without drc: 15 checks pass, rtl fails, slack, electrical, ir, lvs and routing open; ECO'd again with the fixed ECO, lvs, drc and rtl pass; trial n22: lvs, routing and ir pass, slack, clocks and electrical open (below) | tile sign-off; `runs/top_rebuild.rst` |
@@ -46,100 +46,53 @@ names (`runs/top_rebuild.rst`). Figures that rest on the memories' typical-only 
 ## Status
 
 The design is **not signed off**. `kpm_tile` is routed and signed off.
-`kpm_top` is rebuilt and routed clean, but not yet signed off.
+`kpm_top` has been routed with no marker and ECO'd in trials n21 and n22
+and in the release build of commit ae61ea6, and none of them has passed
+sign-off yet. Each run's figures, causes and fixes are in
+`runs/top_rebuild.rst`.
 
-- **Trial n21** (mirrored `u_kv1` and `u_kv5`, clock gates cloned for
-  groups of 30 um) routed in detail with no marker (2 h 45 min on eight
-  threads, peak 46.1 GB: the top's detailed route runs alone). Its
-  sign-off run, without drc: placement, crossings, gate-level simulation,
-  power (312.5 mW), clocks (TT slew met), every constraint check, equiv,
-  size and structure pass; slack (-21.0 ps), electrical (48 SS slew
-  pins), ir (VSS not computed), lvs, routing (rule check not finished)
-  and rtl are open or fail. Its routed database ECO'd again with the
-  fixed ECO (below) passes sign-off's lvs, drc and rtl checks; the rtl
-  check also passes on each of its stages from placement to the routed
-  database, so its failure came from the old ECO's database alone.
-- **Causes found on trial n21 and fixed** (`runs/top_rebuild.rst`):
-  the copy command's one register drove all eight words (now one register
-  a quarter word, commit d3e662d); the global route estimated long nets
-  with the platform's wire values, so it read 212 ps of slew where the
-  routed top read 382 ps and setup 78 ps too good (fitted values, commit
-  321c930); hold cells inserted after the flow's slew repair drove
-  70 to 80 um across tiles (slew repaired again after hold); the ECO's
-  extraction dropped the router's patch rectangles from the database it
-  wrote, and the GDS merge read no RVT layouts (lvs: 17 wire ends and 598
-  cells); the eco variant's final report, views and flat timing read no
-  RVT Liberty (commit 1b9e698); the IR feed points were those of the
-  first grid.
-- **Trial n22** (flow of commit 321c930, RTL of commit d3e662d) rebuilt
-  the top from synthesis with these fixes through the flow's own make
-  targets. Its global route, with the fitted wire values, missed setup at
-  one endpoint only, `bcast_data[7]` (-66.7 ps), where the broadcast
-  source select ran from the broadcast register to the memories at the
-  die's corners and back. Routed in detail with no marker (2 h 32 min,
-  37.4 GB) and ECO'd, sign-off reads setup met at every corner, hold
-  -6.7 ps at one endpoint (`scan_in[3]` wired straight to a tile pin), one
-  clock pin at 66.9 ps at TT, and 73 slew pins at SS on three nets, two of
-  them byte selects of the broadcast multiplexer (one buffer to about a
-  hundred loads); lvs, routing and ir (1.05% on each rail) pass, and `make views` builds every view, whose
-  name and pin checks pass; the Liberty check fails on 17, 9 and 2 scan
-  arcs into the tiles at slow, typical and fast.
-- **Trial n23** (commit 400380d, a one-hot source pick registered beside
-  each broadcast source) met setup (+0.04 ps) and hold (+10.0 ps) at
-  global route with the fitted wire values, no overflow and 1,763 hold
-  cells from the tree; it is not routed in detail yet. Commit 253e0d0
-  then gives each quarter word its own copy of the low byte-select bits
-  (bench passes; not yet placed).
-- **Release build.** A `make signoff` run from a clean clone with its
-  own build folder resumed on 2026-12-26 at 00:51; its tile step had
-  passed. Two causes found on its way were fixed and its top step was
-  resumed from the stage that each fix changed (`runs/top_rebuild.rst`):
-  - the tree builder leaves a register now and then on a branch net
-    (trial n22's 66.9 ps TT clock pin was one); the tree's hook moves each
-    to a leaf below its branch or gives it a buffer of its own, and stops
-    the flow if one remains (commits 7266769 and ae61ea6, review R57 to
-    R60);
-  - with commit 253e0d0 the placer put the broadcast register's bits up to
-    300 um from the spine's middle, and setup missed by 125 ps after the
-    tree; the eight bits are now fixed in the middle of the spine before
-    global placement (commit ae61ea6, review R61 to R64), and setup after
-    the tree read -14.5 ps with 1,954 hold cells.
-  - At global route it reads setup -85.4 ps at one endpoint,
-    `u_seq/u_pass/cand_match`, whose launching register sits on a
-    south-band subtree that the tree's wire repair made about 250 ps late
-    (its branch crosses a tile row three times), hold +10.0 ps and no
-    overflow. Routed in detail with no marker (2 h 22 min on eight
-    threads, peak 33.4 GB), it read setup -81.4 ps and hold -17.9 ps by
-    the ECO's own extraction; its ECO had reached setup +1.8 ps and hold
-    +3.2 ps by that extraction, and was still running, when this was
-    written. A trial with a
-    root buffer for each band (r1) moved the lateness to the north band
-    and is not carried on. Trials r3 and r4 split the tree's nets by band
-    so that no branch crosses a tile row twice; r4 (the two deepest
-    levels only) met setup after the tree with 1,281 hold cells and read
-    -48.7 ps at the same endpoint at global route, and its
-    step waits on branch `next-tree` until the release run ends, since
-    the release build's tree is already built. The top's ECO now also
-    swaps the clock buffers that a failing path's launch and capture do
-    not share (commit 705257b).
-- CI passed at commit 7266769 in 20.9 minutes and at commit 7e362d7 in
-  20.2 minutes; later commits change records and documents only.
+- **Trial n22** (RTL of commit d3e662d, flow of commit 321c930), routed
+  and ECO'd: sign-off reads setup met at every corner, hold -6.7 ps at
+  one endpoint (`scan_in[3]` wired straight to a tile pin), one clock pin
+  at 66.9 ps at TT, and 73 slew pins at SS on three nets, two of them
+  byte selects of the broadcast multiplexer. Its lvs, routing and ir
+  (1.05% on each rail) pass. `make views` builds every view, and the
+  Liberty check fails on 17, 9 and 2 scan arcs into the tiles at slow,
+  typical and fast.
+- **Release build of commit ae61ea6** (register-on-branch step, broadcast
+  register fixed in the spine, byte-select copies): routed with no marker
+  in 2 h 22 min. Its ECO met setup (+1.8 ps at SS) and hold at FF
+  (+3.2 ps) by its own extraction after three rounds of clock-path swaps
+  on a south-band subtree that arrived about 250 ps late. Its build folder
+  was lost before the ECO's final report, so it has no sign-off run.
+- **Changes to the top since then**, each needing a new layout:
+  - the input handshake offers `s_axis_tready` in RUN only while no
+    compute reset is requested, so a compute reset asserted during an
+    earlier reset's release no longer loses the beat offered meanwhile
+    (commit 838ca6d, `make reset-release`, `runs/reset_release.rst`);
+  - `kpm_top` stops elaboration at any LANES but 16, the value that its
+    feeder, reduction and tiles are built at (commit 838ca6d,
+    `make top-lanes`);
+  - the flow repairs the core scan inputs' hold 60 ps early, to cover the
+    shift mode's earlier mean clock arrival that sign-off counts the port
+    budget from (commit a843698);
+  - the feeder's copy registers are loaded one slice at a time, which
+    Icarus Verilog reads, so the top's four-state reset simulation runs
+    again; yosys proved the feeder equal before and after (commit 0a3e9d1).
+- **Release build of commit 0a3e9d1.** `make signoff` in a clean clone
+  with its own build folder passed its tile step (tile ECO: setup
+  +1.6 ps, hold +4.8 ps, SLVT 23.3% of 48,900 cells) and started the top
+  from synthesis on 2026-12-26 at 16:33.
 
-Open: the release build's ECO, views, both sign-off runs and `make
-checks`, then `signoff run --release`; the late south-band
-subtree of the top's tree (a tree that keeps its branches out of the tile
-rows, or rebalances after the wire repair); the hold budget of the core
-scan inputs, which the flow counts from the mean clock arrival with
-`test_mode` free, about 52 ps later at FF than in shift mode
-(`runs/top_rebuild.rst`); the skew within `u_feeder`'s registers and
-`make check-skew`; the Liberty model's scan arcs into the tiles, whose
-cause is the tile model's single setup and hold figures at a sharp data
-edge (`doc/integration.rst`; branch `next-views` writes those arcs as
-tables over both pins' slews, and top models built from them in OpenSTA
-pass the comparison at all three corners on trial n22, not yet through
-`make views`); review points R16, R23 to R27, R29 to R36,
-R37 to R45, R49, R53 and R57 to R64 where they say open. Every known miss
-is listed in `signoff/pending`.
+Open: the top's layout and sign-off from the release build, then
+`signoff run --release` on both levels; the clock tree's late subtrees,
+which the top's ECO mends by clock-path swaps rather than at their cause;
+the skew within `u_feeder`'s registers and `make check-skew`; the Liberty
+model's scan arcs into the tiles (`doc/integration.rst`), whose cause is
+the tile model's single setup and hold figures at a sharp data edge;
+review points R16, R23 to R27, R29 to R36, R37 to R45, R49, R53 and R57
+to R64 where they say open. Every known miss is listed in
+`signoff/pending`.
 
 ## Using the repository
 
@@ -152,7 +105,7 @@ sign-off command `signoff`, which is the project's sign-off: only its
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model check, both levels' testbenches and mutants under `signoff --only`, the tile through global placement with its gates and checks, and the top's synthesis and floorplan with the floorplan check and early sign-off |
+| `make test` | the CI test: model check, both levels' testbenches and mutants under `signoff --only`, the sequencer, latency and pair-hold assertions with their broken cases, the second-reset sweep and the lane-count elaboration, each also on its bad input, the tile through global placement with its gates and checks, and the top's synthesis and floorplan with the floorplan check and early sign-off |
 | `make tile`, `make top` | the physical flow of each level to GDS, with each level's ECO (threshold-voltage swaps on the routed database; the top's timed by its own extraction, `flow/scripts/eco_top.tcl`) and the tile's views |
 | `make views` | the hand-off views of both levels into `build/views`; `make views-check` checks them and `make views-check-cases` shows each check failing on a bad input |
 | `make checks` | the project's own checks: SLVT share, accumulate loop, utilization, flat timing in both modes at both corners, skew, combined IR drop, floorplan and scan check, scan shift simulation and four-state reset simulation; `make checks-cases` runs the bad inputs |
