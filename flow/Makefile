@@ -41,7 +41,7 @@ TOP_ROUTE_CORES = 8
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: tile-synth tile-count32 tile-floorplan tile-place tile-ci tile-abstract
-.PHONY: top-synth top-floorplan top-place top-check top-floorplan-check tile-clean
+.PHONY: top-synth top-floorplan top-place top-check top-floorplan-check tile-clean tile-tables
 
 # Tile
 tile-synth:
@@ -131,6 +131,27 @@ tile-views: $(TILE_ECO_DIR)/kpm_tile_typical.lib
 $(TILE_ECO_DIR)/kpm_tile_typical.lib: $(TILE_ECO_DIR)/6_final.gds
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-abstract TILE_VIEW_SOURCE=6_final.odb TILE_VIEW_VARIANT=eco
 
+# Setup and hold tables of the tile for the hand-off views, one corner a
+# session, beside the scalar models that the top's flow reads. They are
+# made again when the scalar models are newer. The slow and fast models
+# stand for the three, since they have no rule of their own: with the
+# typical one's rule here, make views could write the models again, and
+# every stage of the top would then be out of date.
+KPM_TABLE_CLOCK_SCALES ?= 0.5 1 2
+KPM_TABLE_DATA_SLEWS ?= 5 10 20 40 80 160 320
+TILE_TABLES = $(TILE_ECO_DIR)/kpm_tile_typical.tables.lib
+
+tile-tables: $(TILE_TABLES)
+
+$(TILE_TABLES): $(TILE_ECO_DIR)/kpm_tile_slow.lib $(TILE_ECO_DIR)/kpm_tile_fast.lib \
+  $(KPM_ROOT)/flow/scripts/write_view_tables.tcl $(KPM_ROOT)/scripts/liberty_tables.py
+	for corner in slow fast typical; do \
+	  $(TILE) run FLOW_VARIANT=eco CORNERS=$$corner KPM_VIEW_SOURCE=6_final.odb \
+	    KPM_TABLE_CLOCK_SCALES='$(KPM_TABLE_CLOCK_SCALES)' KPM_TABLE_DATA_SLEWS='$(KPM_TABLE_DATA_SLEWS)' \
+	    RUN_LOG_NAME_STEM=view_tables_$$corner \
+	    RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/write_view_tables.tcl || exit 1; \
+	done
+
 top-cts:
 	$(TOP_LATE) NUM_CORES=$(TOP_CORES) cts
 
@@ -174,17 +195,22 @@ $(TILE_ECO_DIR)/6_final.gds: $(TILE_RESULTS)/6_final.odb
 	$(TILE) FLOW_VARIANT=eco do-6_report do-gds
 
 # Top views, one corner a session, into a folder of their own
+# The top's timing views read the tile's table models (tile-tables), where
+# the top's flow read the scalar ones. Each corner's list is the flow's
+# own, with the eco variant's RVT libraries.
 VIEWS_OUT ?= $(KPM_ROOT)/build/views
+TOP_VIEW_LIBS = $$($(1)_NLDM_LIB_FILES) $$(call KPM_RVT_OF,$$($(1)_NLDM_LIB_FILES)) \
+	$$(TILE_VIEWS)/kpm_tile_$(2).tables.lib $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 TOP_VIEW_RUN = $(TOP) run FLOW_VARIANT=eco LOG_DIR=$(VIEWS_OUT)/logs REPORTS_DIR=$(VIEWS_OUT)/reports \
 	KPM_VIEWS_OUT=$(VIEWS_OUT)/kpm_top \
-	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(foreach f,$$(TC_NLDM_LIB_FILES),$$(if $$(findstring _LVT_,$$(f)),$$(subst _LVT_,_RVT_,$$(f)))) \
-	  $$(TILE_VIEWS)/kpm_tile_typical.lib $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib'
+	SLOW_LIB_FILES='$(call TOP_VIEW_LIBS,WC,slow)' FAST_LIB_FILES='$(call TOP_VIEW_LIBS,BC,fast)' \
+	TYPICAL_LIB_FILES='$(call TOP_VIEW_LIBS,TC,typical)'
 
 .PHONY: top-views top-abstract top-timing-views
 
 top-views: top-timing-views top-abstract
 
-top-timing-views:
+top-timing-views: tile-tables
 	for corner in slow typical fast; do \
 	  $(TOP_VIEW_RUN) CORNERS=$$corner RUN_LOG_NAME_STEM=top_views_$$corner \
 	    RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/write_top_views.tcl || exit 1; \
