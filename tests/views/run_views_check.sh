@@ -70,10 +70,21 @@ check pins_top $python $here/check_pins.py $views/kpm_top/kpm_top.lef $views/kpm
 check pins_tile $python $here/check_pins.py $views/kpm_tile/kpm_tile.lef $views/kpm_tile/kpm_tile.gds \
   --cell kpm_tile --edge north --signal-layer M5 --supply-layer M6 --obstructions M1-M6
 
+command -v sta >/dev/null || { echo "views check: FAIL, sta not found"; exit 1; }
+
+# Check the tile's setup and hold tables against the tile's flat timing
+# Between grid points the tables are interpolated, which on the routed
+# tile of the release build read up to 0.6 ps from flat timing.
+table_tolerance=${VIEWS_TABLE_TOLERANCE:-1}
+for corner in $corners; do
+  check tile_tables_$corner $python $here/check_tile_tables.py --liberty $views/kpm_tile/kpm_tile_$corner.lib \
+    --netlist $views/kpm_tile/kpm_tile.v --spef $views/kpm_tile/kpm_tile.spef --corner $corner \
+    --work $work/tile_tables_$corner --tolerance $table_tolerance
+done
+
 # Check the top's timing models against flat timing, one corner a run
 # The reference is kept until its netlists, parasitics, constraints or
 # script change, so that a rerun of the comparison alone is quick.
-command -v sta >/dev/null || { echo "views check: FAIL, sta not found"; exit 1; }
 for corner in $corners; do
   if [ -n "${VIEWS_ONLY:-}" ] && [[ " $VIEWS_ONLY " != *" liberty_$corner "* ]]; then
     echo "views check: liberty_$corner not selected"
