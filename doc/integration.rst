@@ -423,7 +423,8 @@ sessions. The routed databases come from ``make top``.
        ``kpm_tile_*.lib``,
        ``kpm_tile.gds``
      - the tile's abstract, timing models at the
-       three corners and GDS
+       three corners with setup and hold tables,
+       and GDS
    * - ``kpm_tile/kpm_tile.v``,
        ``kpm_tile.spef``
      - the tile's final netlist and extracted
@@ -455,15 +456,36 @@ from the block in these ways:
 * Its arcs from the reset pins are recovery checks against the clock pin,
   where the block's own constraints bound the resets to one period.
 * Its arcs into tile registers (``scan_in[3:0]``, and ``scan_en`` and
-  ``test_mode`` on ``core_clk``) come from the tile's own model, which
-  gives every input setup and hold arc as one number, found at a sharp
-  edge on the tile's data pin (the tile's views are written without port
-  drivers) and at the slew of the BUFx4f beside each tile's clock pin
-  (34.4 ps at slow, 23.0 at typical, 17.1 at fast). The top delivers
-  ``scan_en`` to the tiles with 45 to 207 ps of slew at slow, and a slower
-  edge delays the tile's first buffers, so these arcs are optimistic for
-  setup and pessimistic for hold (see the check below). Both modes hold
-  ``scan_en`` and ``test_mode`` constant, so sign-off does not time them.
+  ``test_mode`` on ``core_clk``) come from the tile's hand-off model
+  (below), so they follow the slews that the top delivers to the tile's
+  pins. Both modes hold ``scan_en`` and ``test_mode`` constant, so
+  sign-off does not time them.
+
+The tile's hand-off model gives every setup and hold arc as a table over
+the slew of its data pin and the slew of ``core_clk``, and every input's
+capacitance as a range from its early to its late load. The top's own
+flow read the scalar model instead, which gives each arc as one number,
+found at a sharp edge on the data pin (the tile's views are written
+without port drivers) and at the slew of the BUFx4f beside each tile's
+clock pin (34.4 ps at slow, 23.0 at typical, 17.1 at fast), and each input
+its late load alone. The top delivers ``scan_en`` to the tiles with 45 to
+207 ps of slew at slow, and a slower edge delays the tile's first
+buffers, so the scan arcs into the tiles were timed optimistic for setup
+and pessimistic for hold in the top's flow (see the check below).
+
+``make views`` writes the tables from the routed tile, one corner a
+session (``flow/scripts/write_view_tables.tcl``). The session writes the
+tile's scalar model at 3 clock slews (half, once and twice the slew that
+the scalar model assumes) and 7 data slews (5, 10, 20, 40, 80, 160 and
+320 ps), and ``scripts/liberty_tables.py`` merges the 21 models into
+tables in a copy of the scalar model. The merge stops on a missing or
+extra grid point, an index out of order, an arc that one model lacks, a
+model of another corner, or a clock-to-output arc that differs from the
+scalar model at its own clock slew. The early load of each input is the
+smallest load of its net, over both edges. The scalar models, which the
+top's flow reads, stay as ``make tile`` wrote them, and the tables are
+written beside them as ``kpm_tile_<corner>.tables.lib``. The three corners
+take about 5 minutes on 3 threads.
 
 ``make views-check`` (``tests/views/run_views_check.sh``) checks:
 
@@ -474,6 +496,11 @@ from the block in these ways:
 * that every LEF pin has the same shape, layer and label in the GDS, that
   every GDS pin belongs to a LEF pin, that every signal pin sits on its
   edge, and which layers are obstructed,
+* that the setup and hold tables of the tile's Liberty at each corner are
+  within 1 ps of the tile's flat timing with its SPEF, for ``scan_en``,
+  ``test_mode``, ``scan_in[3:0]``, ``rst_n``, ``ctrl_clear``,
+  ``bcast_data[0]`` and ``lane_data[0]``, at every grid point and half way
+  between them (``tests/views/check_tile_tables.py``),
 * that every arc of the top's Liberty at each corner is within 5 ps of the
   flat timing of the final netlists with their SPEF at the same corner,
   under the model's own conditions (``tests/views/liberty_reference.tcl``).
@@ -483,7 +510,10 @@ the 4 fF output load, and the two timers, which read the same paths about
 1 ps apart (worst setup -70.1 ps in OpenROAD and -71.1 ps in the flat
 run). ``make views-check-cases`` applies the bad inputs of
 ``tests/cases/views`` to a copy of the views and shows that each check
-fails on them.
+fails on them. ``make views-table-cases``, which ``make test`` runs,
+merges the small models of ``tests/cases/liberty_tables``, checks every
+table value and OpenSTA's reading of the tables between grid points, and
+shows that the merge fails on each of 8 bad inputs.
 
 =================  ==========================================================
 Check              Result on the views of trial n22 (routed and ECO'd)
@@ -522,6 +552,22 @@ made outside the flow and is not part of the views. Until it is, add
 30 ps to the setup of ``scan_en`` and ``scan_in[3:0]`` when you time the
 block's scan ports against the model. Its hold arcs there are 4 to 7 ps
 pessimistic and need no allowance.
+
+``make views`` builds the top's timing views from the tile's tables, but
+no routed top has yet been checked with views built that way, so the
+allowance stands until one passes. The tile's own check was run on the
+routed tile of the release build, with 2,040 margins a corner. The last
+column gives the scalar model's largest difference from the same flat
+margins, which falls at the sharpest clock edge and the slowest data
+edge of the grid.
+
+========  ===============  ==================  ====================
+Corner    At grid points   Between them        Scalar model
+========  ===============  ==================  ====================
+slow      0.00 ps          0.25 ps             53.6 ps
+typical   0.00 ps          0.56 ps             46.5 ps
+fast      0.00 ps          0.18 ps             39.8 ps
+========  ===============  ==================  ====================
 
 What is not signed off
 ======================
