@@ -87,9 +87,13 @@ sign-off yet. Each run's figures, causes and fixes are in
 Open: the top's layout and sign-off from the release build, then
 `signoff run --release` on both levels; the clock tree's late subtrees,
 which the top's ECO mends by clock-path swaps rather than at their cause;
-the skew within `u_feeder`'s registers and `make check-skew`; the Liberty
-model's scan arcs into the tiles (`doc/integration.rst`), whose cause is
-the tile model's single setup and hold figures at a sharp data edge;
+the skew within `u_feeder`'s registers and `make check-skew`; the top's
+Liberty check on the scan arcs into the tiles, whose cause was the tile
+model's single setup and hold figures at a sharp data edge: `make views`
+now writes the tile's hand-off model with setup and hold tables over both
+slews, which match the tile's flat timing within 0.56 ps on the release
+build's routed tile, and the top's check on them waits for the routed top
+(`doc/integration.rst`);
 review points R16, R23 to R27, R29 to R36, R37 to R45, R49, R53 and R57
 to R64 where they say open. Every known miss is listed in
 `signoff/pending`.
