@@ -81,8 +81,12 @@ sign-off yet. Each run's figures, causes and fixes are in
     again; yosys proved the feeder equal before and after (commit 0a3e9d1).
 - **Release build of commit 0a3e9d1.** `make signoff` in a clean clone
   with its own build folder passed its tile step (tile ECO: setup
-  +1.6 ps, hold +4.8 ps, SLVT 23.3% of 48,900 cells) and started the top
-  from synthesis on 2026-12-26 at 16:33.
+  +1.6 ps, hold +4.8 ps, SLVT 23.3% of 48,900 cells; a whole sign-off run
+  of that tile: SIGNOFF PASS) and built the top from synthesis on
+  2026-12-26 from 16:33. At global route the top reads setup +0.85 ps at
+  SS and hold +8.31 ps at FF with no overflow (108,392 cells, 961 hold
+  cells from the tree and 41 from global route), by the flow's own
+  figures; its detailed route started at 17:55.
 
 Open: the top's layout and sign-off from the release build, then
 `signoff run --release` on both levels; the clock tree's late subtrees,
