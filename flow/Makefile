@@ -154,6 +154,7 @@ $(TOP_ECO_DIR)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	  KPM_ECO_SOURCE=$(TOP_RESULTS)
 	$(TOP_LATE) NUM_CORES=$(TOP_CORES) run FLOW_VARIANT=eco RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_top \
 	  KPM_ECO_SOURCE=$(TOP_RESULTS) KPM_ECO_SDC=$(KPM_ROOT)/constraints/kpm_top.func.sdc \
+	  KPM_ECO_SHIFT_SDC=$(KPM_ROOT)/constraints/kpm_top.shift.sdc \
 	  KPM_ECO_SETUP_MARGIN=5 KPM_ECO_HOLD_MARGIN=5
 	$(TOP_LATE) NUM_CORES=$(TOP_CORES) FLOW_VARIANT=eco do-6_report do-gds
 
