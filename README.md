@@ -15,7 +15,9 @@ each), and 18 `fakeram7_256x256` memories.
 ## Targets and results
 
 The tile's figures come from its rebuild (RTL of commit 2e791dd, flow of
-commit 9b65800). The top's come from trial n21 (RTL of commit 355f5fd,
+commit 9b65800); the release build of commit 0a3e9d1 rebuilt the same
+tile with the same figures (setup +1.6 ps, hold +6.9 ps, 48,900 cells),
+and its whole sign-off run passed. The top's come from trial n21 (RTL of commit 355f5fd,
 flow of commit f9ca465, routed in detail and ECO'd, sign-off run without
 drc) and trial n22 (RTL of commit d3e662d, flow of commit 321c930, routed
 and ECO'd, sign-off's timing, lvs, routing and ir checks), as each row
