@@ -88,7 +88,8 @@ sign-off yet. Each run's figures, causes and fixes are in
   2026-12-26 from 16:33. At global route the top reads setup +0.85 ps at
   SS and hold +8.31 ps at FF with no overflow (108,392 cells, 961 hold
   cells from the tree and 41 from global route), by the flow's own
-  figures; its detailed route started at 17:55.
+  figures. Routed in detail with no marker (2 h 33 min on eight
+  threads, peak 32.4 GB); its ECO, views and sign-off runs follow.
 
 Open: the top's layout and sign-off from the release build, then
 `signoff run --release` on both levels; the clock tree's late subtrees,
