@@ -118,4 +118,8 @@ top, release build (top_r.)    placement            0.0        0.0        n/a   
 top, release build (top_r.)    clock tree           -14.5      -19.3      +10.0    n/a       n/a    1,954 hold cells, cand_match
 top, trial r1 (top_rebuild)    clock tree           -13.4      -21.2      +10.0    n/a       n/a    region roots: north band late
 top, release build (top_r.)    global route         -85.4      -85.4      +10.0    0         n/a    1,323 hold cells, late branch
+top, release 0a3e9d1 (top_r.)  placement            0.0        0.0        n/a      n/a       n/a    handshake, lanes, scan margin
+top, release 0a3e9d1 (top_r.)  clock tree           0.0        0.0        +10.0    n/a       n/a    961 hold cells
+top, release 0a3e9d1 (top_r.)  global route         +0.85      0.0        +8.31    0         n/a    108,392 cells, 41 hold cells
+top, release 0a3e9d1 (top_r.)  detailed route       n/a        n/a        n/a      n/a       0      2 h 33 min on 8 threads, 32.4 GB
 =============================  ===================  =========  =========  =======  ========  =====  =================================
