@@ -16,7 +16,7 @@ module kpm_tile_tb;
 
   // Keep score and drain readers this many cycles behind the capture or
   // SOFTMAX that loads them, and COLMAX as far behind a COLUMN capture,
-  // because the contract gives only the load edge and not the read edge.
+  // a margin over the read cycles of the tile's latency table.
   localparam int READ_GAP = 5;
 
   // clock and reset

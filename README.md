@@ -91,7 +91,13 @@ sign-off yet. Each run's figures, causes and fixes are in
   figures. Routed in detail with no marker (2 h 33 min on eight
   threads, peak 32.4 GB); its ECO, views and sign-off runs follow.
 
-Open: the top's layout and sign-off from the release build, then
+CI (`.ci/run` on a clean clone, empty HOME) passed at commit dbbeb7f in
+23.1 minutes; later commits change records, documents and a testbench
+comment.
+
+Open: the top's ECO and sign-off from the release build (the ECO, which
+now judges hold in four scenes, has not yet run on the top, and its run
+time there is unknown), then
 `signoff run --release` on both levels; the clock tree's late subtrees,
 which the top's ECO mends by clock-path swaps rather than at their cause;
 the skew within `u_feeder`'s registers and `make check-skew`; the top's
