@@ -89,7 +89,9 @@ sign-off yet. Each run's figures, causes and fixes are in
   SS and hold +8.31 ps at FF with no overflow (108,392 cells, 961 hold
   cells from the tree and 41 from global route), by the flow's own
   figures. Routed in detail with no marker (2 h 33 min on eight
-  threads, peak 32.4 GB); its ECO, views and sign-off runs follow.
+  threads, peak 32.4 GB). By the ECO's own extraction the routed top
+  reads setup -32.9 ps at SS and hold -25.2 ps at FF in both modes
+  before the ECO; the ECO, views and sign-off runs follow.
 
 CI (`.ci/run` on a clean clone, empty HOME) passed at commit dbbeb7f in
 23.1 minutes; later commits change records, documents and a testbench
