@@ -10,7 +10,7 @@ mutual-maximum check, and sends up to 64 matches in confidence order on a
 copies of one hardened tile, `kpm_tile` (16 multiply lanes with two slots
 each), and 18 `fakeram7_256x256` memories.
 
-![kpm_top, trial n22 routed in detail and ECO'd (RTL of commit d3e662d, flow of commit 321c930), drawn by scripts/picture.tcl: tiles about the spine, memory bands north and south](runs/pictures/kpm_top_n22_small.png)
+![kpm_top, release build of commit 0a3e9d1 routed in detail before its ECO, drawn by scripts/picture.tcl: tiles about the spine, memory bands north and south, streams on the west edge](runs/pictures/kpm_top_rel_small.png)
 
 ## Targets and results
 
