@@ -65,7 +65,10 @@ model = ["models/fakeram7_256x256.sv"]
 name = "kpm_tile"
 lef = "build/flow/results/asap7/kpm_tile/eco/kpm_tile.lef"
 gds = "build/flow/results/asap7/kpm_tile/eco/6_final.gds"
-lib = { slow = "build/flow/results/asap7/kpm_tile/eco/kpm_tile_slow.lib", typical = "build/flow/results/asap7/kpm_tile/eco/kpm_tile_typical.lib", fast = "build/flow/results/asap7/kpm_tile/eco/kpm_tile_fast.lib" }
+# The top is timed by the tile's hand-off Liberty, with setup and hold
+# tables over clock and data slews (make views, flow target tile-tables),
+# the model that the views give to integration
+lib = { slow = "build/flow/results/asap7/kpm_tile/eco/kpm_tile_slow.tables.lib", typical = "build/flow/results/asap7/kpm_tile/eco/kpm_tile_typical.tables.lib", fast = "build/flow/results/asap7/kpm_tile/eco/kpm_tile_fast.tables.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
