@@ -17,8 +17,9 @@
 #     register of a path with no LVT cell left to swap, each kept only
 #     while hold through it stays at its margin or no worse in every
 #     scene;
-#   hold: LVT cells of paths failing in any scene to RVT, each kept only
-#     while setup through it stays above its margin;
+#   hold: cells of paths failing in any scene one flavor slower, LVT to
+#     RVT and SLVT to LVT, each kept only while setup through it stays
+#     above its margin;
 #   clock leaves to another flavor where an endpoint gains, while no
 #     scene's worst or total slack gets worse;
 #   the clock buffers that a failing path's launch and capture do not
@@ -294,8 +295,14 @@ for {set round 1} {$round <= 8} {incr round} {
 puts [format "ECO: setup: %d cells kept from SLVT by hold, which would fall in %s of them" \
   [dict size $setup_kept] [kpm_scene_counts $setup_drops]]
 
-# Hold: LVT to RVT along the paths failing in any scene, where setup allows
+# Hold: one flavor slower along the paths failing in any scene, where
+# setup allows: LVT to RVT, and SLVT to LVT, since the flow's own repairs
+# leave SLVT cells on short paths that meet setup by a wide margin (the
+# release build of commit 0a3e9d1 kept 12 hold misses at FF, in the match
+# list, behind five SLVT cells each). An SLVT cell made LVT may go on to
+# RVT in a later round.
 set hold_swaps 0
+set hold_swaps_lvt 0
 set hold_refused 0
 for {set round 1} {$round <= 8} {incr round} {
   set paths [find_timing_paths -path_delay min -scenes $hold_scenes -group_path_count 2000 \
@@ -308,6 +315,11 @@ for {set round 1} {$round <= 8} {incr round} {
     foreach pin [lindex $path 0] {
       set inst [get_cells -of_objects $pin]
       set twin [kpm_twin $inst L R]
+      set to_lvt 0
+      if {$twin eq ""} {
+        set twin [kpm_twin $inst SL L]
+        set to_lvt 1
+      }
       if {$twin eq ""} {
         continue
       }
@@ -318,11 +330,12 @@ for {set round 1} {$round <= 8} {incr round} {
         incr hold_refused
       } else {
         incr round_swaps
+        incr hold_swaps_lvt $to_lvt
       }
     }
   }
   incr hold_swaps $round_swaps
-  puts [format "ECO: hold round %d swapped %d cells to RVT; %s" $round $round_swaps [kpm_timing_text]]
+  puts [format "ECO: hold round %d swapped %d cells one flavor slower; %s" $round $round_swaps [kpm_timing_text]]
   if {$round_swaps == 0} {
     break
   }
@@ -622,8 +635,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set logic [expr {[dict get $counts L] + [dict get $counts SL] + [dict get $counts R]}]
-puts [format "ECO: %d cells to SLVT (%d of them capturing registers), %d to RVT, %d kept by setup, %d clock leaves, %d clock path buffers" \
-  $setup_swaps $register_swaps $hold_swaps $hold_refused $clock_swaps $path_clock_swaps]
+puts [format "ECO: %d cells to SLVT (%d of them capturing registers), %d one flavor slower for hold (%d of them SLVT to LVT), %d kept by setup, %d clock leaves, %d clock path buffers" \
+  $setup_swaps $register_swaps $hold_swaps $hold_swaps_lvt $hold_refused $clock_swaps $path_clock_swaps]
 puts [format "ECO: SLVT share %.1f%%, RVT share %.1f%% of %d cells" \
   [expr {100.0 * [dict get $counts SL] / $logic}] [expr {100.0 * [dict get $counts R] / $logic}] $logic]
 puts "ECO: after: [kpm_timing_text]"
