@@ -41,7 +41,7 @@ TOP_ROUTE_CORES = 8
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: tile-synth tile-count32 tile-floorplan tile-place tile-ci tile-abstract
-.PHONY: top-synth top-floorplan top-place top-check top-floorplan-check tile-clean tile-tables
+.PHONY: top-synth top-floorplan top-place top-check top-floorplan-check tile-clean tile-tables top-eco-route
 
 # Tile
 tile-synth:
@@ -162,40 +162,38 @@ top-route:
 top-final:
 	$(TOP_LATE) finish
 
-# Repeaters on the routed top's nets over the slew limit, timed with its
-# own extraction, then routed again with every other cell locked (the
-# eco_route variant, with no report or GDS of its own)
-TOP_ROUTE_ECO_DIR = $(WORK_HOME)/results/asap7/kpm_top/eco_route
-
-top-eco-route: $(TOP_ROUTE_ECO_DIR)/6_final.odb
-
-$(TOP_ROUTE_ECO_DIR)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(KPM_ROOT)/flow/scripts/eco_extract.tcl \
-  $(KPM_ROOT)/flow/scripts/eco_route_top.tcl $(KPM_ROOT)/constraints/kpm_top.func.sdc
-	$(TOP_LATE) NUM_CORES=$(TOP_CORES) run FLOW_VARIANT=eco_route RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_extract.tcl \
-	  RUN_LOG_NAME_STEM=eco_extract KPM_ECO_SOURCE=$(TOP_RESULTS)
-	$(TOP_LATE) NUM_CORES=$(TOP_ROUTE_CORES) run FLOW_VARIANT=eco_route RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_route_top.tcl \
-	  RUN_LOG_NAME_STEM=eco_route KPM_ECO_SOURCE=$(TOP_RESULTS) KPM_ECO_SPEF=$(TOP_ROUTE_ECO_DIR)/eco.spef \
-	  KPM_ECO_SDC=$(KPM_ROOT)/constraints/kpm_top.func.sdc KPM_ECO_REPEATER=BUFx4f_ASAP7_75t_SL
-
-# ECO on the repeated top, timed with its own extraction (a session of its
+# ECO on the routed top, timed with its own extraction (a session of its
 # own): threshold-voltage swaps for setup, hold and slew, then the final
 # report and GDS of the eco variant
-# made again when the repeated top, the ECO's scripts or its constraints
+# made again when the routed top, the ECO's scripts or its constraints
 # are newer than the ECO's GDS
 TOP_ECO_DIR = $(WORK_HOME)/results/asap7/kpm_top/eco
 
 top-eco: $(TOP_ECO_DIR)/6_final.gds
 
-$(TOP_ECO_DIR)/6_final.gds: $(TOP_ROUTE_ECO_DIR)/6_final.odb $(KPM_ROOT)/flow/scripts/eco_extract.tcl \
+$(TOP_ECO_DIR)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(KPM_ROOT)/flow/scripts/eco_extract.tcl \
   $(KPM_ROOT)/flow/scripts/eco_top.tcl $(KPM_ROOT)/flow/scripts/final_pre.tcl \
   $(KPM_ROOT)/constraints/kpm_top.func.sdc $(KPM_ROOT)/constraints/kpm_top.shift.sdc
 	$(TOP_LATE) NUM_CORES=$(TOP_CORES) run FLOW_VARIANT=eco RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract \
-	  KPM_ECO_SOURCE=$(TOP_ROUTE_ECO_DIR)
+	  KPM_ECO_SOURCE=$(TOP_RESULTS)
 	$(TOP_LATE) NUM_CORES=$(TOP_CORES) run FLOW_VARIANT=eco RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_top \
-	  KPM_ECO_SOURCE=$(TOP_ROUTE_ECO_DIR) KPM_ECO_SDC=$(KPM_ROOT)/constraints/kpm_top.func.sdc \
+	  KPM_ECO_SOURCE=$(TOP_RESULTS) KPM_ECO_SDC=$(KPM_ROOT)/constraints/kpm_top.func.sdc \
 	  KPM_ECO_SHIFT_SDC=$(KPM_ROOT)/constraints/kpm_top.shift.sdc \
 	  KPM_ECO_SETUP_MARGIN=5 KPM_ECO_HOLD_MARGIN=5
 	$(TOP_LATE) NUM_CORES=$(TOP_CORES) FLOW_VARIANT=eco do-6_report do-gds
+
+# Repeaters on the routed top's nets over the slew limit, routed again
+# with every other cell locked, into the eco_route variant. Not part of
+# the build: on the release build's routed top the detailed router
+# reworked the whole die and left 598 markers after two passes (2 h 12 min).
+TOP_ROUTE_ECO_DIR = $(WORK_HOME)/results/asap7/kpm_top/eco_route
+
+top-eco-route:
+	$(TOP_LATE) NUM_CORES=$(TOP_CORES) run FLOW_VARIANT=eco_route RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=eco_extract KPM_ECO_SOURCE=$(TOP_RESULTS)
+	$(TOP_LATE) NUM_CORES=$(TOP_ROUTE_CORES) run FLOW_VARIANT=eco_route RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_route_top.tcl \
+	  RUN_LOG_NAME_STEM=eco_route KPM_ECO_SOURCE=$(TOP_RESULTS) KPM_ECO_SPEF=$(TOP_ROUTE_ECO_DIR)/eco.spef \
+	  KPM_ECO_SDC=$(KPM_ROOT)/constraints/kpm_top.func.sdc KPM_ECO_REPEATER=BUFx4f_ASAP7_75t_SL
 
 tile-report:
 	$(TILE) run RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=kpm_final
