@@ -122,4 +122,7 @@ top, release 0a3e9d1 (top_r.)  placement            0.0        0.0        n/a   
 top, release 0a3e9d1 (top_r.)  clock tree           0.0        0.0        +10.0    n/a       n/a    961 hold cells
 top, release 0a3e9d1 (top_r.)  global route         +0.85      0.0        +8.31    0         n/a    108,392 cells, 41 hold cells
 top, release 0a3e9d1 (top_r.)  detailed route       n/a        n/a        n/a      n/a       0      2 h 33 min on 8 threads, 32.4 GB
+top, release 0a3e9d1 (top_r.)  ECO, own extraction  +9.6       0.0        -4.9     n/a       0      LVT to RVT only, 12 hold misses
+top, release 0a3e9d1 (top_r.)  ECO, own extraction  +9.6       0.0        +4.2     n/a       0      SLVT to LVT too, 3 SS slew pins
+top, release 0a3e9d1 (top_r.)  repeater ECO route   n/a        n/a        n/a      n/a       598    stopped in pass 3, not used
 =============================  ===================  =========  =========  =======  ========  =====  =================================
