@@ -163,15 +163,15 @@ top-final:
 	$(TOP_LATE) finish
 
 # ECO on the routed top, timed with its own extraction (a session of its
-# own): threshold-voltage swaps for setup, hold and slew, then the final
-# report and GDS of the eco variant
+# own) and the tile's table models: threshold-voltage swaps for setup,
+# hold and slew, then the final report and GDS of the eco variant
 # made again when the routed top, the ECO's scripts or its constraints
 # are newer than the ECO's GDS
 TOP_ECO_DIR = $(WORK_HOME)/results/asap7/kpm_top/eco
 
 top-eco: $(TOP_ECO_DIR)/6_final.gds
 
-$(TOP_ECO_DIR)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(KPM_ROOT)/flow/scripts/eco_extract.tcl \
+$(TOP_ECO_DIR)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TILE_TABLES) $(KPM_ROOT)/flow/scripts/eco_extract.tcl \
   $(KPM_ROOT)/flow/scripts/eco_top.tcl $(KPM_ROOT)/flow/scripts/final_pre.tcl \
   $(KPM_ROOT)/constraints/kpm_top.func.sdc $(KPM_ROOT)/constraints/kpm_top.shift.sdc
 	$(TOP_LATE) NUM_CORES=$(TOP_CORES) run FLOW_VARIANT=eco RUN_SCRIPT=$(KPM_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract \

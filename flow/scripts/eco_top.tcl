@@ -62,6 +62,16 @@ set read_libs [dict create]
 foreach corner {slow fast} {
   set files {}
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    # Time the tiles by their table models, as sign-off does. With the
+    # scalar model that the flow reads, the ECO read every path of the
+    # release build above +9.6 ps, where flat timing read -13.2 ps on a
+    # feeder-to-tile path.
+    if {[regexp {^kpm_tile_[a-z]+\.lib$} [file tail $lib]]} {
+      set lib [file rootname $lib].tables.lib
+      if {![file exists $lib]} {
+        error "ECO: no tile table model $lib"
+      }
+    }
     lappend files $lib
     if {[string match *_LVT_* [file tail $lib]]} {
       set twin [file join [file dirname $lib] [string map {_LVT_ _RVT_} [file tail $lib]]]
