@@ -87,7 +87,8 @@ proc source_of {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    # Hold repair puts delay cells (HB*) on scan paths too
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       return [list $net $driver]
     }
     set net [[[$driver getInst] findITerm A] getNet]

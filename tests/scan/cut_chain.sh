@@ -46,7 +46,7 @@ for netlist in "${netlists[@]}"; do
   trace_args+=(--netlist "$netlist")
 done
 python3 $here/trace_chains.py trace "${trace_args[@]}" --macro $root/models/fakeram7_256x256.sv \
-  --top $level --work $cut/trace | tee $cut/trace.log
+  --top $level --work $cut/trace --simulator $scan_simulator | tee $cut/trace.log
 grep -q "FAULT chain $chain breaks" $cut/trace.log || fail "the trace did not find the break in chain $chain"
 echo "Scan cut: the trace finds the break in chain $chain"
 

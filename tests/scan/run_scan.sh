@@ -55,7 +55,7 @@ for netlist in "${netlists[@]}"; do
   trace_args+=(--netlist "$netlist")
 done
 python3 $here/trace_chains.py trace "${trace_args[@]}" --macro $root/models/fakeram7_256x256.sv \
-  --top $level --work $work || trace_status=1
+  --top $level --work $work --simulator $scan_simulator || trace_status=1
 [ -s $work/chains.txt ] || fail "the trace wrote no chain table"
 
 # Shift the pattern through every chain

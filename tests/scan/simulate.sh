@@ -20,7 +20,7 @@ check_simulator() {
       for tool in verilator yosys timeout; do
         command -v $tool >/dev/null || fail "$tool not found"
       done
-      ls $scan_liberty/asap7sc7p5t_*_{LVT,SLVT}_TT_nldm_2*.lib* >/dev/null 2>&1 ||
+      ls $scan_liberty/asap7sc7p5t_*_{LVT,SLVT,RVT}_TT_nldm_2*.lib* >/dev/null 2>&1 ||
         fail "no LVT and SLVT Liberty files in $scan_liberty"
       [ -s $scan_bench/clock_gates.v ] || fail "no $scan_bench/clock_gates.v"
       ;;
@@ -68,10 +68,10 @@ simulate_shift() {
     return 0
   fi
 
-  # Write cell models from the LVT and SLVT Liberty files
+  # Write cell models from the LVT, SLVT and RVT Liberty files
   echo "Scan shift: writing cell models from $scan_liberty"
   yosys -q -l $out/liberty_cells.log \
-    -p "read_liberty -ignore_miss_func $(echo $scan_liberty/asap7sc7p5t_*_{LVT,SLVT}_TT_nldm_2*.lib*);
+    -p "read_liberty -ignore_miss_func $(echo $scan_liberty/asap7sc7p5t_*_{LVT,SLVT,RVT}_TT_nldm_2*.lib*);
         write_verilog -noattr $out/liberty_cells.v" >/dev/null 2>&1 ||
     fail "yosys could not read the Liberty files (see $out/liberty_cells.log)"
 
