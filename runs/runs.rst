@@ -125,4 +125,5 @@ top, release 0a3e9d1 (top_r.)  detailed route       n/a        n/a        n/a   
 top, release 0a3e9d1 (top_r.)  ECO, own extraction  +9.6       0.0        -4.9     n/a       0      LVT to RVT only, 12 hold misses
 top, release 0a3e9d1 (top_r.)  ECO, own extraction  +9.6       0.0        +4.2     n/a       0      SLVT to LVT too, 3 SS slew pins
 top, release 0a3e9d1 (top_r.)  repeater ECO route   n/a        n/a        n/a      n/a       598    stopped in pass 3, not used
+top, release 0a3e9d1 (top_r.)  ECO, own extraction  +9.3       0.0        +5.0     n/a       0      tile tables, flat +1.6 ps setup
 =============================  ===================  =========  =========  =======  ========  =====  =================================
