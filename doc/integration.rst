@@ -202,35 +202,31 @@ the Liberty view, as the ``min_clock_tree_path`` and
 the mean of the two, as you would for any macro pin.
 
 ==============  =======  ========================  ===========================
-Clock           Corner   Routed trial n22          Release run
+Clock           Corner   Routed trial n22          Release build
 ==============  =======  ========================  ===========================
-``core_clk``    slow     627 to 901 ps             to be filled from the
-                                                   release run
-``core_clk``    typical  472 to 660 ps             to be filled from the
-                                                   release run
-``core_clk``    fast     384 to 535 ps             to be filled from the
-                                                   release run
-``fabric_clk``  slow     95 to 114 ps              to be filled from the
-                                                   release run
-``fabric_clk``  typical  72 to 90 ps               to be filled from the
-                                                   release run
-``fabric_clk``  fast     60 to 77 ps               to be filled from the
-                                                   release run
+``core_clk``    slow     627 to 901 ps             508 to 973 ps
+``core_clk``    typical  472 to 660 ps             385 to 729 ps
+``core_clk``    fast     384 to 535 ps             413 to 597 ps
+``fabric_clk``  slow     95 to 114 ps              130 to 162 ps
+``fabric_clk``  typical  72 to 90 ps               96 to 123 ps
+``fabric_clk``  fast     60 to 77 ps               76 to 102 ps
 ==============  =======  ========================  ===========================
 
-The trial n22 ranges are the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of its Liberty views (``make views`` on the
-ECO'd trial). The first routed top had 370 to 634 ps of ``core_clk`` at
-the slow corner.
+The ranges are the ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs of the Liberty views (``make views``), over rising and falling
+edges, without on-chip variation. The release build's views were written
+from its ECO'd layout (commit d8c74fc). At the fast corner its earliest
+``core_clk`` register is later than at the typical corner, which these
+views do not explain; read the arcs of the corner that you time.
 
-Each range runs from the earliest to the latest register, over rising and
-falling edges, without on-chip variation. On the first routed top, flat
-timing with the sign-off constraints and 5% OCV put ``core_clk`` at the
-slow corner at 137 to 605 ps for the top's registers, 418 to 655 ps for
-the memories and 500 to 582 ps for the tiles' clock pins; the rebuild's
-tree clocks the feeder's gated registers later than the rest (trial n21:
-0 to 1,055 ps over the top's registers in flat timing), which is open.
-Balance your tree against the release run's figures.
+Flat timing of the release build with the sign-off constraints and 5%
+OCV (``tests/sta/run_flat.sh``) puts ``core_clk`` at the slow corner at
+159 to 966 ps for the top's registers, 779 to 912 ps for the memories and
+750 to 897 ps for the tiles' registers. The top's gated feeder registers
+are clocked later than the rest, and the groups that exchange data with
+the tiles stand up to 37.3 ps apart, which is open
+(``make check-skew``). Balance your tree against the release build's
+figures.
 
 Resets
 ======
@@ -572,39 +568,34 @@ fast      0.00 ps          0.18 ps             39.8 ps
 What is not signed off
 ======================
 
-The top is not signed off; the tile is. The latest routed top with
-sign-off runs is trial n22 (run record *Top rebuild*), rebuilt from
-synthesis with the fixes of trial n21's misses and routed with no
-marker. After its ECO:
+The top is not signed off; the tile is. The release build (RTL of commit
+0a3e9d1, routed with no marker, ECO of commit d8c74fc) is the routed top
+of these notes. Its sign-off run was in progress when these notes were
+written. The run on the previous ECO of the same routed top, which timed
+the tiles by their scalar model, ended as follows before it was stopped:
 
 ===========  ==================================================================
-Check        Trial n22 (routed rebuild, after its ECO)
+Check        Previous ECO of the release build's routed top
 ===========  ==================================================================
-slack        setup met at every corner in both modes (+7.5 ps at SS); hold
-             -6.7 ps at SS, -4.7 ps at TT and -5.6 ps at FF on one path,
-             ``scan_in[3]`` wired straight to ``u_tile0``, timed in shift
-             mode only
-clocks       one clock pin at 66.9 ps at TT (``u_feeder/ctrl_drain[1]``, a
-             register that the tree left on a branch net); every other item
-             passes
-electrical   73 pins over the slew limit at SS on three nets, two of them
-             byte selects of the broadcast multiplexer
+slack        every item passes, with the tiles timed by their table models
+clocks       every item passes
+electrical   3 pins over the 320 ps slew limit at SS and 1 at TT, in both
+             modes, on long two-pin nets in ``u_feeder`` (352.1 ps at worst)
 lvs          pass
-routing      pass
-ir           pass: 1.05% on each rail
+gatesim      pass
+grid         pass
+routing,     not reached
+ir, drc
 ===========  ==================================================================
 
-Each open item has its figure and cause in ``signoff/pending``. The
-register on a branch and the byte selects are fixed in the flow and the
-RTL. The top is being built again from a clean checkout with both fixes
-(release build of commit 0a3e9d1). At global route it reads setup
-+0.85 ps at SS and hold +8.31 ps at FF by the flow's own figures, and its
-sign-off decides what remains. The first routed top's misses (setup
--70.1 ps, clock slew 173 ps at TT, IR drop 22.8%, 37,847 drc markers)
-are fixed in the rebuild.
+The release build's own ECO changed only threshold voltages, so its
+wires, and the electrical misses, are the same. Its flat timing across
+the hierarchy misses hold by 1.5 ps at FF at one path into ``u_tile4``
+(``u_feeder/ctrl_op[13]`` to ``op_s1[1]``), which the tile's table model
+reads at +5.0 ps or more. Each open item has its figure and cause in
+``signoff/pending``.
 
 The timing figures at memory pins, the memories' power and every IR
 figure rest on the memories' typical-only timing view with a 10% derate
-and their assumed 5 mW, so they are estimates. The hand-off views of this
-document come from the current routed top and will be rebuilt from the
-release run.
+and their assumed 5 mW, so they are estimates. The hand-off views of these
+notes come from the release build.

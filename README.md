@@ -15,102 +15,90 @@ each), and 18 `fakeram7_256x256` memories.
 ## Targets and results
 
 The tile's figures come from its rebuild (RTL of commit 2e791dd, flow of
-commit 9b65800); the release build of commit 0a3e9d1 rebuilt the same
-tile with the same figures (setup +1.6 ps, hold +6.9 ps, 48,900 cells),
-and its whole sign-off run passed. The top's come from trial n21 (RTL of commit 355f5fd,
-flow of commit f9ca465, routed in detail and ECO'd, sign-off run without
-drc) and trial n22 (RTL of commit d3e662d, flow of commit 321c930, routed
-and ECO'd, sign-off's timing, lvs, routing and ir checks), as each row
-names (`runs/top_rebuild.rst`). Figures that rest on the memories' typical-only timing view with a
-10% derate are estimates.
+commit 9b65800), which the release build rebuilt with the same figures.
+The top's come from the release build: a clean clone of RTL commit
+0a3e9d1, routed by the flow of that commit, then ECO'd, viewed and signed
+off with the flow of commit d8c74fc (`runs/top_rebuild.rst`, *Release
+build of commit 0a3e9d1*). Figures that rest on the memories'
+typical-only timing view with a 10% derate are estimates.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Function: every output bit equals the reference model | all top runs and 5 tile runs pass bit for bit; gate-level simulation of trial n21 passes 14 of 14 | `signoff --only design,bench`, CI at commit 7d08a9e; trial n21's sign-off |
+| Function: every output bit equals the reference model | all top runs and 5 tile runs pass bit for bit; gate-level simulation of the release build is part of its sign-off run (Status) | `signoff --only design,bench` in CI (commit 7c48c20); release build's sign-off |
 | Frame pair at most 1,440,000 compute cycles at 16 lanes | 1,218,580 (`FIGURE frame_cycles`, workload run) | top bench, commit 400380d |
-| Planned size: tile 26,000 cells, top about 90,000 (bars twice that) | tile 44,653; top 91,295 after synthesis, 105,796 placed | `runs/tile_lanes.rst`, trial n21's sign-off (size passes) |
-| Tile: 2:1 at 62%, pins on one long edge, M1 to M6 | 135.216 x 67.500 um (9,127 um2), 62.4% at the start and 67.4% routed, all pins on the north edge in lane order | `runs/tile_place.rst`, `runs/tile_route.rst` |
+| Planned size: tile 26,000 cells, top about 90,000 (bars twice that) | tile 44,653 after synthesis, 48,900 routed; top 108,400 routed | `runs/tile_lanes.rst`, release build |
+| Tile: 2:1 at 62%, pins on one long edge, M1 to M6 | 135.216 x 67.500 um (9,127 um2), 62.4% at the start and 67.0% routed, all pins on the north edge in lane order | `make check-utilization`, `runs/tile_route.rst` |
 | Top: 1.3:1, streams on the west edge, channels at most 10 um | 584.064 x 449.280 um (262,408 um2), channels 8.64 um, all ports west; rows at each memory's pin side and in the band gaps, none in the tile rows | `runs/top_floorplan.rst`, `runs/top_rebuild.rst` |
-| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +1.6 ps; top: trial n22 +7.5 ps after its ECO, met at every corner; trial n21 -21.0 ps over 19 endpoints (copy command to the word registers, fixed at commit d3e662d); first routed top -70.1 ps | tile sign-off; trials n22 and n21 sign-off; `runs/top_signoff.rst` |
-| Hold at FF, 8 ps uncertainty | tile +6.9 ps; top: trial n22 -6.7 ps at one endpoint (`scan_in[3]` straight into `u_tile0`), every other met; trial n21 +3.0 ps, with 2,784 hold cells from the tree and 258 at global route (first run: 16,165) | as above |
-| Accumulate loop meets setup in every lane, no exception | worst +172.4 ps over 16 lanes (rebuilt tile, `make check-acc-loop`) | `runs/top_rebuild.rst` |
-| SLVT at most 35% of cells | tile 23.3% of 48,900 cells; top: trial n22 13.8% of 106,747 cells after its ECO (trial n21 15.4%) | `runs/top_rebuild.rst` |
-| Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS; top: trial n21 latency 753 ps at SS, port skew 42 ps (sign-off's clocks check passes); the top's registers arrive from 0 to 1,055 ps at SS in flat timing, so `make check-skew` is open | sign-off; `tests/sta/run_flat.sh` |
-| Clock slew at most 60 ps at TT | trial n21: 46.7 ps, every pin met; trial n22: one pin at 66.9 ps (`u_feeder/ctrl_drain[1]`, a register on a branch net, fixed at commit ae61ea6) (first run: 173 ps on 115 pins) | sign-off's clocks check |
-| IR drop 1% tile, 2% top, 3% together | tile 0.40%; top: trial n22 1.05% on VDD and 1.05% on VSS (trial n21 1.47% on VDD); first run 22.8%; the combined figure (`make check-ir`) not run on a rebuild | sign-off |
+| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +1.6 ps; top +9.3 ps by the ECO's own extraction with the tiles' table models; flat timing across the hierarchy +1.6 ps | sign-off; `make flat-func-slow` |
+| Hold with 8 ps uncertainty, also met at FF | tile +6.9 ps; top +8.7 ps at SS and +5.0 ps at FF by the ECO's own extraction, in both modes; flat timing +8.7 ps at SS, -1.5 ps at FF at one path into `u_tile4` | sign-off; `make flat-*` |
+| Accumulate loop meets setup in every lane, no exception | worst +172.4 ps over 16 lanes | `make check-acc-loop` |
+| SLVT at most 35% of cells | tile 23.3% of 48,900 cells; top 12.1% of 108,400 | `make check-slvt` |
+| Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS; top: see sign-off's clocks check (Status); across the hierarchy the top's registers arrive from 159 to 966 ps at SS and the tiles from 750 to 897 ps, and `make check-skew` fails (5 group pairs 30.3 to 37.3 ps apart, against 30 ps) | sign-off; `make check-skew` |
+| Clock slew at most 60 ps at TT | top: every clocks item passed on the previous ECO of the same routed top; the release layout's run is in progress (Status) | sign-off's clocks check |
+| IR drop 1% tile, 2% top, 3% together | tile 0.40%; top from the sign-off run (Status); together after that run (`make check-ir` reads its drop maps) | sign-off; `make check-ir` |
 | Score read to column-sum register at most 7 cycles | 5, asserted in every lane of the eight tiles in each top bench run (`make score-latency` sees the assertion fire with one more spine register) | `doc/specification.rst`, `tests/equiv/score_latency.sh` |
-| Scan shift through every chain | tile: 4 chains pass on the rebuilt tile; top, first run: 5 chains pass on the final netlist (Verilator) and on the global-route netlist (Icarus) | `runs/tile_scan.rst`, `runs/top_scan.rst` |
-| No unknown control output after reset (four-state) | passes on the tile RTL (commit fb6e195) and on the top RTL (commit 0a3e9d1; from commit d3e662d to then the top did not compile in Icarus), and the fault case fails as it must | `tests/reset4` |
+| Scan shift through every chain | tile: 4 chains pass; top: 5 chains pass on the release build's final netlist (Verilator) | `make scan` |
+| No unknown control output after reset (four-state) | passes on the tile and the top RTL, and the fault cases fail as they must | `make reset4`, `make reset4-cases` |
 | Coverage 90% of lines and branches | tile 100% and 100%; top 99.6% and 99.4% | `runs/top_bench.rst` |
-| Mutants | tile 100%; top 30 of 30 and 16 of 20 in control; survivors 91, 94, 100 and 108 (109 before commit d3e662d) proved in `runs/top_bench.rst`, 9 set aside by `signoff` | CI at commit 7d08a9e |
-| Sign-off | tile: SIGNOFF PASS (28 passed); top: trial n21 without drc: 15 checks pass, rtl fails, slack, electrical, ir, lvs and routing open; ECO'd again with the fixed ECO, lvs, drc and rtl pass; trial n22: lvs, routing and ir pass, slack, clocks and electrical open (below) | tile sign-off; `runs/top_rebuild.rst` |
+| Mutants | tile 100%; top 30 of 30 and 16 of 20 in control; survivors 91, 94, 100 and 108 proved in `runs/top_bench.rst`, 9 set aside by `signoff` | CI at commit 7c48c20 |
+| Sign-off | tile: SIGNOFF PASS (28 passed); top: the release build's run is in progress (Status) | `signoff run` |
 
 ## Status
 
 The design is **not signed off**. `kpm_tile` is routed and signed off.
-`kpm_top` has been routed with no marker and ECO'd in trials n21 and n22
-and in the release build of commit ae61ea6, and none of them has passed
-sign-off yet. Each run's figures, causes and fixes are in
+`kpm_top` is routed with no marker and ECO'd in the release build, whose
+sign-off run is in progress. Each run's figures, causes and fixes are in
 `runs/top_rebuild.rst`.
 
-- **Trial n22** (RTL of commit d3e662d, flow of commit 321c930), routed
-  and ECO'd: sign-off reads setup met at every corner, hold -6.7 ps at
-  one endpoint (`scan_in[3]` wired straight to a tile pin), one clock pin
-  at 66.9 ps at TT, and 73 slew pins at SS on three nets, two of them
-  byte selects of the broadcast multiplexer. Its lvs, routing and ir
-  (1.05% on each rail) pass. `make views` builds every view, and the
-  Liberty check fails on 17, 9 and 2 scan arcs into the tiles at slow,
-  typical and fast.
-- **Release build of commit ae61ea6** (register-on-branch step, broadcast
-  register fixed in the spine, byte-select copies): routed with no marker
-  in 2 h 22 min. Its ECO met setup (+1.8 ps at SS) and hold at FF
-  (+3.2 ps) by its own extraction after three rounds of clock-path swaps
-  on a south-band subtree that arrived about 250 ps late. Its build folder
-  was lost before the ECO's final report, so it has no sign-off run.
-- **Changes to the top since then**, each needing a new layout:
-  - the input handshake offers `s_axis_tready` in RUN only while no
-    compute reset is requested, so a compute reset asserted during an
-    earlier reset's release no longer loses the beat offered meanwhile
-    (commit 838ca6d, `make reset-release`, `runs/reset_release.rst`);
-  - `kpm_top` stops elaboration at any LANES but 16, the value that its
-    feeder, reduction and tiles are built at (commit 838ca6d,
-    `make top-lanes`);
-  - the flow repairs the core scan inputs' hold 60 ps early, to cover the
-    shift mode's earlier mean clock arrival that sign-off counts the port
-    budget from (commit a843698);
-  - the feeder's copy registers are loaded one slice at a time, which
-    Icarus Verilog reads, so the top's four-state reset simulation runs
-    again; yosys proved the feeder equal before and after (commit 0a3e9d1).
-- **Release build of commit 0a3e9d1.** `make signoff` in a clean clone
-  with its own build folder passed its tile step (tile ECO: setup
-  +1.6 ps, hold +4.8 ps, SLVT 23.3% of 48,900 cells; a whole sign-off run
-  of that tile: SIGNOFF PASS) and built the top from synthesis on
-  2026-12-26 from 16:33. At global route the top reads setup +0.85 ps at
-  SS and hold +8.31 ps at FF with no overflow (108,392 cells, 961 hold
-  cells from the tree and 41 from global route), by the flow's own
-  figures. Routed in detail with no marker (2 h 33 min on eight
-  threads, peak 32.4 GB). By the ECO's own extraction the routed top
-  reads setup -32.9 ps at SS and hold -25.2 ps at FF in both modes
-  before the ECO; the ECO, views and sign-off runs follow.
+- **Release build.** `make signoff` in a clean clone with its own build
+  folder rebuilt the tile (SIGNOFF PASS) and the top from synthesis
+  (commit 0a3e9d1). The top's global route met setup and hold with no
+  overflow, and its detailed route ended with no marker (2 h 33 min on
+  eight threads). The ECO of commit d8c74fc swaps threshold voltages
+  only, with the tiles timed by their table models: setup +9.3 ps at SS
+  and hold +5.0 ps at FF by its own extraction, 97 cells to SLVT and 993
+  one flavor slower.
+- **Open on this layout:**
+  - 3 pins over the 320 ps slew limit at SS and 1 at TT, on long
+    two-pin nets in `u_feeder` (sign-off's electrical check, pending
+    row). A repeater ECO (`flow/scripts/eco_route_top.tcl`, `make -C
+    flow top-eco-route` at commit 82bc94d) places a buffer halfway along
+    each, but the detailed router reworked the whole die and had 598
+    markers after two passes of over an hour each, so it is outside the
+    build. Routing only the split nets, with the other wiring held, is
+    the next approach.
+  - Flat timing across the hierarchy: hold -1.5 ps at FF in both modes
+    at one path, from `u_feeder/ctrl_op[13]` into `u_tile4` through the
+    tile's input buffers, where the ECO read at least +5.0 ps with the
+    tile's table model, which sign-off reads too.
+  - `make check-skew`: the top's register groups and the tiles stand up
+    to 37.3 ps apart (`core_clk.free` and `u_tile5`) against 30 ps, in 5
+    pairs. Every leaf cluster is within 13.9 ps.
+  - The sign-off run of this layout (commit 99ce35f, `--record`) started
+    at 02:03 on 2026-12-27 and is in progress. A run on the previous ECO
+    of the same routed top (commit 6ba8ee3, which timed the tiles by the
+    scalar model) passed 19 checks, among them lvs, gatesim, macros,
+    grid, power, crossings, corners and parasitics, and found no miss in
+    slack or clocks beyond two pending rows that no longer applied. Its
+    electrical check was open on the same 3 slew pins. It was stopped
+    before routing, ir, drc, rtl, mutants, levels and record had
+    reported.
+- **Changes that reached this layout**: the input handshake offers `s_axis_tready` in RUN
+  only while no compute reset is requested (`make reset-release`); the
+  top stops elaboration at any LANES but 16 (`make top-lanes`); the
+  flow repairs the core scan inputs' hold 60 ps early; the feeder loads
+  its copy registers a slice at a time; the top's ECO judges hold in
+  both modes at both corners, may slow SLVT cells to LVT for hold, and
+  reads the tiles' table models.
 
-CI (`.ci/run` on a clean clone, empty HOME) passed at commit dbbeb7f in
-23.1 minutes; later commits change records, documents and a testbench
-comment.
+CI (`.ci/run` on a clean clone, empty HOME) passed at commit 7c48c20 in
+30.9 minutes beside a detailed route; later commits change the flow's ECO scripts, the scan checks,
+`signoff/` and records.
 
-Open: the top's ECO and sign-off from the release build (the ECO, which
-now judges hold in four scenes, has not yet run on the top, and its run
-time there is unknown), then
-`signoff run --release` on both levels; the clock tree's late subtrees,
-which the top's ECO mends by clock-path swaps rather than at their cause;
-the skew within `u_feeder`'s registers and `make check-skew`; the top's
-Liberty check on the scan arcs into the tiles, whose cause was the tile
-model's single setup and hold figures at a sharp data edge: `make views`
-now writes the tile's hand-off model with setup and hold tables over both
-slews, which match the tile's flat timing within 0.56 ps on the release
-build's routed tile, and the top's check on them waits for the routed top
-(`doc/integration.rst`);
-review points R16, R23 to R27, R29 to R36, R37 to R45, R49, R53 and R57
-to R64 where they say open. Every known miss is listed in
+Also open: the clock tree's late subtrees behind its wire repair, which
+the ECO works around with threshold-voltage swaps rather than at their
+cause; review points R16, R23 to R27, R29 to R36, R37 to R45, R49, R53
+and R57 to R64 where they say open. Every known miss is listed in
 `signoff/pending`.
 
 ## Using the repository
