@@ -75,14 +75,10 @@ sign-off run is in progress. Each run's figures, causes and fixes are in
     to 37.3 ps apart (`core_clk.free` and `u_tile5`) against 30 ps, in 5
     pairs. Every leaf cluster is within 13.9 ps.
   - The sign-off run of this layout (commit 99ce35f, `--record`) started
-    at 02:03 on 2026-12-27 and is in progress. A run on the previous ECO
-    of the same routed top (commit 6ba8ee3, which timed the tiles by the
-    scalar model) passed 19 checks, among them lvs, gatesim, macros,
-    grid, power, crossings, corners and parasitics, and found no miss in
-    slack or clocks beyond two pending rows that no longer applied. Its
-    electrical check was open on the same 3 slew pins. It was stopped
-    before routing, ir, drc, rtl, mutants, levels and record had
-    reported.
+    at 02:03 on 2026-12-27 and is in progress. By 03:13 it had passed
+    slack (42 of 42 items), gatesim, lvs, grid, macros, crossings,
+    parasitics, corners, power, equiv, bench, coverage and placement, with
+    electrical open on the 3 slew pins under its pending row.
 - **Changes that reached this layout**: the input handshake offers `s_axis_tready` in RUN
   only while no compute reset is requested (`make reset-release`); the
   top stops elaboration at any LANES but 16 (`make top-lanes`); the
