@@ -172,14 +172,15 @@ The static IR limit is 3% per rail, shared between the levels because
 their drops add. Your grid's drop to the block's M9 straps comes on top.
 
 ===========  =======  ===========================  ===========================
-Level        Share    Measured                     Release run
+Level        Share    Earlier runs                 Release build
 ===========  =======  ===========================  ===========================
-kpm_tile     1%       0.40% (2.8 mV), passes       to be filled from the
-                                                   release run
-kpm_top      2%       first top: 22.8% on VDD      to be filled from the
-                      and 22.1% on VSS, fails;     release run
+kpm_tile     1%       0.40% (2.8 mV), passes       0.40% on VDD, 0.37% on VSS
+kpm_top      2%       first top: 22.8% on VDD      1.50% on VDD, 1.37% on
+                      and 22.1% on VSS, fails;     VSS, passes
                       trial n22: 1.05% on VDD
                       and 1.05% on VSS
+together     3%                                    1.90% at worst (VDD at
+                                                   ``u_tile2``), passes
 ===========  =======  ===========================  ===========================
 
 The first top missed its share at the memories, whose M8 straps reached
@@ -512,50 +513,35 @@ table value and OpenSTA's reading of the tables between grid points, and
 shows that the merge fails on each of 8 bad inputs.
 
 =================  ==========================================================
-Check              Result on the views of trial n22 (routed and ECO'd)
+Check              Result on the views of the release build
 =================  ==========================================================
-names, top         pass: 214 port bits alike in the netlists, LEF, the three
-                   Liberty files, GDS and SPEF, 28 SDC port patterns in each
-                   mode, 8 tiles and 18 memories placed
+names, top         pass: the netlists, LEF, the three Liberty files, GDS,
+                   SPEF and SDC name the same ports
 names, tile        pass on the LEF, the three Liberty files, GDS and SPEF
-pins, top          pass: signal pins on M4 at the west edge, supply shapes
-                   on M9, each equal to its GDS pin shape and label
-pins, tile         pass: 261 signal pins on M5 at the north edge, supply
-                   shapes on M6
-Liberty, slow      fail: of 702 arcs, 17 outside 5 ps, all into tile
-                   registers (setup of ``scan_en`` -27.2 ps, hold of
-                   ``scan_in[1]`` +6.6 ps); output arcs within 1.8 ps
-Liberty, typical   fail: 9 arcs outside, setup of ``scan_en`` -20.9 ps,
-                   hold +4.5 ps
-Liberty, fast      fail: 2 arcs outside, setup of ``scan_en`` -16.6 ps,
-                   hold +3.7 ps
-bad inputs         6 of 6 detected (``make views-check-cases``): a LEF pin on
-                   M5, a LEF pin starting 48 nm inside the edge, a LEF pin
-                   and a Liberty pin renamed, an SDC port pattern that
-                   matches nothing, and a setup arc 500 ps late, each named
-                   by its check
+pins, top          pass: every LEF pin matches its GDS pin shape and label
+pins, tile         pass: every LEF pin matches its GDS pin shape and label
+tile tables        pass at each corner: every margin within 1.0 ps (largest
+                   +0.56 ps, between grid points at typical)
+Liberty, slow      pass: 702 arcs, all within 5 ps (setup -0.7 ps and hold
+                   +1.1 ps at worst, outputs within 0.5 ps)
+Liberty, typical   pass: setup -0.6 ps and hold +1.1 ps at worst
+Liberty, fast      pass: setup -0.8 ps and hold +1.1 ps at worst
+bad inputs         6 of 6 detected on trial n22's views
+                   (``make views-check-cases``): a LEF pin on M5, a LEF pin
+                   starting 48 nm inside the edge, a LEF pin and a Liberty
+                   pin renamed, an SDC port pattern that matches nothing, and
+                   a setup arc 500 ps late, each named by its check
 =================  ==========================================================
 
-The Liberty misses come from the tile's model, not from the top's. At
-slow, the sharp data edge accounts for -20.9 to -23.1 ps of the
-``scan_en`` setup difference, the clock pin's assumed slew (34.4 ps,
-against about 30 ps delivered) for -1.0 ps, and the model's single pin
-capacitance on ``core_clk`` (the late 7.94 fF, where the early path sees
-6.80 fF) for -3.1 ps. Rebuilt with setup and hold tables over the data
-and clock slews and with both capacitances, the tile's model brings every
-arc within 1.1 ps of flat timing at all three corners; that rebuild was
-made outside the flow and is not part of the views. Until it is, add
-30 ps to the setup of ``scan_en`` and ``scan_in[3:0]`` when you time the
-block's scan ports against the model. Its hold arcs there are 4 to 7 ps
-pessimistic and need no allowance.
-
-``make views`` builds the top's timing views from the tile's tables, but
-no routed top has yet been checked with views built that way, so the
-allowance stands until one passes. The tile's own check was run on the
-routed tile of the release build, with 2,040 margins a corner. The last
-column gives the scalar model's largest difference from the same flat
-margins, which falls at the sharpest clock edge and the slowest data
-edge of the grid.
+On trial n22's views, whose tile model had single setup and hold figures,
+17 arcs into tile registers were outside 5 ps at slow (setup of
+``scan_en`` -27.2 ps), mainly from the sharp data edge. The tile's model
+now has setup and hold tables over the data and clock slews and both pin
+capacitances, and the release build's views need no allowance. The
+tile's own check compares its model with the routed tile's flat timing at
+2,040 margins a corner. The last column gives the scalar model's largest
+difference from the same flat margins, which falls at the sharpest clock
+edge and the slowest data edge of the grid.
 
 ========  ===============  ==================  ====================
 Corner    At grid points   Between them        Scalar model
@@ -570,30 +556,26 @@ What is not signed off
 
 The top is not signed off; the tile is. The release build (RTL of commit
 0a3e9d1, routed with no marker, ECO of commit d8c74fc) is the routed top
-of these notes. Its sign-off run was in progress when these notes were
-written. The run on the previous ECO of the same routed top, which timed
-the tiles by their scalar model, ended as follows before it was stopped:
+of these notes. Its sign-off run ended ``SIGNOFF FAIL``: 27 checks
+passed, among them drc, lvs, routing, slack, clocks, ir and gatesim.
 
 ===========  ==================================================================
-Check        Previous ECO of the release build's routed top
+Check        Release build
 ===========  ==================================================================
-slack        every item passes, with the tiles timed by their table models
-clocks       every item passes
-electrical   3 pins over the 320 ps slew limit at SS and 1 at TT, in both
-             modes, on long two-pin nets in ``u_feeder`` (352.1 ps at worst)
-lvs          pass
-gatesim      pass
-grid         pass
-routing,     not reached
-ir, drc
+slack        pass: setup +9.3 ps at SS, hold +8.7 ps at SS and +4.3 ps at
+             FF, in both modes
+electrical   open: 3 pins over the 320 ps slew limit at SS and 1 at TT, in
+             both modes, on long two-pin nets in ``u_feeder`` (352.1 ps at
+             worst)
+rtl          fail: 1,590 registers of the final netlist unmatched against
+             the RTL, 85 on one side only, one differing and 15 undecided;
+             equiv against synthesis and gate-level simulation pass
 ===========  ==================================================================
 
-The release build's own ECO changed only threshold voltages, so its
-wires, and the electrical misses, are the same. Its flat timing across
-the hierarchy misses hold by 1.5 ps at FF at one path into ``u_tile4``
-(``u_feeder/ctrl_op[13]`` to ``op_s1[1]``), which the tile's table model
-reads at +5.0 ps or more. Each open item has its figure and cause in
-``signoff/pending``.
+Flat timing across the hierarchy misses hold by 1.5 ps at FF at one path
+into ``u_tile4`` (``u_feeder/ctrl_op[13]`` to ``op_s1[1]``), which the
+tile's table model reads at +5.0 ps or more. Each open item has its
+figure and cause in ``signoff/pending``.
 
 The timing figures at memory pins, the memories' power and every IR
 figure rest on the memories' typical-only timing view with a 10% derate

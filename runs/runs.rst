@@ -126,4 +126,5 @@ top, release 0a3e9d1 (top_r.)  ECO, own extraction  +9.6       0.0        -4.9  
 top, release 0a3e9d1 (top_r.)  ECO, own extraction  +9.6       0.0        +4.2     n/a       0      SLVT to LVT too, 3 SS slew pins
 top, release 0a3e9d1 (top_r.)  repeater ECO route   n/a        n/a        n/a      n/a       598    stopped in pass 3, not used
 top, release 0a3e9d1 (top_r.)  ECO, own extraction  +9.3       0.0        +5.0     n/a       0      tile tables, flat +1.6 ps setup
+top, release 0a3e9d1 (top_r.)  sign-off             +9.3       0.0        +4.3     n/a       0      FAIL: rtl; electrical open
 =============================  ===================  =========  =========  =======  ========  =====  =================================

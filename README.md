@@ -24,30 +24,31 @@ typical-only timing view with a 10% derate are estimates.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Function: every output bit equals the reference model | all top runs and 5 tile runs pass bit for bit; gate-level simulation of the release build is part of its sign-off run (Status) | `signoff --only design,bench` in CI (commit 7c48c20); release build's sign-off |
+| Function: every output bit equals the reference model | all top runs and 5 tile runs pass bit for bit; gate-level simulation of the release build passes 14 of 14 | `signoff --only design,bench` in CI (commit 7c48c20); release build's sign-off |
 | Frame pair at most 1,440,000 compute cycles at 16 lanes | 1,218,580 (`FIGURE frame_cycles`, workload run) | top bench, commit 400380d |
 | Planned size: tile 26,000 cells, top about 90,000 (bars twice that) | tile 44,653 after synthesis, 48,900 routed; top 108,400 routed | `runs/tile_lanes.rst`, release build |
 | Tile: 2:1 at 62%, pins on one long edge, M1 to M6 | 135.216 x 67.500 um (9,127 um2), 62.4% at the start and 67.0% routed, all pins on the north edge in lane order | `make check-utilization`, `runs/tile_route.rst` |
 | Top: 1.3:1, streams on the west edge, channels at most 10 um | 584.064 x 449.280 um (262,408 um2), channels 8.64 um, all ports west; rows at each memory's pin side and in the band gaps, none in the tile rows | `runs/top_floorplan.rst`, `runs/top_rebuild.rst` |
-| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +1.6 ps; top +9.3 ps by the ECO's own extraction with the tiles' table models; flat timing across the hierarchy +1.6 ps | sign-off; `make flat-func-slow` |
-| Hold with 8 ps uncertainty, also met at FF | tile +6.9 ps; top +8.7 ps at SS and +5.0 ps at FF by the ECO's own extraction, in both modes; flat timing +8.7 ps at SS, -1.5 ps at FF at one path into `u_tile4` | sign-off; `make flat-*` |
+| Compute clock 1 GHz at SS 0.63 V, 5% OCV, 40 ps setup uncertainty | tile +1.6 ps; top +9.3 ps; flat timing across the hierarchy +1.6 ps | sign-off; `make flat-func-slow` |
+| Hold with 8 ps uncertainty, also met at FF | tile +6.9 ps; top +8.7 ps at SS and +4.3 ps at FF in both modes; flat timing +8.7 ps at SS, -1.5 ps at FF at one path into `u_tile4` | sign-off; `make flat-*` |
 | Accumulate loop meets setup in every lane, no exception | worst +172.4 ps over 16 lanes | `make check-acc-loop` |
 | SLVT at most 35% of cells | tile 23.3% of 48,900 cells; top 12.1% of 108,400 | `make check-slvt` |
-| Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS; top: see sign-off's clocks check (Status); across the hierarchy the top's registers arrive from 159 to 966 ps at SS and the tiles from 750 to 897 ps, and `make check-skew` fails (5 group pairs 30.3 to 37.3 ps apart, against 30 ps) | sign-off; `make check-skew` |
-| Clock slew at most 60 ps at TT | top: every clocks item passed on the previous ECO of the same routed top; the release layout's run is in progress (Status) | sign-off's clocks check |
-| IR drop 1% tile, 2% top, 3% together | tile 0.40%; top from the sign-off run (Status); together after that run (`make check-ir` reads its drop maps) | sign-off; `make check-ir` |
+| Clock skew and insertion | tile: 32 ps skew, 209 ps latency at SS; top: port registers within sign-off's bound (clocks check passes); across the hierarchy the top's registers arrive from 159 to 966 ps at SS and the tiles from 750 to 897 ps, and `make check-skew` fails (5 group pairs 30.3 to 37.3 ps apart, against 30 ps) | sign-off; `make check-skew` |
+| Clock slew at most 60 ps at TT | top: every pin met (sign-off's clocks check, 16 of 16 items) | sign-off |
+| IR drop 1% tile, 2% top, 3% together | tile 0.40%; top 1.50% on VDD and 1.37% on VSS; together at most 1.90% (VDD at `u_tile2`) | sign-off; `make check-ir` |
 | Score read to column-sum register at most 7 cycles | 5, asserted in every lane of the eight tiles in each top bench run (`make score-latency` sees the assertion fire with one more spine register) | `doc/specification.rst`, `tests/equiv/score_latency.sh` |
 | Scan shift through every chain | tile: 4 chains pass; top: 5 chains pass on the release build's final netlist (Verilator) | `make scan` |
 | No unknown control output after reset (four-state) | passes on the tile and the top RTL, and the fault cases fail as they must | `make reset4`, `make reset4-cases` |
 | Coverage 90% of lines and branches | tile 100% and 100%; top 99.6% and 99.4% | `runs/top_bench.rst` |
 | Mutants | tile 100%; top 30 of 30 and 16 of 20 in control; survivors 91, 94, 100 and 108 proved in `runs/top_bench.rst`, 9 set aside by `signoff` | CI at commit 7c48c20 |
-| Sign-off | tile: SIGNOFF PASS (28 passed); top: the release build's run is in progress (Status) | `signoff run` |
+| Sign-off | tile: SIGNOFF PASS (28 passed); top: SIGNOFF FAIL, 27 passed (drc, lvs, routing, slack, clocks, ir, gatesim among them), rtl failed, electrical open (Status) | `signoff run`, release build |
 
 ## Status
 
 The design is **not signed off**. `kpm_tile` is routed and signed off.
 `kpm_top` is routed with no marker and ECO'd in the release build, whose
-sign-off run is in progress. Each run's figures, causes and fixes are in
+sign-off run ended `SIGNOFF FAIL kpm_top: 27 passed; failed: rtl; open:
+electrical`. Each run's figures, causes and fixes are in
 `runs/top_rebuild.rst`.
 
 - **Release build.** `make signoff` in a clean clone with its own build
@@ -58,6 +59,11 @@ sign-off run is in progress. Each run's figures, causes and fixes are in
   only, with the tiles timed by their table models: setup +9.3 ps at SS
   and hold +5.0 ps at FF by its own extraction, 97 cells to SLVT and 993
   one flavor slower.
+- **Sign-off of this layout** (commit 99ce35f, `--record`, 1 h 45 min on
+  14 cores, 2026-12-27): 27 checks passed, drc, lvs, routing, slack (42
+  of 42 items, setup +9.3 ps at SS, hold +4.3 ps at FF), clocks, ir,
+  gatesim, levels and mutants among them. Its figures are in
+  `runs/signoff.csv`.
 - **Open on this layout:**
   - 3 pins over the 320 ps slew limit at SS and 1 at TT, on long
     two-pin nets in `u_feeder` (sign-off's electrical check, pending
@@ -74,11 +80,14 @@ sign-off run is in progress. Each run's figures, causes and fixes are in
   - `make check-skew`: the top's register groups and the tiles stand up
     to 37.3 ps apart (`core_clk.free` and `u_tile5`) against 30 ps, in 5
     pairs. Every leaf cluster is within 13.9 ps.
-  - The sign-off run of this layout (commit 99ce35f, `--record`) started
-    at 02:03 on 2026-12-27 and is in progress. By 03:13 it had passed
-    slack (42 of 42 items), gatesim, lvs, grid, macros, crossings,
-    parasitics, corners, power, equiv, bench, coverage and placement, with
-    electrical open on the 3 slew pins under its pending row.
+  - Sign-off's rtl check fails on the final netlist against the RTL:
+    1,590 registers unmatched (the feeder's word copies and counters), 85
+    on one side only (`ctrl_slot`, `kv_ce` and `kv_we`, named at the top
+    in the RTL and inside `u_feeder` in the netlist), one differing and
+    15 undecided. Its equiv check (final netlist against synthesis) and
+    gatesim (14 of 14 gate-level runs) pass. The cause is not yet found.
+    The check had no pending row when the run started, so the run ended
+    `SIGNOFF FAIL`; the row is in `signoff/pending` now.
 - **Changes that reached this layout**: the input handshake offers `s_axis_tready` in RUN
   only while no compute reset is requested (`make reset-release`); the
   top stops elaboration at any LANES but 16 (`make top-lanes`); the
@@ -88,8 +97,8 @@ sign-off run is in progress. Each run's figures, causes and fixes are in
   reads the tiles' table models.
 
 CI (`.ci/run` on a clean clone, empty HOME) passed at commit 7c48c20 in
-30.9 minutes beside a detailed route; later commits change the flow's ECO scripts, the scan checks,
-`signoff/` and records.
+30.9 minutes beside a detailed route; later commits change the flow's
+ECO scripts, the scan checks, `signoff/` and records.
 
 Also open: the clock tree's late subtrees behind its wire repair, which
 the ECO works around with threshold-voltage swaps rather than at their
