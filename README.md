@@ -17,9 +17,10 @@ each), and 18 `fakeram7_256x256` memories.
 The tile's figures come from its rebuild (RTL of commit 2e791dd, flow of
 commit 9b65800), which the release build rebuilt with the same figures.
 The top's come from the release build: a clean clone of RTL commit
-0a3e9d1, routed by the flow of that commit, then ECO'd, viewed and signed
-off with the flow of commit d8c74fc (`runs/top_rebuild.rst`, *Release
-build of commit 0a3e9d1*). Figures that rest on the memories'
+0a3e9d1, routed by the flow of that commit, ECO'd and viewed with the
+flow of commit d8c74fc and signed off at commit 99ce35f
+(`runs/top_rebuild.rst`, *Release build of commit 0a3e9d1: ECO and
+sign-off*). Figures that rest on the memories'
 typical-only timing view with a 10% derate are estimates.
 
 | Target (specification) | Measured | Source |
