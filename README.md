@@ -97,9 +97,8 @@ electrical`. Each run's figures, causes and fixes are in
   both modes at both corners, may slow SLVT cells to LVT for hold, and
   reads the tiles' table models.
 
-CI (`.ci/run` on a clean clone, empty HOME) passed at commit 7c48c20 in
-30.9 minutes beside a detailed route; later commits change the flow's
-ECO scripts, the scan checks, `signoff/` and records.
+CI (`.ci/run` on a clean clone, empty HOME) passed at commit c184a48 in
+20.3 minutes; the later commits change only this README.
 
 Also open: the clock tree's late subtrees behind its wire repair, which
 the ECO works around with threshold-voltage swaps rather than at their
