@@ -25,7 +25,7 @@ typical-only timing view with a 10% derate are estimates.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Function: every output bit equals the reference model | all top runs and 5 tile runs pass bit for bit; gate-level simulation of the release build passes 14 of 14 | `signoff --only design,bench` in CI (commit 7c48c20); release build's sign-off |
+| Function: every output bit equals the reference model | all top runs and 5 tile runs pass bit for bit; gate-level simulation of the release build passes 14 of 14 | `signoff --only design,bench` in CI (commit c184a48); release build's sign-off |
 | Frame pair at most 1,440,000 compute cycles at 16 lanes | 1,218,580 (`FIGURE frame_cycles`, workload run) | top bench, commit 400380d |
 | Planned size: tile 26,000 cells, top about 90,000 (bars twice that) | tile 44,653 after synthesis, 48,900 routed; top 108,400 routed | `runs/tile_lanes.rst`, release build |
 | Tile: 2:1 at 62%, pins on one long edge, M1 to M6 | 135.216 x 67.500 um (9,127 um2), 62.4% at the start and 67.0% routed, all pins on the north edge in lane order | `make check-utilization`, `runs/tile_route.rst` |
@@ -41,7 +41,7 @@ typical-only timing view with a 10% derate are estimates.
 | Scan shift through every chain | tile: 4 chains pass; top: 5 chains pass on the release build's final netlist (Verilator) | `make scan` |
 | No unknown control output after reset (four-state) | passes on the tile and the top RTL, and the fault cases fail as they must | `make reset4`, `make reset4-cases` |
 | Coverage 90% of lines and branches | tile 100% and 100%; top 99.6% and 99.4% | `runs/top_bench.rst` |
-| Mutants | tile 100%; top 30 of 30 and 16 of 20 in control; survivors 91, 94, 100 and 108 proved in `runs/top_bench.rst`, 9 set aside by `signoff` | CI at commit 7c48c20 |
+| Mutants | tile 100%; top 30 of 30 and 16 of 20 in control; survivors 91, 94, 100 and 108 proved in `runs/top_bench.rst`, 9 set aside by `signoff` | CI at commit c184a48 |
 | Sign-off | tile: SIGNOFF PASS (28 passed); top: SIGNOFF FAIL, 27 passed (drc, lvs, routing, slack, clocks, ir, gatesim among them), rtl failed, electrical open (Status) | `signoff run`, release build |
 
 ## Status
